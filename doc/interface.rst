@@ -1,0 +1,432 @@
+Symi-DE interface specification
+===============================
+
+Symi-DE is the descriptor engine for extended reliable connections (XRC) in one port of the host adapter.
+Software rings a doorbell for a send queue, the engine prefetches the queue's 64-byte descriptors from host
+memory, binds each descriptor to the transport context of its destination, and hands it to the transport
+engine. Many send queues share one context per destination. This document states what you see at the
+ports, fully enough to build a testbench or a model from it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 870 MHz (revision A) or 900 MHz (revision B)
+   * - ``host_clk``
+     - in
+     - Doorbell stream clock, 500 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous assertion at the port
+   * - ``host_rst_n``
+     - in
+     - Host-interface reset, active low, asynchronous assertion at the port
+   * - ``test_mode``
+     - in
+     - Scan test mode. Hold at 0 in functional use
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Hold at 0 in functional use
+   * - ``scan_in[15:0]``
+     - in
+     - Scan chain inputs, 15 chains on ``clk`` and chain 15 on ``host_clk``
+   * - ``scan_out[15:0]``
+     - out
+     - Scan chain outputs
+
+Each reset passes through a synchronizer in its own domain. The domain is in reset while that internal
+reset is asserted. The internal reset asserts by the third rising edge of the domain's clock after the port
+falls and releases by the third rising edge after the port rises. Both clocks must run during reset. Hold each
+reset low for at least 16 cycles of the slower clock.
+
+All other ports belong to one domain. A valid or ready output is low in every cycle in which its domain is in
+reset, so no transfer completes at a port while the logic behind it is in reset. A transfer that you offer in
+the first cycle after the internal reset ends is taken normally.
+
+Doorbell stream
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``db_valid``
+     - in
+     - Word valid
+   * - ``db_ready``
+     - out
+     - Word accepted when high together with ``db_valid`` on a rising ``host_clk`` edge
+   * - ``db_data[63:0]``
+     - in
+     - Packet word
+   * - ``db_last``
+     - in
+     - Last word of a packet
+
+The stream carries packets of one or two 64-bit words. The first word is the header. A packet takes
+effect when its last word is accepted, in the order in which packets arrive. A packet whose length differs
+from its opcode's length, or whose opcode is not listed, is dropped whole. A packet that names a queue at or
+above ``NUM_QUEUES`` is dropped.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - opcode
+   * - 59:57
+     - reserved, ignored
+   * - 56
+     - hold (doorbell only)
+   * - 55:41
+     - reserved, ignored
+   * - 40:32
+     - queue number
+   * - 31:16
+     - reserved, ignored
+   * - 15:0
+     - producer index (doorbell only)
+
+.. list-table:: Packets
+   :header-rows: 1
+
+   * - Opcode
+     - Packet
+     - Words
+     - Effect
+   * - 1
+     - Doorbell
+     - 1
+     - Sets the queue's producer index. Without hold, also sets its release index to the producer index
+   * - 2
+     - Set context base
+     - 2
+     - The second word is the byte address of context 0 in host memory. Bits 3:0 are taken as zero
+   * - 3
+     - Write queue
+     - 2
+     - The second word is the queue's state word. The producer, release and fetch indices are cleared
+   * - 4
+     - Enable queue
+     - 1
+     - The queue may prefetch
+   * - 5
+     - Disable queue
+     - 1
+     - The queue stops prefetching, and its release index is set to its producer index
+
+A write-queue packet is dropped while the queue is enabled or has a read in flight. After reset every queue
+is disabled with all indices at zero, its state word is unknown until written, and the context base is zero.
+
+.. list-table:: Queue state word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 41:0
+     - Ring base address, bits 47:6 (descriptors are 64-byte aligned)
+   * - 45:42
+     - Ring size as a power of two, from 1 (2 descriptors) to 15 (32,768). 0 reads as 1
+   * - 61:46
+     - Destination context number
+   * - 63:62
+     - reserved, ignored
+
+Indices are 16-bit counters that wrap. The ring slot of index ``i`` is ``i`` modulo the ring size, at byte
+address ``base + 64 x slot``. Software never posts more descriptors than the ring holds.
+
+Release and hold
+~~~~~~~~~~~~~~~~
+
+Each queue keeps three indices: the producer index from doorbells, the release index and the fetch index.
+Descriptors from the fetch index up to the producer index are waiting to be fetched. A descriptor below the
+release index is released and may be dispatched. A descriptor at or beyond the release index is held. It
+may be fetched and buffered, but not dispatched.
+
+A doorbell with hold advances only the producer index, which stages descriptors for a later release. The
+release index never trails the producer index by more than 15. A hold doorbell that would leave it further
+behind moves the release index up to 15 below the new producer index. A doorbell without hold releases
+everything up to its producer index. A doorbell that repeats the current producer index without hold only
+releases.
+
+Disabling a queue releases everything that has been posted, so its buffered descriptors still leave.
+Doorbells to a disabled queue update its indices, and prefetching resumes when the queue is enabled.
+
+DMA read port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``dma_req_valid``
+     - out
+     - Read request valid
+   * - ``dma_req_ready``
+     - in
+     - Read request accepted
+   * - ``dma_req_addr[63:0]``
+     - out
+     - Byte address of the first descriptor, 64-byte aligned
+   * - ``dma_req_count[1:0]``
+     - out
+     - Number of descriptors minus one (one to four)
+   * - ``dma_req_tag[5:0]``
+     - out
+     - Tag, unique among reads in flight
+   * - ``dma_rsp_valid``
+     - in
+     - Response beat valid
+   * - ``dma_rsp_ready``
+     - out
+     - Response beat accepted
+   * - ``dma_rsp_data[255:0]``
+     - in
+     - Response beat, 32 bytes
+   * - ``dma_rsp_tag[5:0]``
+     - in
+     - Tag of the read that the beat answers
+   * - ``dma_rsp_last``
+     - in
+     - Last beat of the read
+   * - ``dma_rsp_err``
+     - in
+     - Host read error on this beat
+
+A read covers one to four consecutive descriptors of one queue and never crosses the end of the ring. Its
+response is two beats for each descriptor, in address order, with ``dma_rsp_last`` on the final beat. Beat 0
+of a descriptor holds its bytes 0 to 31 (byte ``n`` in bits ``8n+7:8n``) and beat 1 its bytes 32 to 63. The
+beats of one read are contiguous, but reads may complete in any order. A descriptor with ``dma_rsp_err`` on
+either beat is still dispatched, with its error bit set.
+
+The engine has at most 64 reads in flight and at most 64 descriptors buffered. It fetches at most four
+descriptors beyond a queue's release index, and it holds at most 32 held descriptors in all. Every queue has
+at most one read in flight. Among queues with work, prefetching is round-robin.
+
+Context port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ctx_req_valid``
+     - out
+     - Request valid
+   * - ``ctx_req_ready``
+     - in
+     - Request accepted
+   * - ``ctx_req_write``
+     - out
+     - 1 for a writeback, 0 for a fill read
+   * - ``ctx_req_addr[63:0]``
+     - out
+     - Byte address, context base plus 16 times the context number
+   * - ``ctx_req_data[127:0]``
+     - out
+     - Writeback data
+   * - ``ctx_rsp_valid``
+     - in
+     - Fill data valid
+   * - ``ctx_rsp_ready``
+     - out
+     - Fill data accepted
+   * - ``ctx_rsp_data[127:0]``
+     - in
+     - Fill data
+
+Each fill read gets exactly one response, and responses come back in request order. A writeback gets no
+response. The memory behind the port must complete requests in order, so a fill that follows a writeback of
+the same context returns the written data. The engine keeps at most one fill in flight.
+
+.. list-table:: Context word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - Next message sequence number
+   * - 127:24
+     - Destination fields, copied into every descriptor for this destination
+
+Context cache
+~~~~~~~~~~~~~
+
+The engine caches 128 contexts, four ways in each of 32 sets. The set is bits 4:0 of the context number. A
+cached context is looked up when its queue is prefetched, before the read is issued. Its reference count
+then counts its buffered descriptors, and its pending list holds its dispatched descriptors that are not yet
+completed. A context is evicted only when both are empty. An evicted context whose sequence number has moved
+since its fill is written back before its way is filled again.
+
+A miss takes a free way, or the least recently used evictable way of the set, and fills it. Descriptors bound
+to a filling context wait for the fill. A miss that finds no evictable way issues no read. The queue is passed
+over until a way of that set becomes evictable, so other queues go on. A fetch of held descriptors never takes
+the last evictable way of a set.
+
+Each miss costs a context-port read, plus a write when the victim was written to. Fills are served one at a
+time. With a fill latency of ``L`` core cycles, every descriptor missing and every victim dirty, the engine
+still completes one miss every ``L + 16`` cycles.
+
+Descriptor output and completions
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``tx_desc_valid``
+     - out
+     - Beat valid
+   * - ``tx_desc_ready``
+     - in
+     - Beat accepted
+   * - ``tx_desc_data[255:0]``
+     - out
+     - Descriptor beat
+   * - ``tx_desc_last``
+     - out
+     - Beat 1 of a descriptor
+   * - ``tx_cpl_valid``
+     - in
+     - Completion valid
+   * - ``tx_cpl_ready``
+     - out
+     - Completion accepted
+   * - ``tx_cpl_data[63:0]``
+     - in
+     - Completion
+
+A descriptor leaves as two consecutive beats. Beat 1 is the host's bytes 32 to 63 unchanged. Beat 0 is the
+host's bytes 0 to 31 with its low 168 bits replaced as follows.
+
+.. list-table:: Beat 0 as sent
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - Pending index, which the completion returns
+   * - 31:8
+     - Message sequence number from the context
+   * - 47:32
+     - Destination context number
+   * - 56:48
+     - Queue number
+   * - 57
+     - Read error
+   * - 63:58
+     - zero
+   * - 167:64
+     - Destination fields, context bits 127:24
+   * - 255:168
+     - host's bytes 21 to 31, unchanged
+
+Each descriptor of a destination takes the context's sequence number and then advances it by one, modulo
+2\ :sup:`24`. The pending index is one of 256 and is unique among descriptors not yet completed. When all
+256 are in use, dispatch waits.
+
+Completions carry the pending index in bits 7:0. Other bits are ignored. A completion retires the oldest
+uncompleted descriptor of its destination and must name it. A completion that names a descriptor that is not
+the oldest of its destination, or an index that is not in use, is ignored.
+
+Ordering
+~~~~~~~~
+
+Descriptors of one queue leave in ring order. Descriptors of one destination leave in the order in which the
+engine dispatches them, and their sequence numbers follow that order. Queues of different destinations are
+independent, so a miss or a held queue does not delay other destinations. Among descriptors that are ready
+in the same cycle, the oldest fetched leaves first.
+
+A descriptor is ready when both its beats have arrived, the one before it in its queue has left, its context
+is in the cache and filled, and it is released.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Doorbell and prefetch of the same queue in one cycle
+     - The prefetch uses the old indices, and the doorbell's descriptors are fetched by a later read
+   * - Release and a read of held descriptors in flight
+     - The descriptors leave when they arrive, since the release index is compared as they are buffered
+   * - Two reads of one queue
+     - Never in flight together
+   * - Dispatch and completion on one destination in one cycle
+     - Both take effect. The new descriptor joins the list behind any that remain
+   * - Lookup of a context whose fill is in flight
+     - A hit. The descriptors wait for the fill
+   * - Hold doorbell while a read of the queue is in flight
+     - Descriptors already released stay released, because the release index never moves back
+   * - Write-queue packet while the queue is enabled or reading
+     - Dropped
+   * - Set context base with contexts cached
+     - Applies to fills and writebacks issued after it. Cached contexts stay
+
+Rate and latency
+----------------
+
+The engine sends one descriptor every two core cycles when the following hold. The contexts in use are
+cached, the DMA read round trip from request to last beat is at most 100 core cycles, ``tx_desc_ready`` is
+high, and every descriptor is completed within 256 core cycles of its last beat. This holds for any number
+of active queues.
+
+From a doorbell without hold, on a queue whose held descriptors are buffered and whose context is cached, to
+the first beat of its first released descriptor takes at most 10 core cycles without contention. The count
+runs from the ``host_clk`` edge that accepts the doorbell to the ``clk`` edge that transfers beat 0, rounded
+up to whole core cycles.
+
+Reset of one domain
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Clears every queue, the context base, the cache, the pending table and the descriptor buffer. The
+       doorbell FIFO is emptied. ``db_ready`` stays low until the core reset has ended in the host domain.
+       Requests issued before the reset are never answered after it, so the DMA, context and transport
+       sides must be reset with the core
+   * - ``host_rst_n`` alone
+     - Empties the doorbell FIFO and drops a partial packet. Core state is kept, and packets that had fully
+       crossed take effect
+
+Scan
+----
+
+In functional use ``test_mode`` and ``scan_en`` are 0 and ``scan_out`` is undefined. In test mode the reset
+synchronizers are bypassed, so ``rst_n`` and ``host_rst_n`` act directly, and ``scan_en`` high shifts every
+chain by one bit per clock.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Range
+     - Meaning
+   * - ``NUM_QUEUES``
+     - 256 to 512
+     - Number of send queues

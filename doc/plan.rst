@@ -1,0 +1,256 @@
+Symi-DE implementation plan
+===========================
+
+Symi-DE takes doorbells for up to 512 send queues, prefetches their 64-byte descriptors from host memory,
+binds each descriptor to the XRC transport context of its destination and hands it to the transport engine
+in order per destination. The host adapter carries two instances, one per port. Each instance is one flat
+hardened block, ``symi_de``, in ASAP7. What you see at the ports is given in the Symi-DE interface
+specification. This document gives the structure, the clocks, the floorplan and the budgets behind them.
+
+The block is released twice. Revision A closes at 870 MHz (1,149 ps) and is frozen. Revision B reaches
+900 MHz (1,111 ps) from the routed revision A database by ECO rounds alone, so revision A is built with
+headroom for revision B.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Level and top module
+     - ``symi_de``
+   * - Sign-off configurations
+     - ``signoff/symi_de.toml`` (revision A), ``signoff/symi_de_900.toml`` (revision B)
+   * - Core clock
+     - ``clk``
+   * - Host-interface clock
+     - ``host_clk``
+   * - Resets
+     - ``rst_n`` (core), ``host_rst_n`` (host)
+   * - Modes
+     - ``func``, ``shift``
+   * - Sizing parameter
+     - ``NUM_QUEUES``
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Contents
+     - Clock
+   * - Host interface
+     - ``u_host_intf``
+     - Doorbell intake into an 8-entry asynchronous FIFO with Gray pointers, packet decode
+     - both
+   * - Send-queue table
+     - ``u_sq_table``
+     - Per-queue indices and flags in flops, doorbell and configuration update, two-level round-robin
+       prefetch scheduler, send-queue state memories
+     - ``clk``
+   * - Prefetcher
+     - ``u_prefetcher``
+     - State-word read, ring address and count, context lookup, slot and tag allocation, DMA request,
+       response write into the buffer
+     - ``clk``
+   * - Descriptor buffer
+     - ``u_desc_buffer``
+     - Four banks, per-slot state with predecessor link, oldest-eligible pick
+     - ``clk``
+   * - Context cache
+     - ``u_ctx_cache``
+     - Tag memory, 4-way compare, valid, dirty and pseudo-LRU bits, reference counts, sequence numbers,
+       fill and writeback, context data memory
+     - ``clk``
+   * - Pending table
+     - ``u_pending``
+     - Four banks, free list, per-destination head, tail and count
+     - ``clk``
+   * - Dispatcher
+     - ``u_dispatcher``
+     - Pick, bank and context reads, beat 0 stamping, output register, completion intake
+     - ``clk``
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrappers (``*_ram``, ``clock_gate``,
+``sync_cell``, ``reset_sync``). The context cache and pending table carry the protocol of the block. Their
+behaviour was model-checked before their RTL was written, as described in Symi-DE protocol models.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - Send-queue state
+     - fakeram_256x64
+     - 2
+     - 16.72 x 42.0
+     - One state word per queue, queues 0 to 255 in the first
+   * - Descriptor buffer
+     - fakeregfile_128x64
+     - 4
+     - 8.36 x 33.6
+     - 64 slots of two 256-bit beats, bank ``k`` holds bits ``64k+63:64k`` of each beat
+   * - Context data
+     - fakeram7_128x64
+     - 2
+     - 16.72 x 21.6
+     - 128 entries of 128 bits
+   * - Context tags
+     - fakeram_32x46
+     - 1
+     - 6.08 x 11.2
+     - 32 sets of four 11-bit tags
+   * - Pending table
+     - fakeram7_64x28
+     - 4
+     - 14.63 x 6.0
+     - 256 entries, bank = index mod 4
+
+The macros take 3,665 um2. Reference counts, valid, dirty and replacement bits, and the sequence numbers of
+cached contexts stay in flops, so the context data memory is only read while an entry is cached. The kit's
+views of these macros are typical-only abstracts, so every timing and power figure that involves them is an
+estimate, and sign-off derates them by 10%.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - ``clk`` period
+     - 1,149 ps
+     - 1,111 ps
+   * - ``host_clk`` period
+     - 2,000 ps
+     - 2,000 ps
+   * - Setup and hold uncertainty
+     - 30 ps and 8 ps
+     - 30 ps and 8 ps
+   * - DMA and transport port delay (40%)
+     - 460 ps
+     - 444 ps
+   * - Context port delay (50%)
+     - 575 ps
+     - 556 ps
+   * - Doorbell port delay (45% of ``host_clk``)
+     - 900 ps
+     - 900 ps
+   * - Port register window around the mean clock arrival (5%)
+     - 57 ps
+     - 56 ps
+
+Every port is registered inside the block, so the port budgets leave a whole cycle less the external delay
+and the uncertainty for the path between the port and its register. At 1,111 ps that is 637 ps for DMA and
+transport ports and 525 ps for the context port, which a buffer chain across the 81 um height meets easily.
+
+The clock tree is frozen with the netlist, and the window for port registers shrinks from 57 ps to 56 ps at
+revision B. Revision A's tree therefore keeps every port register within 45 ps of the mean arrival at every
+corner, and port registers are never placed behind a clock gate.
+
+Revision A is repaired to about 40 ps of setup margin at 1,149 ps, so that it nearly meets 1,111 ps. Revision
+B can touch at most 5% of the instances, which adds at most about five points of SLVT share. Revision A is
+therefore held to about 28% SLVT, under the cap of 32%, and LVT is the base flavour of flops, clock buffers
+and logic. Before the RTL is frozen, placed timing at the slow corner, with scan flops, clock gates, 5% OCV
+and 30 ps of uncertainty, must be within about 5% of 1,111 ps.
+
+The flow repairs timing with one SDC (``constraints/flow.sdc``) that has both clocks and leaves ``scan_en``
+and ``test_mode`` free, so that shift paths get hold repair and gated registers stay timed. Sign-off reads
+one SDC per mode (``func.sdc`` and ``shift.sdc``), which fix those inputs by case analysis.
+
+Latency and rate
+----------------
+
+The latency bound covers a doorbell without hold on a queue whose held descriptors are already buffered and
+whose context is cached. The path is counted in core cycles as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - The doorbell word is written into the FIFO entry, which is its port register (``host_clk`` edge)
+   * - 1, 2
+     - The write pointer passes the two synchronizer stages
+   * - 3
+     - The word is read from the FIFO and decoded
+   * - 4
+     - The queue's release index is updated and its held slots are marked released
+   * - 5
+     - The dispatcher picks the oldest eligible slot
+   * - 6
+     - The descriptor bank and the context data are read
+   * - 7
+     - Beat 0 is stamped into the output register
+   * - 8
+     - Beat 0 transfers at the port
+
+The phase between the two clocks adds up to one cycle, which leaves one cycle of margin under 10. No stage
+can be added on this path without taking one out.
+
+One descriptor is two beats, so the descriptor banks run at their full port rate at one descriptor every two
+cycles, and every other memory has at least one free cycle in two. The 64 slots cover 128 cycles at that
+rate, which holds the rate for a DMA round trip of up to 100 cycles plus the block's own stages. Two loops
+must close in one cycle: the reference count update for back-to-back hits on one entry (select, add or
+subtract, zero detect) and the sequence number increment.
+
+Reset and test
+--------------
+
+Every flop has a synchronous reset from its domain's reset synchronizer, because ASAP7's scan flops have no
+asynchronous reset. In test mode the synchronizers are bypassed so that ``rst_n`` and ``host_rst_n`` act
+directly, and the clock gates' test enable is ``scan_en``. Full scan uses 16 chains at 100 MHz, 15 on ``clk``
+and one on ``host_clk``. No chain crosses clocks or ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The block is a strip about four times as long as it is tall, with the host DMA block to the north and the
+transport engine to the south. At 52% starting utilization the planned 50,000 cells, of roughly 10,000 um2,
+and the 3,665 um2 of macros give a core of about 324 x 81 um. The outline is recomputed from the trial
+synthesis by the floorplan script and fixed at RTL freeze.
+
+.. code-block:: text
+
+    north:   db_*          dma_req_*         dma_rsp_* (slice k above bank k)
+           +----------------------------------------------------------------+
+    west   | CD0 |   tag   | D0 D1  D2 D3 |    prefetcher     | SQ0 | SQ1 |  east
+    ctx_*  | CD1 | refcnt  | dispatcher   |  send-queue table | host intf.  |  clk, rst_n
+           |     | P0 P1 P2 P3 (pending)  |   (per-queue flops, scheduler)  |  scan_*
+           +----------------------------------------------------------------+
+    south:          tx_cpl_*   tx_desc_* (slice k below bank k)
+
+The context data memories (CD) lie at the west end beside the context port. The tag memory, reference counts,
+pending interlocks and dispatcher form the middle, with the four pending banks (P) along the south edge near
+the completions. The descriptor banks (D) stand along the north edge so that each 64-bit slice of the DMA
+response and of the output runs straight north and south through its own bank. The send-queue table, the
+largest logic, fills the east half, with its state memories (SQ) at the east end and the host-interface FIFO
+near the doorbell pins. Macro pins face the logic that uses them, and each macro keeps a channel for its pins
+and hold buffers. The floorplan script finds the macros by name and derives every position from the core
+outline.
+
+Rails are on M1 and M2, straps on M5 and M6 over the core and on M5 over the macros' M4 supply pins, and M7
+and M8 straps carry the supply to the block's pins on M8. Signals use M1 to M7. The clock enters at the east
+edge and runs west on a balanced trunk with taps along the strip. The memories' clock pins hang on the
+register tree.
+
+Power
+-----
+
+For static IR analysis each 256x64 or 128x64 macro is taken at 3 mW and each smaller one at 1.5 mW at
+900 MHz, 31.5 mW for the 13 macros. These figures are estimates. The drop limit is 3% per rail for this
+level, which is its share of the chip's budget.
