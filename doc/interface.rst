@@ -274,8 +274,11 @@ since its fill is written back before its way is filled again.
 
 A miss takes a free way, or the least recently used evictable way of the set, and fills it. Descriptors bound
 to a filling context wait for the fill. A miss that finds no evictable way issues no read. The queue is passed
-over until a way of that set becomes evictable, so other queues go on. A fetch of held descriptors never takes
-the last evictable way of a set.
+over until a way of that set becomes evictable, so other queues go on.
+
+Held descriptors must never pin a whole set. A way is marked held while it has a held descriptor bound to
+it, and the mark clears when its reference count returns to zero. A fetch of held descriptors never binds
+the last way of its set that is not marked held, whether by a hit or as a victim.
 
 Each miss costs a context-port read, plus a write when the victim was written to. Fills are served one at a
 time. With a fill latency of ``L`` core cycles, every descriptor missing and every victim dirty, the engine

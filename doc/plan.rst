@@ -78,7 +78,7 @@ Units
 
 SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrappers (``*_ram``, ``clock_gate``,
 ``sync_cell``, ``reset_sync``). The context cache and pending table carry the protocol of the block. Their
-behaviour was model-checked before their RTL was written, as described in Symi-DE protocol models.
+behaviour was model-checked before their RTL was written, as described in Protocol models.
 
 Memories
 --------
