@@ -1,0 +1,544 @@
+// Context cache
+
+module ctx_cache (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    // context table base, address bits 63:4
+    input  logic [59:0]  context_base,
+
+    // lookup request from the prefetcher
+    input  logic         lookup_valid,
+    output logic         lookup_ready,
+    input  logic [15:0]  lookup_context,
+    input  logic [2:0]   lookup_count,
+    input  logic         lookup_held,
+
+    // lookup result, one per accepted request, in request order
+    output logic         lookup_done,
+    output logic         lookup_granted,
+    output logic [6:0]   lookup_entry,
+    output logic         lookup_filled,
+
+    // fill completion and way release broadcasts
+    output logic         fill_done,
+    output logic [6:0]   fill_entry,
+    output logic         ways_freed,
+
+    // dispatch of one descriptor: context read, sequence advance, reference release
+    input  logic         dispatch_valid,
+    input  logic [6:0]   dispatch_entry,
+    output logic [103:0] dispatch_fields,
+    output logic [15:0]  dispatch_context,
+    output logic [23:0]  dispatch_sequence,
+
+    // pending-list state per entry
+    input  logic [127:0] list_empty,
+
+    // context port
+    output logic         ctx_req_valid,
+    input  logic         ctx_req_ready,
+    output logic         ctx_req_write,
+    output logic [63:0]  ctx_req_addr,
+    output logic [127:0] ctx_req_data,
+    input  logic         ctx_rsp_valid,
+    output logic         ctx_rsp_ready,
+    input  logic [127:0] ctx_rsp_data
+);
+
+    // Fill tracker states
+    localparam logic [2:0] TRACK_IDLE = 3'd0;
+    localparam logic [2:0] TRACK_READ = 3'd1;
+    localparam logic [2:0] TRACK_LOAD = 3'd2;
+    localparam logic [2:0] TRACK_WRITEBACK = 3'd3;
+    localparam logic [2:0] TRACK_FILL = 3'd4;
+    localparam logic [2:0] TRACK_STORE = 3'd5;
+
+    function automatic logic at_least_two(input logic [3:0] bits);
+        at_least_two = (bits[0] && (bits[1] || bits[2] || bits[3]))
+                    || (bits[1] && (bits[2] || bits[3]))
+                    || (bits[2] && bits[3]);
+    endfunction
+
+    function automatic logic [1:0] lowest_way(input logic [3:0] bits);
+        lowest_way = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
+    endfunction
+
+    // Age bits of a set, one per pair of ways (0,1) (0,2) (0,3) (1,2) (1,3) (2,3),
+    // set while the lower way of the pair was used before the higher one
+    function automatic logic older(input logic [5:0] pairs, input int a, input int b);
+        int low;
+        int high;
+        low = a < b ? a : b;
+        high = a < b ? b : a;
+        older = pairs[low == 0 ? high - 1 : low == 1 ? high + 1 : 5] == (a < b);
+    endfunction
+
+    // Pick the allowed way used longest ago
+    function automatic logic [1:0] oldest_way(input logic [5:0] pairs, input logic [3:0] allowed);
+        logic [3:0] oldest;
+        for (int a = 0; a < 4; a++) begin
+            oldest[a] = allowed[a];
+            for (int b = 0; b < 4; b++) begin
+                if (b != a && allowed[b] && !older(pairs, a, b)) begin
+                    oldest[a] = 1'b0;
+                end
+            end
+        end
+        oldest_way = lowest_way(oldest);
+    endfunction
+
+    // Entry state
+    logic [127:0]      present;
+    logic [127:0]      filled;
+    logic [127:0]      dirty;
+    logic [127:0]      held;
+    logic [127:0][6:0] refs;
+    logic [31:0][5:0]  age;
+    logic [127:0]      empty_before;
+
+    // Tracker and dispatch registers
+    logic [2:0]   track_state;
+    logic [6:0]   track_entry;
+    logic [15:0]  track_context;
+    logic [15:0]  victim_context;
+    logic [127:0] fill_data;
+    logic         d2_valid;
+    logic [6:0]   d2_entry;
+    logic         fill_write;
+
+    // Read the set's tags in L0 unless the tag memory is being written
+    logic        tag_write_valid;
+    logic [4:0]  tag_write_set;
+    logic [1:0]  tag_write_way;
+    logic [45:0] tag_write_word;
+    logic        lookup_take;
+    logic        tag_select;
+    logic [4:0]  tag_address;
+    logic [45:0] tag_read;
+
+    assign lookup_ready = !tag_write_valid;
+    assign lookup_take = lookup_valid && lookup_ready;
+    assign tag_select = lookup_take || tag_write_valid;
+    assign tag_address = tag_write_valid ? tag_write_set : lookup_context[4:0];
+
+    ctx_tag_ram u_tag_ram (
+        .clk        (clk),
+        .select     (tag_select),
+        .write      (tag_write_valid),
+        .address    (tag_address),
+        .write_data (tag_write_word),
+        .read_data  (tag_read)
+    );
+
+    logic        l1_valid;
+    logic [15:0] l1_context;
+    logic [2:0]  l1_count;
+    logic        l1_held;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            l1_valid <= 1'b0;
+        end else begin
+            l1_valid <= lookup_take;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (lookup_take) begin
+            l1_context <= lookup_context;
+            l1_count <= lookup_count;
+            l1_held <= lookup_held;
+        end
+    end
+
+    // Gather the four ways of the set in L1
+    logic [4:0]       l1_set;
+    logic [10:0]      l1_tag;
+    logic [3:0][10:0] way_tag;
+    logic [3:0]       way_present;
+    logic [3:0]       way_filled;
+    logic [3:0]       way_dirty;
+    logic [3:0]       way_held;
+    logic [3:0]       way_evictable;
+    logic [3:0]       way_hit;
+    logic [3:0][6:0]  way_sum;
+    logic [5:0]       set_age;
+
+    assign l1_set = l1_context[4:0];
+    assign l1_tag = l1_context[15:5];
+    assign set_age = age[l1_set];
+
+    // The way whose tag is written in this cycle compares against the new tag,
+    // because the tag read of this lookup came before the write.
+    for (genvar w = 0; w < 4; w++) begin : g_way
+        logic [6:0] entry;
+        logic       bypass;
+        logic       zero;
+        logic       dispatched;
+
+        assign entry = {l1_set, 2'(w)};
+        assign bypass = tag_write_valid && tag_write_set == l1_set && tag_write_way == 2'(w);
+        assign way_tag[w] = bypass ? tag_write_word[11*w +: 11] : tag_read[11*w +: 11];
+        assign way_present[w] = present[entry];
+        assign way_filled[w] = filled[entry];
+        assign way_dirty[w] = dirty[entry];
+        assign way_held[w] = held[entry];
+        assign zero = refs[entry] == 7'd0;
+        assign way_evictable[w] = !way_present[w] || way_filled[w] && zero && list_empty[entry];
+        assign way_hit[w] = way_present[w] && way_tag[w] == l1_tag;
+
+        // Add the lookup's count and take off a dispatch of this cycle
+        assign dispatched = d2_valid && d2_entry == entry;
+        assign way_sum[w] = refs[entry] + {4'd0, l1_count} - {6'd0, dispatched};
+    end
+
+    // Choose a hit, else a free way, else the least recently used evictable way
+    logic       hit;
+    logic [1:0] hit_way;
+    logic [1:0] victim_way;
+    logic [1:0] target_way;
+    logic       victim_found;
+    logic       held_allowed;
+    logic       grant_hit;
+    logic       grant_miss;
+    logic       grant;
+    logic [6:0] grant_entry;
+    logic       writeback_needed;
+
+    assign hit = |way_hit;
+    assign hit_way = lowest_way(way_hit);
+    assign victim_way = &way_present ? oldest_way(set_age, way_evictable) : lowest_way(~way_present);
+    assign victim_found = |way_evictable;
+    assign target_way = hit ? hit_way : victim_way;
+
+    // Keep a held fetch off the last evictable way and the last way without held work
+    logic [3:0] way_held_allowed;
+
+    for (genvar w = 0; w < 4; w++) begin : g_held
+        assign way_held_allowed[w] = (!way_evictable[w] || at_least_two(way_evictable))
+                                  && (way_held[w] || at_least_two(~way_held));
+    end
+
+    assign held_allowed = way_held_allowed[target_way];
+
+    assign grant_hit = l1_valid && hit && (!l1_held || held_allowed);
+    assign grant_miss = l1_valid && !hit && track_state == TRACK_IDLE && victim_found && (!l1_held || held_allowed);
+    assign grant = grant_hit || grant_miss;
+    assign grant_entry = {l1_set, target_way};
+    assign writeback_needed = way_present[victim_way] && way_filled[victim_way] && way_dirty[victim_way];
+
+    // Register the lookup result
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lookup_done <= 1'b0;
+        end else begin
+            lookup_done <= l1_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        lookup_granted <= grant;
+        lookup_entry <= grant_entry;
+        lookup_filled <= grant_hit && (way_filled[target_way] || fill_write && track_entry == grant_entry);
+    end
+
+    // Write the victim's new tag in L2
+    logic [45:0] new_tag_word;
+
+    always_comb begin
+        new_tag_word = {2'd0, way_tag[3], way_tag[2], way_tag[1], way_tag[0]};
+        new_tag_word[11*victim_way +: 11] = l1_tag;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tag_write_valid <= 1'b0;
+        end else begin
+            tag_write_valid <= grant_miss;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (grant_miss) begin
+            tag_write_set <= l1_set;
+            tag_write_way <= victim_way;
+            tag_write_word <= new_tag_word;
+        end
+    end
+
+    // Make the granted way the most recently used of its set
+    logic [5:0] age_next;
+
+    assign age_next[0] = target_way != 2'd0 && (target_way == 2'd1 || set_age[0]);
+    assign age_next[1] = target_way != 2'd0 && (target_way == 2'd2 || set_age[1]);
+    assign age_next[2] = target_way != 2'd0 && (target_way == 2'd3 || set_age[2]);
+    assign age_next[3] = target_way != 2'd1 && (target_way == 2'd2 || set_age[3]);
+    assign age_next[4] = target_way != 2'd1 && (target_way == 2'd3 || set_age[4]);
+    assign age_next[5] = target_way != 2'd2 && (target_way == 2'd3 || set_age[5]);
+
+    for (genvar set = 0; set < 32; set++) begin : g_age
+        logic [5:0] set_bits;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                set_bits <= '0;
+            end else if (grant && l1_set == 5'(set)) begin
+                set_bits <= age_next;
+            end
+        end
+
+        assign age[set] = set_bits;
+    end
+
+    // Track a dispatch from D1 to D2
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            d2_valid <= 1'b0;
+        end else begin
+            d2_valid <= dispatch_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (dispatch_valid) begin
+            d2_entry <= dispatch_entry;
+        end
+    end
+
+    // Release one reference in D2 and clear the held bit at zero
+    logic [6:0] d2_left;
+    logic       d2_zero;
+    logic       held_cleared;
+
+    assign d2_left = refs[d2_entry] - 7'd1;
+    assign d2_zero = d2_left == 7'd0;
+    assign held_cleared = d2_valid && d2_zero && held[d2_entry] && !(grant && grant_entry == d2_entry);
+
+    for (genvar e = 0; e < 128; e++) begin : g_entry
+        logic granted;
+        logic released;
+        logic stored;
+
+        assign granted = grant && grant_entry == 7'(e);
+        assign released = d2_valid && d2_entry == 7'(e);
+        assign stored = fill_write && track_entry == 7'(e);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                present[e] <= 1'b0;
+                filled[e] <= 1'b0;
+                dirty[e] <= 1'b0;
+                held[e] <= 1'b0;
+                refs[e] <= '0;
+            end else begin
+                if (granted) begin
+                    refs[e] <= way_sum[target_way];
+                    held[e] <= grant_hit && held[e] || l1_held;
+                end else if (released) begin
+                    refs[e] <= d2_left;
+                    if (d2_zero) begin
+                        held[e] <= 1'b0;
+                    end
+                end
+                if (granted && grant_miss) begin
+                    present[e] <= 1'b1;
+                    filled[e] <= 1'b0;
+                end else if (stored) begin
+                    filled[e] <= 1'b1;
+                end
+                if (released) begin
+                    dirty[e] <= 1'b1;
+                end else if (stored) begin
+                    dirty[e] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Load a sequence number at the fill and advance it at every dispatch. The
+    // fill's number is stored in the cycle after the fill write, which never
+    // carries a D2, so that both writers share one bus. The entry is dispatched
+    // two cycles after the fill write at the earliest.
+    logic [127:0][23:0] sequence_number;
+    logic [6:0]         sequence_select;
+    logic [23:0]        sequence_read;
+    logic [23:0]        sequence_write;
+    logic               sequence_store;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sequence_store <= 1'b0;
+        end else begin
+            sequence_store <= fill_write;
+        end
+    end
+
+    // Share the read between D2 and the writeback, which never meet
+    assign sequence_select = d2_valid ? d2_entry : track_entry;
+    assign sequence_read = sequence_number[sequence_select];
+    assign dispatch_sequence = sequence_read;
+    assign sequence_write = sequence_store ? fill_data[23:0] : sequence_read + 24'd1;
+
+    for (genvar e = 0; e < 128; e++) begin : g_sequence
+        logic        load;
+        logic        sequence_clk;
+        logic [23:0] number;
+
+        assign load = sequence_store && track_entry == 7'(e) || d2_valid && d2_entry == 7'(e);
+
+        clock_gate u_sequence_gate (
+            .clk       (clk),
+            .enable    (load),
+            .scan_en   (scan_en),
+            .gated_clk (sequence_clk)
+        );
+
+        always_ff @(posedge sequence_clk) begin
+            number <= sequence_write;
+        end
+
+        assign sequence_number[e] = number;
+    end
+
+    // Wake blocked queues after a way may have become usable
+    logic freed_next;
+
+    assign freed_next = fill_write || held_cleared || |(list_empty & ~empty_before);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            empty_before <= '1;
+            ways_freed <= 1'b0;
+        end else begin
+            empty_before <= list_empty;
+            ways_freed <= freed_next;
+        end
+    end
+
+    // Give the data memory to a dispatch read, then the fill write, then the writeback read
+    logic [127:0] data_read;
+    logic         data_select;
+    logic [6:0]   data_address;
+    logic [127:0] data_write;
+
+    assign fill_write = track_state == TRACK_STORE && !dispatch_valid;
+    assign data_select = dispatch_valid || track_state == TRACK_READ || track_state == TRACK_STORE;
+    assign data_address = dispatch_valid ? dispatch_entry : track_entry;
+    assign data_write = {fill_data[127:24], 8'd0, track_context};
+
+    ctx_data_ram u_data_ram_0 (
+        .clk        (clk),
+        .select     (data_select),
+        .write      (fill_write),
+        .address    (data_address),
+        .write_data (data_write[63:0]),
+        .read_data  (data_read[63:0])
+    );
+
+    ctx_data_ram u_data_ram_1 (
+        .clk        (clk),
+        .select     (data_select),
+        .write      (fill_write),
+        .address    (data_address),
+        .write_data (data_write[127:64]),
+        .read_data  (data_read[127:64])
+    );
+
+    // Keep the context number in the bits whose sequence number lives in flops
+    assign dispatch_fields = data_read[127:24];
+    assign dispatch_context = data_read[15:0];
+
+    assign fill_done = fill_write;
+    assign fill_entry = track_entry;
+
+    // Serve one miss at a time and write a dirty victim back before the fill
+    logic        request_load;
+    logic [15:0] request_context;
+    logic [59:0] request_word;
+
+    assign request_context = track_state == TRACK_LOAD ? victim_context
+                           : track_state == TRACK_WRITEBACK ? track_context
+                           : l1_context;
+    assign request_word = context_base + {44'd0, request_context};
+    assign request_load = grant_miss && !writeback_needed
+                       || track_state == TRACK_LOAD
+                       || track_state == TRACK_WRITEBACK && ctx_req_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            track_state <= TRACK_IDLE;
+            ctx_req_valid <= 1'b0;
+            ctx_req_write <= 1'b0;
+            ctx_rsp_ready <= 1'b0;
+        end else begin
+            case (track_state)
+                TRACK_IDLE: begin
+                    if (grant_miss) begin
+                        track_state <= writeback_needed ? TRACK_READ : TRACK_FILL;
+                        ctx_rsp_ready <= !writeback_needed;
+                    end
+                end
+                TRACK_READ: begin
+                    if (!dispatch_valid) begin
+                        track_state <= TRACK_LOAD;
+                    end
+                end
+                TRACK_LOAD: begin
+                    track_state <= TRACK_WRITEBACK;
+                end
+                TRACK_WRITEBACK: begin
+                    if (ctx_req_ready) begin
+                        track_state <= TRACK_FILL;
+                        ctx_rsp_ready <= 1'b1;
+                    end
+                end
+                TRACK_FILL: begin
+                    if (ctx_rsp_ready && ctx_rsp_valid) begin
+                        track_state <= TRACK_STORE;
+                        ctx_rsp_ready <= 1'b0;
+                    end
+                end
+                default: begin
+                    if (!dispatch_valid) begin
+                        track_state <= TRACK_IDLE;
+                    end
+                end
+            endcase
+
+            if (request_load) begin
+                ctx_req_valid <= 1'b1;
+                ctx_req_write <= track_state == TRACK_LOAD;
+            end else if (ctx_req_ready) begin
+                ctx_req_valid <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (grant_miss) begin
+            track_entry <= grant_entry;
+            track_context <= l1_context;
+            victim_context <= {way_tag[victim_way], l1_set};
+        end
+    end
+
+    // Context port request register
+    always_ff @(posedge clk) begin
+        if (request_load) begin
+            ctx_req_addr <= {request_word, 4'd0};
+        end
+        if (track_state == TRACK_LOAD) begin
+            ctx_req_data <= {data_read[127:24], sequence_read};
+        end
+    end
+
+    // Context port response register
+    always_ff @(posedge clk) begin
+        if (ctx_rsp_ready && ctx_rsp_valid) begin
+            fill_data <= ctx_rsp_data;
+        end
+    end
+
+endmodule

@@ -1,0 +1,731 @@
+// Prefetcher
+
+module prefetcher (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    // pick from the send-queue table, state word the cycle after
+    input  logic         pick_valid,
+    output logic         pick_ready,
+    input  logic [8:0]   pick_queue,
+    input  logic [15:0]  pick_producer,
+    input  logic [3:0]   pick_offset,
+    input  logic [15:0]  pick_fetch,
+    input  logic [61:0]  state_word,
+
+    // packets seen by the send-queue table
+    input  logic         touch_valid,
+    input  logic [8:0]   touch_queue,
+    input  logic         release_valid,
+    input  logic [8:0]   release_queue,
+    input  logic [15:0]  release_index,
+
+    // fetch index write
+    output logic         commit_valid,
+    input  logic         commit_ready,
+    output logic [8:0]   commit_queue,
+    output logic [15:0]  commit_fetch,
+    output logic         commit_drained,
+
+    // pick finished without a read
+    output logic         finish_valid,
+    output logic [8:0]   finish_queue,
+    output logic         finish_drained,
+    output logic         finish_block,
+
+    // read finished
+    output logic         done_valid,
+    output logic [8:0]   done_queue,
+
+    // context lookup
+    output logic         lookup_valid,
+    input  logic         lookup_ready,
+    output logic [15:0]  lookup_context,
+    output logic [2:0]   lookup_count,
+    output logic         lookup_held,
+    input  logic         lookup_done,
+    input  logic         lookup_granted,
+    input  logic [6:0]   lookup_entry,
+    input  logic         lookup_filled,
+    input  logic         fill_done,
+    input  logic [6:0]   fill_entry,
+    input  logic         ways_freed,
+
+    // descriptor buffer
+    input  logic [63:0]  slot_valid,
+    input  logic [6:0]   valid_count,
+    input  logic [5:0]   held_count,
+    output logic         alloc_valid,
+    output logic [5:0]   alloc_slot,
+    output logic [8:0]   alloc_queue,
+    output logic [1:0]   alloc_index,
+    output logic         alloc_held,
+    output logic [6:0]   alloc_entry,
+    output logic         alloc_context_ready,
+    output logic         write_valid,
+    output logic [5:0]   write_slot,
+    output logic         write_beat,
+    output logic [255:0] write_data,
+    output logic         write_error,
+    input  logic [5:0]   write_next_slot,
+    input  logic [8:0]   write_queue,
+
+    // DMA read port
+    output logic         dma_req_valid,
+    input  logic         dma_req_ready,
+    output logic [63:0]  dma_req_addr,
+    output logic [1:0]   dma_req_count,
+    output logic [5:0]   dma_req_tag,
+    input  logic         dma_rsp_valid,
+    output logic         dma_rsp_ready,
+    input  logic [255:0] dma_rsp_data,
+    input  logic [5:0]   dma_rsp_tag,
+    input  logic         dma_rsp_last,
+    input  logic         dma_rsp_err
+);
+
+    localparam int HELD_LIMIT = 32;
+
+    function automatic logic [2:0] saturate_4(input logic [15:0] value);
+        saturate_4 = value > 16'd4 ? 3'd4 : value[2:0];
+    endfunction
+
+    function automatic logic [2:0] minimum(input logic [2:0] a, input logic [2:0] b);
+        minimum = a < b ? a : b;
+    endfunction
+
+    // Descriptors from the fetch index that are below the release index, at most four
+    function automatic logic [2:0] released_from(input logic [15:0] release_value, input logic [15:0] fetch_value);
+        logic [15:0] lead_value;
+        lead_value = release_value - fetch_value;
+        released_from = lead_value[15] ? 3'd0 : saturate_4(lead_value);
+    endfunction
+
+    // Stage 1: state memory read in flight
+    logic        valid_1;
+    logic [8:0]  queue_1;
+    logic [15:0] producer_1;
+    logic [3:0]  offset_1;
+    logic [15:0] fetch_1;
+    logic        valid_2;
+    logic        valid_3;
+    logic        pick_taken;
+
+    // Take a pick only when stage 2 is sure to be free for it next cycle
+    assign pick_ready = !valid_1 && !(valid_2 && valid_3);
+    assign pick_taken = pick_valid && pick_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_1 <= 1'b0;
+        end else begin
+            valid_1 <= pick_taken;
+        end
+    end
+
+    // Stage registers load through clock gates. A pick is never taken in the
+    // cycle of a packet, so stage 1 needs no snooping.
+    logic stage_1_clk;
+
+    clock_gate u_stage_1_gate (
+        .clk       (clk),
+        .enable    (pick_taken),
+        .scan_en   (scan_en),
+        .gated_clk (stage_1_clk)
+    );
+
+    always_ff @(posedge stage_1_clk) begin
+        queue_1 <= pick_queue;
+        producer_1 <= pick_producer;
+        fetch_1 <= pick_fetch;
+        offset_1 <= pick_offset;
+    end
+
+    // Stage 2: state word registered
+    logic        release_hit_1;
+    logic        touch_hit_1;
+    logic [8:0]  queue_2;
+    logic [15:0] producer_2;
+    logic [15:0] release_2;
+    logic [15:0] fetch_2;
+    logic        touched_2;
+    logic [41:0] base_2;
+    logic [3:0]  size_2;
+    logic [15:0] context_2;
+    logic        release_hit_2;
+    logic        touch_hit_2;
+    logic        s2_leave;
+    logic        s3_leave;
+
+    assign release_hit_1 = release_valid && release_queue == queue_1;
+    assign touch_hit_1 = touch_valid && touch_queue == queue_1;
+    assign release_hit_2 = release_valid && release_queue == queue_2;
+    assign touch_hit_2 = touch_valid && touch_queue == queue_2;
+    assign s2_leave = valid_2 && (!valid_3 || s3_leave);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_2 <= 1'b0;
+        end else begin
+            valid_2 <= valid_1 || valid_2 && !s2_leave;
+        end
+    end
+
+    logic stage_2_clk;
+
+    clock_gate u_stage_2_gate (
+        .clk       (clk),
+        .enable    (valid_1),
+        .scan_en   (scan_en),
+        .gated_clk (stage_2_clk)
+    );
+
+    always_ff @(posedge stage_2_clk) begin
+        queue_2 <= queue_1;
+        producer_2 <= producer_1;
+        fetch_2 <= fetch_1;
+        base_2 <= state_word[41:0];
+        size_2 <= state_word[45:42];
+        context_2 <= state_word[61:46];
+    end
+
+    // Follow release advances and new doorbells while the pick is in flight
+    logic [15:0] release_1;
+
+    assign release_1 = producer_1 - {12'd0, offset_1};
+
+    always_ff @(posedge clk) begin
+        if (valid_1) begin
+            release_2 <= release_hit_1 ? release_index : release_1;
+            touched_2 <= touch_hit_1;
+        end else begin
+            if (release_hit_2) begin
+                release_2 <= release_index;
+            end
+            if (touch_hit_2) begin
+                touched_2 <= 1'b1;
+            end
+        end
+    end
+
+    // Measure the room in the ring, the posted work and the release distance
+    logic [3:0]  size_used;
+    logic [15:0] ring_size;
+    logic [14:0] ring_slot;
+    logic [15:0] to_end;
+    logic [15:0] posted;
+    logic [15:0] lead;
+    logic [15:0] behind;
+    logic [2:0]  limit_next;
+
+    assign size_used = size_2 == 4'd0 ? 4'd1 : size_2;
+    assign ring_size = 16'd1 << size_used;
+    assign ring_slot = fetch_2[14:0] & (ring_size[14:0] - 15'd1);
+    assign to_end = ring_size - {1'b0, ring_slot};
+    assign posted = producer_2 - fetch_2;
+    assign lead = release_2 - fetch_2;
+    assign behind = fetch_2 - release_2;
+    assign limit_next = !lead[15] ? 3'd4 : behind > 16'd4 ? 3'd0 : 3'd4 - behind[2:0];
+
+    // Stage 3: read size and address
+    logic [8:0]  queue_3;
+    logic [15:0] release_3;
+    logic [15:0] fetch_3;
+    logic        touched_3;
+    logic [15:0] context_3;
+    logic [14:0] address_low_3;
+    logic        address_carry_3;
+    logic [26:0] address_high_3;
+    logic [26:0] address_high_next_3;
+    logic [2:0]  posted_3;
+    logic        posted_small_3;
+    logic [2:0]  to_end_3;
+    logic [2:0]  released_3;
+    logic [2:0]  limit_3;
+    logic        release_hit_3;
+    logic        touch_hit_3;
+
+    assign release_hit_3 = release_valid && release_queue == queue_3;
+    assign touch_hit_3 = touch_valid && touch_queue == queue_3;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_3 <= 1'b0;
+        end else begin
+            valid_3 <= s2_leave || valid_3 && !s3_leave;
+        end
+    end
+
+    logic stage_3_clk;
+
+    clock_gate u_stage_3_gate (
+        .clk       (clk),
+        .enable    (s2_leave),
+        .scan_en   (scan_en),
+        .gated_clk (stage_3_clk)
+    );
+
+    always_ff @(posedge stage_3_clk) begin
+        queue_3 <= queue_2;
+        fetch_3 <= fetch_2;
+        context_3 <= context_2;
+        {address_carry_3, address_low_3} <= {1'b0, base_2[14:0]} + {1'b0, ring_slot};
+        address_high_3 <= base_2[41:15];
+        address_high_next_3 <= base_2[41:15] + 27'd1;
+        posted_3 <= saturate_4(posted);
+        posted_small_3 <= posted <= 16'd4;
+        to_end_3 <= saturate_4(to_end);
+        released_3 <= lead[15] ? 3'd0 : saturate_4(lead);
+        limit_3 <= limit_next;
+    end
+
+    always_ff @(posedge clk) begin
+        if (s2_leave) begin
+            release_3 <= release_hit_2 ? release_index : release_2;
+            touched_3 <= touched_2 || touch_hit_2;
+        end else begin
+            if (release_hit_3) begin
+                release_3 <= release_index;
+            end
+            if (touch_hit_3) begin
+                touched_3 <= 1'b1;
+            end
+        end
+    end
+
+    // Size the read within the held limit and the free slots
+    logic [6:0] promised_slots;
+    logic [5:0] promised_held;
+    logic [2:0] count_raw;
+    logic [2:0] released_count;
+    logic [2:0] held_raw;
+    logic [7:0] held_room;
+    logic [2:0] held_count_next;
+    logic [2:0] count;
+    logic       capped;
+    logic [7:0] free_slots;
+    logic       slots_ok;
+    logic       valid_4;
+    logic       s3_idle;
+    logic       head_refused;
+    logic       s3_to_4;
+
+    // Room for held descriptors and free slots, registered and capped at one
+    // read. They lag a cycle, which is safe because stage 4 stays full for the
+    // cycle after each read is sized.
+    logic [2:0] held_room_read;
+    logic [2:0] free_slots_read;
+
+    assign held_room = 8'(HELD_LIMIT) - {2'd0, held_count} - {2'd0, promised_held};
+    assign free_slots = 8'd64 - {1'b0, valid_count} - {1'b0, promised_slots};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            held_room_read <= '0;
+            free_slots_read <= '0;
+        end else begin
+            held_room_read <= held_room[7] ? 3'd0 : held_room > 8'd4 ? 3'd4 : held_room[2:0];
+            free_slots_read <= free_slots[7] ? 3'd0 : free_slots > 8'd4 ? 3'd4 : free_slots[2:0];
+        end
+    end
+
+    assign count_raw = minimum(minimum(posted_3, to_end_3), limit_3);
+    assign released_count = minimum(released_3, count_raw);
+    assign held_raw = count_raw - released_count;
+    assign held_count_next = minimum(held_raw, held_room_read);
+    assign count = released_count + held_count_next;
+    assign capped = held_count_next != held_raw;
+    assign slots_ok = free_slots_read >= count;
+
+    // A refusal at the head of the result queue reports first
+    assign s3_idle = valid_3 && count == 3'd0 && !head_refused;
+    assign s3_to_4 = valid_3 && count != 3'd0 && slots_ok && !valid_4;
+    assign s3_leave = s3_idle || s3_to_4;
+
+
+    // Stage 4: lookup request
+    logic [8:0]  queue_4;
+    logic [15:0] release_4;
+    logic [15:0] fetch_4;
+    logic        touched_4;
+    logic [15:0] context_4;
+    logic [41:0] address_4;
+    logic [2:0]  count_4;
+    logic [2:0]  held_4;
+    logic        drained_4;
+    logic        release_hit_4;
+    logic        touch_hit_4;
+    logic [2:0]  outstanding;
+    logic        lookup_taken;
+
+    assign release_hit_4 = release_valid && release_queue == queue_4;
+    assign touch_hit_4 = touch_valid && touch_queue == queue_4;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_4 <= 1'b0;
+        end else begin
+            valid_4 <= s3_to_4 || valid_4 && !lookup_taken;
+        end
+    end
+
+    logic stage_4_clk;
+
+    clock_gate u_stage_4_gate (
+        .clk       (clk),
+        .enable    (s3_to_4),
+        .scan_en   (scan_en),
+        .gated_clk (stage_4_clk)
+    );
+
+    always_ff @(posedge stage_4_clk) begin
+        queue_4 <= queue_3;
+        fetch_4 <= fetch_3;
+        context_4 <= context_3;
+        address_4 <= {address_carry_3 ? address_high_next_3 : address_high_3, address_low_3};
+        count_4 <= count;
+        held_4 <= held_count_next;
+        drained_4 <= posted_small_3 && count == posted_3;
+    end
+
+    always_ff @(posedge clk) begin
+        if (s3_to_4) begin
+            release_4 <= release_hit_3 ? release_index : release_3;
+            touched_4 <= touched_3 || touch_hit_3;
+        end else begin
+            if (release_hit_4) begin
+                release_4 <= release_index;
+            end
+            if (touch_hit_4) begin
+                touched_4 <= 1'b1;
+            end
+        end
+    end
+
+    // Once raised, the request stays up: only this stage fills the result queue
+    assign lookup_valid = valid_4 && outstanding != 3'd4;
+    assign lookup_taken = lookup_valid && lookup_ready;
+    assign lookup_context = context_4;
+    assign lookup_count = count_4;
+    assign lookup_held = held_4 != 3'd0;
+
+    // Outstanding lookups, oldest at the head
+    logic [8:0]  queue_f    [4];
+    logic [2:0]  first_held_f [4];
+    logic [15:0] fetch_f    [4];
+    logic [41:0] address_f  [4];
+    logic [2:0]  count_f    [4];
+    logic [2:0]  held_f     [4];
+    logic        drained_f  [4];
+    logic        touched_f  [4];
+    logic        woken_f    [4];
+    logic        answered_f [4];
+    logic        granted_f  [4];
+    logic [6:0]  entry_f    [4];
+    logic        filled_f   [4];
+    logic [1:0]  head;
+    logic [1:0]  tail;
+    logic [1:0]  answer;
+    logic        pop;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            head <= '0;
+            tail <= '0;
+            answer <= '0;
+            outstanding <= '0;
+        end else begin
+            if (lookup_taken) begin
+                tail <= tail + 2'd1;
+            end
+            if (pop) begin
+                head <= head + 2'd1;
+            end
+            if (lookup_done) begin
+                answer <= answer + 2'd1;
+            end
+            outstanding <= outstanding + {2'd0, lookup_taken} - {2'd0, pop};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < 4; e++) begin
+            if (release_valid && release_queue == queue_f[e]) begin
+                first_held_f[e] <= released_from(release_index, fetch_f[e]);
+            end
+            if (touch_valid && touch_queue == queue_f[e]) begin
+                touched_f[e] <= 1'b1;
+            end
+            if (ways_freed) begin
+                woken_f[e] <= 1'b1;
+            end
+            if (fill_done && entry_f[e] == fill_entry) begin
+                filled_f[e] <= 1'b1;
+            end
+        end
+
+        if (lookup_done) begin
+            answered_f[answer] <= 1'b1;
+            filled_f[answer] <= lookup_filled || fill_done && fill_entry == lookup_entry;
+        end
+
+        if (lookup_taken) begin
+            first_held_f[tail] <= release_hit_4 ? released_from(release_index, fetch_4) : released_from(release_4, fetch_4);
+            touched_f[tail] <= touched_4 || touch_hit_4;
+            woken_f[tail] <= ways_freed;
+            answered_f[tail] <= 1'b0;
+        end
+    end
+
+    // Fields written once per entry load through clock gates
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+        logic        push_clk;
+        logic        answer_clk;
+        logic [8:0]  queue_q;
+        logic [15:0] fetch_q;
+        logic [41:0] address_q;
+        logic [2:0]  count_q;
+        logic [2:0]  held_q;
+        logic        drained_q;
+        logic        granted_q;
+        logic [6:0]  entry_q;
+
+        clock_gate u_push_gate (
+            .clk       (clk),
+            .enable    (lookup_taken && tail == e[1:0]),
+            .scan_en   (scan_en),
+            .gated_clk (push_clk)
+        );
+
+        clock_gate u_answer_gate (
+            .clk       (clk),
+            .enable    (lookup_done && answer == e[1:0]),
+            .scan_en   (scan_en),
+            .gated_clk (answer_clk)
+        );
+
+        always_ff @(posedge push_clk) begin
+            queue_q <= queue_4;
+            fetch_q <= fetch_4;
+            address_q <= address_4;
+            count_q <= count_4;
+            held_q <= held_4;
+            drained_q <= drained_4;
+        end
+
+        always_ff @(posedge answer_clk) begin
+            granted_q <= lookup_granted;
+            entry_q <= lookup_entry;
+        end
+
+        assign queue_f[e] = queue_q;
+        assign fetch_f[e] = fetch_q;
+        assign address_f[e] = address_q;
+        assign count_f[e] = count_q;
+        assign held_f[e] = held_q;
+        assign drained_f[e] = drained_q;
+        assign granted_f[e] = granted_q;
+        assign entry_f[e] = entry_q;
+    end
+
+    // Free slot candidate, found one cycle ahead. Both outcomes of this
+    // cycle's allocation are searched, and the allocation picks one at the end.
+    logic [63:0] tag_busy;
+    logic [63:0] open_now;
+    logic [63:0] open_after;
+    logic        candidate_valid;
+    logic [5:0]  candidate;
+    logic        candidate_next_valid;
+    logic [5:0]  candidate_next;
+    logic [5:0]  lowest_now;
+    logic [5:0]  lowest_after;
+
+    assign open_now = ~slot_valid & ~tag_busy;
+    assign open_after = open_now & ~(64'd1 << candidate);
+
+    always_comb begin
+        lowest_now = '0;
+        lowest_after = '0;
+        for (int s = 63; s >= 0; s--) begin
+            if (open_now[s]) begin
+                lowest_now = 6'(s);
+            end
+            if (open_after[s]) begin
+                lowest_after = 6'(s);
+            end
+        end
+    end
+
+    assign candidate_next = alloc_valid ? lowest_after : lowest_now;
+    assign candidate_next_valid = alloc_valid ? |open_after : |open_now;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            candidate_valid <= 1'b0;
+            candidate <= '0;
+        end else begin
+            candidate_valid <= candidate_next_valid;
+            candidate <= candidate_next;
+        end
+    end
+
+    // Allocate the head's slots one a cycle, then issue its read
+    logic        head_answered;
+    logic        head_granted;
+    logic [1:0]  step;
+    logic        last_step;
+    logic [5:0]  first_slot;
+    logic [1:0]  slot_index;
+    logic        request_valid;
+    logic [41:0] request_address;
+    logic [1:0]  request_count;
+    logic [5:0]  request_tag;
+
+    assign head_answered = outstanding != 3'd0 && answered_f[head];
+    assign head_refused = head_answered && !granted_f[head];
+    assign head_granted = head_answered && granted_f[head];
+    assign last_step = {1'b0, step} == count_f[head] - 3'd1;
+
+    assign commit_valid = head_granted && candidate_valid && step == 2'd0 && (!last_step || !request_valid);
+    assign alloc_valid = head_granted && candidate_valid && (step != 2'd0 || commit_ready) && (!last_step || !request_valid);
+    assign pop = head_refused || alloc_valid && last_step;
+
+    assign commit_queue = queue_f[head];
+    assign commit_fetch = fetch_f[head] + {13'd0, count_f[head]};
+    assign commit_drained = drained_f[head] && !touched_f[head];
+
+    // Give the pick back on a refusal or when there is nothing to read
+    assign finish_valid = head_refused || s3_idle;
+    assign finish_queue = head_refused ? queue_f[head] : queue_3;
+    assign finish_drained = !head_refused && !capped && !touched_3;
+    assign finish_block = head_refused && !woken_f[head];
+
+    // Mark a descriptor held when its index is at or beyond the release index.
+    // The buffer applies a release announced in this same cycle.
+    assign slot_index = fetch_f[head][1:0] + step;
+
+    assign alloc_slot = candidate;
+    assign alloc_queue = queue_f[head];
+    assign alloc_index = slot_index;
+    assign alloc_held = {1'b0, step} >= first_held_f[head];
+    assign alloc_entry = entry_f[head];
+    assign alloc_context_ready = filled_f[head] || fill_done && fill_entry == entry_f[head];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            step <= '0;
+        end else if (alloc_valid) begin
+            step <= last_step ? 2'd0 : step + 2'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (alloc_valid && step == 2'd0) begin
+            first_slot <= candidate;
+        end
+    end
+
+    // Track promised slots and held descriptors until the read is issued
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            promised_slots <= '0;
+            promised_held <= '0;
+        end else begin
+            promised_slots <= promised_slots + (s3_to_4 ? {4'd0, count} : 7'd0) - (pop ? {4'd0, count_f[head]} : 7'd0);
+            promised_held <= promised_held + (s3_to_4 ? {3'd0, held_count_next} : 6'd0) - (pop ? {3'd0, held_f[head]} : 6'd0);
+        end
+    end
+
+    // DMA request register
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            request_valid <= 1'b0;
+        end else if (alloc_valid && last_step) begin
+            request_valid <= 1'b1;
+        end else if (dma_req_ready) begin
+            request_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (alloc_valid && last_step) begin
+            request_address <= address_f[head];
+            request_count <= 2'(count_f[head] - 3'd1);
+            request_tag <= step == 2'd0 ? candidate : first_slot;
+        end
+    end
+
+    assign dma_req_valid = request_valid;
+    assign dma_req_addr = {16'd0, request_address, 6'd0};
+    assign dma_req_count = request_count;
+    assign dma_req_tag = request_tag;
+
+    // DMA response port register
+    logic         response_valid;
+    logic [255:0] response_data;
+    logic [5:0]   response_tag;
+    logic         response_last;
+    logic         response_error;
+
+    assign dma_rsp_ready = 1'b1;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            response_valid <= 1'b0;
+        end else begin
+            response_valid <= dma_rsp_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        response_data <= dma_rsp_data;
+        response_tag <= dma_rsp_tag;
+        response_last <= dma_rsp_last;
+        response_error <= dma_rsp_err;
+    end
+
+    // Walk the slots of the read: the tag is its first slot, the rest follow the links
+    logic       in_read;
+    logic [5:0] current_slot;
+    logic       current_beat;
+    logic [5:0] current_tag;
+    logic [5:0] read_tag;
+
+    assign write_valid = response_valid;
+    assign write_slot = in_read ? current_slot : response_tag;
+    assign write_beat = in_read && current_beat;
+    assign write_data = response_data;
+    assign write_error = response_error;
+    assign read_tag = in_read ? current_tag : response_tag;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            in_read <= 1'b0;
+        end else if (response_valid) begin
+            in_read <= !response_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (response_valid) begin
+            current_tag <= read_tag;
+            current_slot <= write_beat ? write_next_slot : write_slot;
+            current_beat <= !write_beat;
+        end
+    end
+
+    assign done_valid = response_valid && response_last;
+    assign done_queue = write_queue;
+
+    // A tag stays busy from the request to the last beat of its read
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tag_busy <= '0;
+        end else begin
+            tag_busy <= (tag_busy | (alloc_valid && step == 2'd0 ? 64'd1 << candidate : 64'd0))
+                      & ~(done_valid ? 64'd1 << read_tag : 64'd0);
+        end
+    end
+
+endmodule

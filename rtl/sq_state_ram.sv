@@ -1,0 +1,21 @@
+// Send-queue state memory
+
+module sq_state_ram (
+    input  logic        clk,
+    input  logic        select,
+    input  logic        write,
+    input  logic [7:0]  address,
+    input  logic [63:0] write_data,
+    output logic [63:0] read_data
+);
+
+    fakeram_256x64 u_macro (
+        .clk     (clk),
+        .ce_in   (select),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule
