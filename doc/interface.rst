@@ -125,8 +125,12 @@ above ``NUM_QUEUES`` is dropped.
      - 1
      - The queue stops prefetching, and its release index is set to its producer index
 
-A write-queue packet is dropped while the queue is enabled or has a read in flight. After reset every queue
-is disabled with all indices at zero, its state word is unknown until written, and the context base is zero.
+A write-queue packet is dropped while the queue is enabled. Reads that a queue issued before a write-queue
+packet are not affected, and their descriptors leave with the ring index and destination that they were
+fetched with. A write-queue packet that arrives within 16 core cycles of the disable of its queue may find a
+read still being issued, and is then dropped whole. After reset every queue is disabled with all indices at
+zero, its state word is unknown until written, and the context base is zero. The queue field of a
+set-context-base header is ignored.
 
 .. list-table:: Queue state word
    :header-rows: 1
@@ -211,9 +215,10 @@ of a descriptor holds its bytes 0 to 31 (byte ``n`` in bits ``8n+7:8n``) and bea
 beats of one read are contiguous, but reads may complete in any order. A descriptor with ``dma_rsp_err`` on
 either beat is still dispatched, with its error bit set.
 
-The engine has at most 64 reads in flight and at most 64 descriptors buffered. It fetches at most four
-descriptors beyond a queue's release index, and it holds at most 32 held descriptors in all. Every queue has
-at most one read in flight. Among queues with work, prefetching is round-robin.
+The engine has at most 64 reads in flight and at most 64 descriptors buffered, and up to four more may be
+on their way from the buffer to the port. It fetches at most four descriptors beyond a queue's release index,
+and it holds at most 32 held descriptors in all. One queue may have many reads in flight, so a single queue
+alone can reach the full rate. Among queues with work, prefetching is round-robin.
 
 Context port
 ------------
@@ -371,8 +376,8 @@ Where requests meet
      - The prefetch uses the old indices, and the doorbell's descriptors are fetched by a later read
    * - Release and a read of held descriptors in flight
      - The descriptors leave when they arrive, since the release index is compared as they are buffered
-   * - Two reads of one queue
-     - Never in flight together
+   * - Two reads of one queue in flight
+     - Their descriptors leave in ring order whatever the order of the responses
    * - Dispatch and completion on one destination in one cycle
      - Both take effect. The new descriptor joins the list behind any that remain
    * - Lookup of a context whose fill is in flight
@@ -407,7 +412,9 @@ Reset of one domain
      - Effect
    * - ``rst_n`` alone
      - Clears every queue, the context base, the cache, the pending table and the descriptor buffer. The
-       doorbell FIFO is emptied. ``db_ready`` stays low until the core reset has ended in the host domain.
+       doorbell FIFO is emptied. ``db_ready`` is low from the eighth ``host_clk`` edge after ``rst_n`` falls
+       until the core reset has ended in the host domain, and a word offered then is taken within 12
+       ``host_clk`` edges after ``rst_n`` rises.
        Requests issued before the reset are never answered after it, so the DMA, context and transport
        sides must be reset with the core
    * - ``host_rst_n`` alone

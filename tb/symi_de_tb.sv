@@ -1,0 +1,2253 @@
+// Symi-DE top-level testbench
+
+module symi_de_tb;
+
+  // sizes and address plan
+  localparam int NUM_QUEUES = 384;
+  localparam int QUEUE_SPACE = 512;
+  localparam int CONTEXTS = 65536;
+  localparam logic [63:0] RING_REGION = 64'h0000_1000_0000_0000;
+  localparam logic [63:0] CONTEXT_BASE_A = 64'h0000_0000_4000_0000;
+  localparam logic [63:0] CONTEXT_BASE_B = 64'h0000_0000_7000_0000;
+  localparam longint WATCHDOG_CYCLES = 100000;
+  localparam int CONFIG_WORDS = 2048;
+
+  // buffer limits at the ports
+  // A descriptor leaves the buffer when it is dispatched, so up to four more may sit between the buffer and the port.
+  localparam int BUFFER_SLOTS = 64;
+  localparam int OUTPUT_PIPELINE = 4;
+  localparam int HELD_SLOTS = 32;
+  localparam int WAYS = 4;
+  localparam int WRITE_AFTER_DISABLE = 24;
+
+  // packet opcodes
+  localparam int OP_DOORBELL = 1;
+  localparam int OP_CONTEXT_BASE = 2;
+  localparam int OP_WRITE_QUEUE = 3;
+  localparam int OP_ENABLE = 4;
+  localparam int OP_DISABLE = 5;
+
+  // how the mirror treats a write-queue packet
+  localparam logic [1:0] NOTE_RULE = 2'd0;
+  localparam logic [1:0] NOTE_DROP = 2'd1;
+  localparam logic [1:0] NOTE_APPLY = 2'd2;
+
+  // clocks and resets
+  real clk_period = 1.149;
+  real host_stretch = 0.0;
+  logic clk = 1'b0;
+  logic host_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic host_rst_n = 1'b0;
+
+  // doorbell stream
+  logic db_valid = 1'b0;
+  logic db_ready;
+  logic [63:0] db_data = 64'd0;
+  logic db_last = 1'b0;
+
+  // DMA read port
+  logic dma_req_valid;
+  logic dma_req_ready = 1'b0;
+  logic [63:0] dma_req_addr;
+  logic [1:0] dma_req_count;
+  logic [5:0] dma_req_tag;
+  logic dma_rsp_valid = 1'b0;
+  logic dma_rsp_ready;
+  logic [255:0] dma_rsp_data = 256'd0;
+  logic [5:0] dma_rsp_tag = 6'd0;
+  logic dma_rsp_last = 1'b0;
+  logic dma_rsp_err = 1'b0;
+
+  // context port
+  logic ctx_req_valid;
+  logic ctx_req_ready = 1'b0;
+  logic ctx_req_write;
+  logic [63:0] ctx_req_addr;
+  logic [127:0] ctx_req_data;
+  logic ctx_rsp_valid = 1'b0;
+  logic ctx_rsp_ready;
+  logic [127:0] ctx_rsp_data = 128'd0;
+
+  // descriptor output and completions
+  logic tx_desc_valid;
+  logic tx_desc_ready = 1'b0;
+  logic [255:0] tx_desc_data;
+  logic tx_desc_last;
+  logic tx_cpl_valid = 1'b0;
+  logic tx_cpl_ready;
+  logic [63:0] tx_cpl_data = 64'd0;
+
+  logic [15:0] scan_out;
+
+  symi_de dut (
+    .clk           (clk),
+    .host_clk      (host_clk),
+    .rst_n         (rst_n),
+    .host_rst_n    (host_rst_n),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (16'd0),
+    .scan_out      (scan_out),
+    .db_valid      (db_valid),
+    .db_ready      (db_ready),
+    .db_data       (db_data),
+    .db_last       (db_last),
+    .dma_req_valid (dma_req_valid),
+    .dma_req_ready (dma_req_ready),
+    .dma_req_addr  (dma_req_addr),
+    .dma_req_count (dma_req_count),
+    .dma_req_tag   (dma_req_tag),
+    .dma_rsp_valid (dma_rsp_valid),
+    .dma_rsp_ready (dma_rsp_ready),
+    .dma_rsp_data  (dma_rsp_data),
+    .dma_rsp_tag   (dma_rsp_tag),
+    .dma_rsp_last  (dma_rsp_last),
+    .dma_rsp_err   (dma_rsp_err),
+    .ctx_req_valid (ctx_req_valid),
+    .ctx_req_ready (ctx_req_ready),
+    .ctx_req_write (ctx_req_write),
+    .ctx_req_addr  (ctx_req_addr),
+    .ctx_req_data  (ctx_req_data),
+    .ctx_rsp_valid (ctx_rsp_valid),
+    .ctx_rsp_ready (ctx_rsp_ready),
+    .ctx_rsp_data  (ctx_rsp_data),
+    .tx_desc_valid (tx_desc_valid),
+    .tx_desc_ready (tx_desc_ready),
+    .tx_desc_data  (tx_desc_data),
+    .tx_desc_last  (tx_desc_last),
+    .tx_cpl_valid  (tx_cpl_valid),
+    .tx_cpl_ready  (tx_cpl_ready),
+    .tx_cpl_data   (tx_cpl_data)
+  );
+
+  // core clock from +period_ns
+  // Split the period into two whole picoseconds, so that 1.149 ns does not round to 1.150 ns.
+  real clk_low_half;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.149;
+    clk_low_half = $floor(clk_period * 500.0) / 1000.0;
+    forever begin
+      #(clk_low_half);
+      clk = 1'b1;
+      #(clk_period - clk_low_half);
+      clk = 1'b0;
+    end
+  end
+
+  // host clock, 2.0 ns, with a stretchable low phase to move its phase
+  initial begin
+    #0.37;
+    forever begin
+      host_clk = 1'b1;
+      #1.0;
+      host_clk = 1'b0;
+      #(1.0 + host_stretch);
+      host_stretch = 0.0;
+    end
+  end
+
+  // run state
+  string test_name = "workload";
+  bit failed = 1'b0;
+  longint cycle = 0;
+  longint host_cycle = 0;
+
+  // stimulus knobs
+  int rt_min = 20;
+  int rt_max = 40;
+  int reorder_mode = 0;
+  int dma_ready_pct = 100;
+  int ctx_ready_pct = 100;
+  int tx_ready_pct = 100;
+  int db_gap_pct = 0;
+  int ctx_latency = 20;
+  int cpl_min = 10;
+  int cpl_max = 40;
+  int err_pct = 0;
+
+  // random numbers, independent of the simulator's seed
+  logic [63:0] rng_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic logic [63:0] mix64(logic [63:0] value);
+    logic [63:0] z;
+    z = value;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  function automatic logic [31:0] random32();
+    logic [63:0] value;
+    rng_state = rng_state + 64'h9E37_79B9_7F4A_7C15;
+    value = mix64(rng_state);
+    return value[31:0];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    logic [31:0] span;
+    if (high <= low)
+      return low;
+    span = 32'(high - low + 1);
+    return low + int'(random32() % span);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 32'd100) < percent;
+  endfunction
+
+  // host descriptor bytes, context words
+  function automatic logic [511:0] descriptor_bytes(int queue, logic [15:0] index, int epoch);
+    logic [511:0] value;
+    for (int word = 0; word < 8; word++)
+      value[word*64 +: 64] = mix64({8'(word), 8'(epoch), 16'(queue), index, 16'hC0DE} + 64'h1234_5678_9ABC_DEF1);
+    return value;
+  endfunction
+
+  function automatic logic [103:0] destination_fields(int ctx);
+    logic [63:0] low;
+    logic [63:0] high;
+    low = mix64({32'h0DE5_7000, 32'(ctx)});
+    high = mix64({32'h0DE5_7001, 32'(ctx)});
+    return {high[39:0], low};
+  endfunction
+
+  // Some contexts start a few numbers short of the 24-bit wrap to exercise it.
+  function automatic logic [23:0] first_sequence(int ctx, logic [63:0] base);
+    logic [63:0] value;
+    value = mix64(base ^ 64'(ctx) ^ 64'h5EC0_0000_0000_0000);
+    if (ctx % 5 == 0)
+      return {20'hFFFFF, value[3:0]};
+    return value[23:0];
+  endfunction
+
+  function automatic logic [63:0] ring_base(int queue, int epoch);
+    return RING_REGION + (64'(epoch) << 30) + (64'(queue) << 21);
+  endfunction
+
+  // one fetched descriptor, from its DMA request until it leaves
+  typedef struct packed {
+    logic        first_beat;
+    logic        arrived;
+    logic [3:0]  epoch;
+    logic [15:0] dest;
+    logic [15:0] index;
+  } fetched_t;
+
+  // queue state as the packets sent so far define it
+  bit          q_configured [QUEUE_SPACE];
+  bit          q_enabled [QUEUE_SPACE];
+  logic [63:0] q_base [QUEUE_SPACE];
+  int          q_size [QUEUE_SPACE];
+  int          q_dest [QUEUE_SPACE];
+  int          q_epoch [QUEUE_SPACE];
+  logic [15:0] q_producer [QUEUE_SPACE];
+  logic [15:0] q_release [QUEUE_SPACE];
+  logic [15:0] q_fetch [QUEUE_SPACE];
+  logic [15:0] q_arrived [QUEUE_SPACE];
+  logic [15:0] q_out [QUEUE_SPACE];
+  int          q_reads [QUEUE_SPACE];
+  fetched_t    q_fetched [QUEUE_SPACE][$];
+  int          old_fetched = 0;
+  longint      q_disabled_at [QUEUE_SPACE];
+  logic [63:0] context_base_seen = 64'd0;
+  logic [63:0] sw_context_base = 64'd0;
+
+  // software side of each queue
+  logic [63:0] sw_base [QUEUE_SPACE];
+  int          sw_size [QUEUE_SPACE];
+  int          sw_epoch [QUEUE_SPACE];
+  int          sw_dest [QUEUE_SPACE];
+  logic [15:0] sw_producer [QUEUE_SPACE];
+  bit          sw_disable_sent [QUEUE_SPACE];
+  bit          dma_freeze [QUEUE_SPACE];
+
+  // memories of the neighbours
+  logic [511:0] host_memory [longint];
+  logic [127:0] context_memory [longint];
+  logic [1:0]   error_marks [longint];
+
+  // per-context checks
+  logic [23:0] expected_sequence [CONTEXTS];
+  bit          sequence_known [CONTEXTS];
+  bit          context_filled [CONTEXTS];
+  int          context_pending [CONTEXTS];
+  int          context_buffered [CONTEXTS];
+  longint      completion_last_due [CONTEXTS];
+  bit          completion_hold [CONTEXTS];
+  int          contexts_used [$];
+  bit          context_listed [CONTEXTS];
+  bit          context_resident [CONTEXTS];
+  bit          context_idle_seen [CONTEXTS];
+
+  // pending indices in use
+  bit pending_busy [256];
+  int pending_dest [256];
+  int pending_total = 0;
+
+  // totals
+  longint released_total = 0;
+  longint out_total = 0;
+  longint fetched_total = 0;
+  longint out_since_reset = 0;
+  int     live_peak = 0;
+  int     buffered_now = 0;
+  int     buffered_peak = 0;
+  int     held_peak = 0;
+  int     held_set_peak = 0;
+  longint same_queue_reorders = 0;
+  longint fills_total = 0;
+  longint writebacks_total = 0;
+  longint dropped_packets = 0;
+  int max_round_trip = 0;
+  longint round_trip_watch_after = 0;
+  longint max_completion_delay = 0;
+  real beat0_times [$];
+  longint fill_cycles [$];
+
+  // completion released a set time after a marked doorbell
+  int     cpl_release_delay = -1;
+  int     cpl_release_dest = 0;
+  longint cpl_release_at = 0;
+  longint cpl_accept_cycle = 0;
+  longint mark_beat_cycle = 0;
+
+  // latency probe
+  bit  mark_armed = 1'b0;
+  bit  mark_done = 1'b0;
+  real mark_time = 0.0;
+  int  latency_worst = 0;
+  int  latency_last = 0;
+
+  // fail with detail and end the run
+  function automatic void fail(input string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (test %s, %0.3f ns, core cycle %0d)", message, test_name, $realtime, cycle);
+      $finish;
+    end
+  endfunction
+
+  // reset monitors
+
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int host_low_edges = 0;
+  int host_high_edges = 0;
+  int core_low_host_edges = 0;
+  int core_high_host_edges = 0;
+  int host_rise_edges = 0;
+  int core_rise_host_edges = 0;
+  bit host_accept_awaited = 1'b0;
+  bit core_accept_awaited = 1'b0;
+  int host_accept_after_rise = -1;
+  int core_accept_after_rise = -1;
+
+  // The internal reset asserts by the third edge after the port falls, so outputs are judged from the
+  // fourth edge on, and up to the first edge after the port rises.
+  function automatic bit core_in_reset_window();
+    return (!rst_n && core_low_edges >= 4) || (rst_n && core_high_edges == 1 && core_low_edges >= 4);
+  endfunction
+
+  function automatic bit host_in_reset_window();
+    return (!host_rst_n && host_low_edges >= 4) || (host_rst_n && host_high_edges == 1 && host_low_edges >= 4);
+  endfunction
+
+  // db_ready must be low from the eighth host edge after rst_n falls, so it is judged at the ninth edge on.
+  function automatic bit core_reset_seen_by_host();
+    return (!rst_n && core_low_host_edges >= 9) || (rst_n && core_high_host_edges == 1 && core_low_host_edges >= 9);
+  endfunction
+
+  // doorbell stream driver and packet mirror
+
+  // word = {mark, note[1:0], last, data}
+  logic [67:0] db_queue [$];
+  logic [67:0] db_shown = 68'd0;
+  logic [63:0] packet_header = 64'd0;
+  logic [63:0] packet_second = 64'd0;
+  logic [1:0]  packet_note = 2'd0;
+  int          packet_words = 0;
+
+  function automatic int packet_length(int opcode);
+    case (opcode)
+      OP_DOORBELL, OP_ENABLE, OP_DISABLE: return 1;
+      OP_CONTEXT_BASE, OP_WRITE_QUEUE: return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit ahead16(logic [15:0] later, logic [15:0] earlier);
+    logic [15:0] gap;
+    gap = later - earlier;
+    return gap != 16'd0 && gap < 16'h8000;
+  endfunction
+
+  function automatic void release_to(int queue, logic [15:0] index);
+    logic [15:0] moved;
+    moved = index - q_release[queue];
+    if (moved != 16'd0 && moved < 16'h8000) begin
+      released_total += longint'(moved);
+      q_release[queue] = index;
+    end
+  endfunction
+
+  function automatic void apply_packet(logic [63:0] header, logic [63:0] second, int words, logic [1:0] note);
+    int opcode;
+    int queue;
+    logic [15:0] index;
+    logic [63:0] base;
+    int size_code;
+    opcode = int'(header[63:60]);
+    if (packet_length(opcode) == 0 || packet_length(opcode) != words) begin
+      dropped_packets++;
+      return;
+    end
+    if (opcode == OP_CONTEXT_BASE) begin
+      context_base_seen = {second[63:4], 4'd0};
+      return;
+    end
+    queue = int'(header[40:32]);
+    if (queue >= NUM_QUEUES) begin
+      dropped_packets++;
+      return;
+    end
+    case (opcode)
+      OP_DOORBELL: begin
+        index = header[15:0];
+        q_producer[queue] = index;
+        if (!header[56])
+          release_to(queue, index);
+        else if (16'(index - q_release[queue]) > 16'd15 && 16'(index - q_release[queue]) < 16'h8000)
+          release_to(queue, index - 16'd15);
+      end
+      OP_WRITE_QUEUE: begin
+        if (note == NOTE_DROP || (note == NOTE_RULE && q_enabled[queue])) begin
+          dropped_packets++;
+          return;
+        end
+        if (q_enabled[queue] || cycle - q_disabled_at[queue] < WRITE_AFTER_DISABLE)
+          fail($sformatf("bench sequence: write-queue to queue %0d while enabled (%0b) or %0d cycles after its disable", queue,
+                         q_enabled[queue], cycle - q_disabled_at[queue]));
+
+        // Reads in flight keep their ring index and destination, so their descriptors stay listed.
+        foreach (q_fetched[queue][position])
+          if (!ahead16(q_release[queue], q_fetched[queue][position].index) && q_fetched[queue][position].epoch == 4'(q_epoch[queue]))
+            fail($sformatf("bench sequence: write-queue to queue %0d with held descriptor %0d fetched", queue,
+                           q_fetched[queue][position].index));
+        old_fetched += q_fetched[queue].size();
+        if (ahead16(q_release[queue], q_fetch[queue]))
+          released_total -= longint'(16'(q_release[queue] - q_fetch[queue]));
+        base = {second[41:0], 6'd0};
+        size_code = int'(second[45:42]);
+        q_configured[queue] = 1'b1;
+        q_base[queue] = base;
+        q_size[queue] = 1 << (size_code == 0 ? 1 : size_code);
+        q_dest[queue] = int'(second[61:46]);
+        q_epoch[queue] = int'(base[33:30]);
+        q_producer[queue] = 16'd0;
+        q_release[queue] = 16'd0;
+        q_fetch[queue] = 16'd0;
+        q_arrived[queue] = 16'd0;
+        q_out[queue] = 16'd0;
+      end
+      OP_ENABLE: q_enabled[queue] = 1'b1;
+      OP_DISABLE: begin
+        if (q_enabled[queue])
+          q_disabled_at[queue] = cycle;
+        q_enabled[queue] = 1'b0;
+        release_to(queue, q_producer[queue]);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void mirror_word(logic [67:0] word);
+    if (packet_words == 0) begin
+      packet_header = word[63:0];
+      packet_note = word[66:65];
+    end else begin
+      packet_note |= word[66:65];
+      if (packet_words == 1)
+        packet_second = word[63:0];
+    end
+    packet_words++;
+    if (word[67]) begin
+      mark_time = $realtime;
+      mark_armed = 1'b1;
+      mark_done = 1'b0;
+      if (cpl_release_delay >= 0) begin
+        cpl_release_at = cycle + longint'(cpl_release_delay);
+        cpl_release_delay = -1;
+      end
+    end
+    if (word[64]) begin
+      apply_packet(packet_header, packet_second, packet_words, packet_note);
+      packet_words = 0;
+    end
+  endfunction
+
+  always @(posedge host_clk) begin
+    host_cycle = host_cycle + 1;
+
+    // track both resets in host edges
+    if (!host_rst_n) begin
+      host_low_edges++;
+      host_high_edges = 0;
+      packet_words = 0;
+    end else begin
+      host_high_edges++;
+      if (host_high_edges > 1)
+        host_low_edges = 0;
+    end
+    if (!rst_n) begin
+      core_low_host_edges++;
+      core_high_host_edges = 0;
+    end else begin
+      core_high_host_edges++;
+      if (core_high_host_edges > 1)
+        core_low_host_edges = 0;
+    end
+
+    // count host edges since each reset rose, for the first word taken after it
+    if (!host_rst_n) begin
+      host_rise_edges = 0;
+      host_accept_awaited = 1'b1;
+      host_accept_after_rise = -1;
+    end else begin
+      host_rise_edges++;
+    end
+    if (!rst_n) begin
+      core_rise_host_edges = 0;
+      core_accept_awaited = 1'b1;
+      core_accept_after_rise = -1;
+    end else begin
+      core_rise_host_edges++;
+    end
+
+    // db_ready low while either reset is in effect
+    if (host_in_reset_window() && db_ready !== 1'b0)
+      fail("db_ready high while the host domain is in reset");
+    if (core_reset_seen_by_host() && db_ready !== 1'b0)
+      fail("db_ready high while the core reset is in effect");
+
+    // take an accepted word
+    if (db_valid && db_ready) begin
+      if (host_accept_awaited) begin
+        host_accept_after_rise = host_rise_edges;
+        host_accept_awaited = 1'b0;
+      end
+      if (core_accept_awaited) begin
+        core_accept_after_rise = core_rise_host_edges;
+        core_accept_awaited = 1'b0;
+      end
+      mirror_word(db_shown);
+      void'(db_queue.pop_front());
+    end
+
+    // present the next word, with gaps only between words
+    if (db_queue.size() > 0 && (db_valid && !db_ready || !(db_gap_pct > 0 && chance(db_gap_pct)))) begin
+      db_shown = db_queue[0];
+      db_valid <= 1'b1;
+      db_data <= db_shown[63:0];
+      db_last <= db_shown[64];
+    end else begin
+      db_valid <= 1'b0;
+      db_data <= {random32(), random32()};
+      db_last <= random32() % 2 == 0;
+    end
+  end
+
+  // core-side neighbours and scoreboard
+
+  // DMA reads by tag
+  bit          read_live [64];
+  int          read_queue [64];
+  logic [15:0] read_index [64];
+  int          read_count [64];
+  logic [63:0] read_address [64];
+  int          read_epoch [64];
+  longint      read_issued [64];
+  longint      read_first_due [64];
+  bit          read_frozen [64];
+  int          live_reads = 0;
+  int          response_tag = -1;
+  int          response_beat = 0;
+
+  // context fill in flight
+  bit          fill_busy = 1'b0;
+  bit          fill_showing = 1'b0;
+  longint      fill_due = 0;
+  int          fill_ctx = 0;
+  logic [127:0] fill_data = 128'd0;
+
+  // descriptor output
+  bit          tx_second = 1'b0;
+  logic [255:0] tx_beat0 = 256'd0;
+
+  // completions waiting: {bogus, due[47:0], index[7:0], dest[15:0]}
+  logic [72:0] completion_list [$];
+  logic [72:0] bogus_list [$];
+  bit          completion_showing = 1'b0;
+  logic [72:0] completion_shown = 73'd0;
+  int          completion_position = 0;
+  bit          completion_from_bogus = 1'b0;
+
+  function automatic logic [63:0] context_word_address(logic [63:0] base, int ctx);
+    return base + (64'(ctx) << 4);
+  endfunction
+
+  function automatic logic [127:0] context_read(logic [63:0] address);
+    if (context_memory.exists(address >> 4))
+      return context_memory[address >> 4];
+    return 128'd0;
+  endfunction
+
+  // Contexts are created in memory when a queue is bound to them, at the base in use.
+  function automatic void context_prepare(logic [63:0] base, int ctx);
+    logic [63:0] address;
+    address = context_word_address(base, ctx);
+    if (!context_memory.exists(address >> 4))
+      context_memory[address >> 4] = {destination_fields(ctx), first_sequence(ctx, base)};
+    if (!context_listed[ctx]) begin
+      context_listed[ctx] = 1'b1;
+      contexts_used.push_back(ctx);
+    end
+  endfunction
+
+  function automatic longint error_key(int queue, logic [15:0] index, int epoch);
+    return (longint'(epoch) << 32) | (longint'(queue) << 16) | longint'(index);
+  endfunction
+
+  // held descriptors that have arrived and not left
+  function automatic int held_buffered_total();
+    int total;
+    total = 0;
+    for (int queue = 0; queue < QUEUE_SPACE; queue++)
+      foreach (q_fetched[queue][position])
+        if (q_fetched[queue][position].first_beat && q_fetched[queue][position].epoch == 4'(q_epoch[queue]) &&
+            !ahead16(q_release[queue], q_fetched[queue][position].index))
+          total++;
+    return total;
+  endfunction
+
+  // Every context with a held descriptor fetched and not yet released marks its way held, and a held
+  // fetch never takes the last way of a set that is not marked, so at most three such contexts share a set.
+  function automatic int held_contexts_in_set(int set);
+    int listed [$];
+    int ctx;
+    bit seen;
+    for (int queue = 0; queue < QUEUE_SPACE; queue++)
+      foreach (q_fetched[queue][position]) begin
+        ctx = int'(q_fetched[queue][position].dest);
+        if (ctx % 32 == set && q_fetched[queue][position].epoch == 4'(q_epoch[queue]) &&
+            !ahead16(q_release[queue], q_fetched[queue][position].index)) begin
+          seen = 1'b0;
+          foreach (listed[number])
+            if (listed[number] == ctx)
+              seen = 1'b1;
+          if (!seen)
+            listed.push_back(ctx);
+        end
+      end
+    return listed.size();
+  endfunction
+
+  // hold back the responses of reads in flight
+  function automatic void freeze_reads(int queue);
+    for (int tag = 0; tag < 64; tag++)
+      if (read_live[tag] && read_queue[tag] == queue)
+        read_frozen[tag] = 1'b1;
+  endfunction
+
+  function automatic void thaw_reads();
+    for (int tag = 0; tag < 64; tag++)
+      read_frozen[tag] = 1'b0;
+  endfunction
+
+  // forget everything the core held
+  function automatic void core_models_reset();
+    thaw_reads();
+    for (int tag = 0; tag < 64; tag++)
+      read_live[tag] = 1'b0;
+    live_reads = 0;
+    response_tag = -1;
+    fill_busy = 1'b0;
+    fill_showing = 1'b0;
+    tx_second = 1'b0;
+    completion_list.delete();
+    bogus_list.delete();
+    completion_showing = 1'b0;
+    for (int index = 0; index < 256; index++)
+      pending_busy[index] = 1'b0;
+    pending_total = 0;
+    for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+      sequence_known[ctx] = 1'b0;
+      context_filled[ctx] = 1'b0;
+      context_resident[ctx] = 1'b0;
+      context_idle_seen[ctx] = 1'b1;
+      context_pending[ctx] = 0;
+      context_buffered[ctx] = 0;
+      completion_last_due[ctx] = 0;
+    end
+    for (int queue = 0; queue < QUEUE_SPACE; queue++) begin
+      q_configured[queue] = 1'b0;
+      q_enabled[queue] = 1'b0;
+      q_producer[queue] = 16'd0;
+      q_release[queue] = 16'd0;
+      q_fetch[queue] = 16'd0;
+      q_arrived[queue] = 16'd0;
+      q_out[queue] = 16'd0;
+      q_reads[queue] = 0;
+      q_fetched[queue].delete();
+      q_disabled_at[queue] = cycle;
+    end
+    old_fetched = 0;
+    error_marks.delete();
+    released_total = out_total;
+    context_base_seen = 64'd0;
+    out_since_reset = 0;
+    buffered_now = 0;
+    mark_armed = 1'b0;
+  endfunction
+
+  // DMA request checks
+  function automatic void dma_request();
+    int queue;
+    int count;
+    int slot;
+    int tag;
+    int ctx;
+    int round_trip;
+    int held_contexts;
+    logic [15:0] available;
+    logic [15:0] beyond;
+    fetched_t entry;
+    tag = int'(dma_req_tag);
+    count = int'(dma_req_count) + 1;
+    queue = int'(dma_req_addr[29:21]);
+    if (dma_req_addr[5:0] != 6'd0)
+      fail($sformatf("DMA address %h not 64-byte aligned", dma_req_addr));
+    if (!q_configured[queue] || dma_req_addr < q_base[queue] || dma_req_addr >= q_base[queue] + 64'(q_size[queue]) * 64)
+      fail($sformatf("DMA read at %h is in no configured ring", dma_req_addr));
+    if (read_live[tag])
+      fail($sformatf("DMA tag %0d reused while its read is in flight", tag));
+    if (live_reads >= 64)
+      fail("a 65th DMA read in flight");
+    if (!q_enabled[queue] && cycle - q_disabled_at[queue] > 64)
+      fail($sformatf("DMA read of queue %0d, disabled since cycle %0d", queue, q_disabled_at[queue]));
+    slot = int'((dma_req_addr - q_base[queue]) >> 6);
+    if (slot != int'(q_fetch[queue]) % q_size[queue])
+      fail($sformatf("queue %0d read starts at slot %0d, expected index %0d (slot %0d)", queue, slot,
+                     q_fetch[queue], int'(q_fetch[queue]) % q_size[queue]));
+    if (slot + count > q_size[queue])
+      fail($sformatf("queue %0d read of %0d at slot %0d crosses the ring end (%0d slots)", queue, count, slot, q_size[queue]));
+    available = q_producer[queue] - q_fetch[queue];
+    if (available >= 16'h8000 || int'(available) < count)
+      fail($sformatf("queue %0d read of %0d from index %0d passes the producer index %0d", queue, count, q_fetch[queue], q_producer[queue]));
+    beyond = q_fetch[queue] + 16'(count) - q_release[queue];
+    if (beyond < 16'h8000 && beyond > 16'd4)
+      fail($sformatf("queue %0d fetch reaches %0d beyond its release index %0d", queue, beyond, q_release[queue]));
+
+    // record the read and its descriptors
+    read_live[tag] = 1'b1;
+    read_queue[tag] = queue;
+    read_index[tag] = q_fetch[queue];
+    read_count[tag] = count;
+    read_address[tag] = dma_req_addr;
+    read_epoch[tag] = q_epoch[queue];
+    read_issued[tag] = cycle;
+    round_trip = random_range(rt_min, rt_max);
+    read_first_due[tag] = cycle + longint'(round_trip > 2 * count ? round_trip - 2 * count + 1 : 1);
+    live_reads++;
+    q_reads[queue]++;
+    if (live_reads > live_peak)
+      live_peak = live_reads;
+    ctx = q_dest[queue];
+    for (int number = 0; number < count; number++) begin
+      entry.first_beat = 1'b0;
+      entry.arrived = 1'b0;
+      entry.epoch = 4'(q_epoch[queue]);
+      entry.dest = 16'(ctx);
+      entry.index = q_fetch[queue] + 16'(number);
+      q_fetched[queue].push_back(entry);
+    end
+    q_fetch[queue] = q_fetch[queue] + 16'(count);
+    context_buffered[ctx] += count;
+    fetched_total += count;
+
+    // held ways of the set
+    if (beyond != 16'd0 && beyond < 16'h8000) begin
+      held_contexts = held_contexts_in_set(ctx % 32);
+      if (held_contexts > held_set_peak)
+        held_set_peak = held_contexts;
+      if (held_contexts >= WAYS)
+        fail($sformatf("held fetch of queue %0d for context %0d leaves %0d contexts of set %0d with held descriptors, every way",
+                       queue, ctx, held_contexts, ctx % 32));
+    end
+  endfunction
+
+  function automatic int fetched_position(int queue, int epoch, logic [15:0] index);
+    foreach (q_fetched[queue][position])
+      if (q_fetched[queue][position].index == index && q_fetched[queue][position].epoch == 4'(epoch))
+        return position;
+    return -1;
+  endfunction
+
+  // a descriptor beat taken from the response port
+  function automatic void descriptor_arrival(int tag, int beat);
+    int queue;
+    int position;
+    int held;
+    logic [15:0] index;
+    queue = read_queue[tag];
+    index = read_index[tag] + 16'(beat / 2);
+    position = fetched_position(queue, read_epoch[tag], index);
+    if (position < 0)
+      fail($sformatf("bench: queue %0d index %0d answered but not listed", queue, index));
+    if (beat % 2 == 0) begin
+      q_fetched[queue][position].first_beat = 1'b1;
+      buffered_now++;
+      if (buffered_now > buffered_peak)
+        buffered_peak = buffered_now;
+      if (buffered_now > BUFFER_SLOTS + OUTPUT_PIPELINE)
+        fail($sformatf("%0d descriptors arrived and not sent, over %0d buffered and %0d on the way out", buffered_now,
+                       BUFFER_SLOTS, OUTPUT_PIPELINE));
+      if (read_epoch[tag] == q_epoch[queue] && !ahead16(q_release[queue], index)) begin
+        held = held_buffered_total();
+        if (held > held_peak)
+          held_peak = held;
+        if (held > HELD_SLOTS)
+          fail($sformatf("%0d held descriptors arrived and not sent, over %0d", held, HELD_SLOTS));
+      end
+    end else begin
+      q_fetched[queue][position].arrived = 1'b1;
+      if (read_epoch[tag] == q_epoch[queue])
+        q_arrived[queue] = q_arrived[queue] + 16'd1;
+    end
+  endfunction
+
+  // DMA response beats
+  function automatic void dma_response();
+    int queue;
+    int descriptor;
+    logic [15:0] index;
+    logic [63:0] address;
+    logic [511:0] bytes;
+    logic [1:0] marks;
+    int best;
+    int candidates;
+
+    // account for a beat taken
+    if (response_tag >= 0 && dma_rsp_valid && dma_rsp_ready) begin
+      queue = read_queue[response_tag];
+      descriptor_arrival(response_tag, response_beat);
+      response_beat++;
+      if (response_beat == 2 * read_count[response_tag]) begin
+        if (out_total >= round_trip_watch_after && int'(cycle - read_issued[response_tag]) > max_round_trip)
+          max_round_trip = int'(cycle - read_issued[response_tag]);
+        for (int tag = 0; tag < 64; tag++)
+          if (read_live[tag] && tag != response_tag && read_queue[tag] == queue && read_issued[tag] < read_issued[response_tag]) begin
+            same_queue_reorders++;
+            break;
+          end
+        read_live[response_tag] = 1'b0;
+        q_reads[queue]--;
+        live_reads--;
+        response_tag = -1;
+      end
+    end
+
+    // pick the next read to answer
+    if (response_tag < 0) begin
+      best = -1;
+      candidates = 0;
+      for (int tag = 0; tag < 64; tag++)
+        if (read_live[tag] && read_first_due[tag] <= cycle && !dma_freeze[read_queue[tag]] && !read_frozen[tag]) begin
+          candidates++;
+          if (best < 0)
+            best = tag;
+          else if (reorder_mode == 0 && read_first_due[tag] < read_first_due[best])
+            best = tag;
+          else if (reorder_mode == 1 && random_range(1, candidates) == 1)
+            best = tag;
+          else if (reorder_mode == 2 && read_issued[tag] > read_issued[best])
+            best = tag;
+        end
+      if (best >= 0) begin
+        response_tag = best;
+        response_beat = 0;
+      end
+    end
+
+    // show the current beat
+    if (response_tag >= 0) begin
+      queue = read_queue[response_tag];
+      descriptor = response_beat / 2;
+      index = read_index[response_tag] + 16'(descriptor);
+      address = read_address[response_tag] + 64'(descriptor * 64);
+      if (!host_memory.exists(address >> 6))
+        fail($sformatf("DMA read of host memory %h that software never wrote", address));
+      bytes = host_memory[address >> 6];
+      marks = 2'd0;
+      if (error_marks.exists(error_key(queue, index, read_epoch[response_tag])))
+        marks = error_marks[error_key(queue, index, read_epoch[response_tag])];
+      dma_rsp_valid <= 1'b1;
+      dma_rsp_tag <= 6'(response_tag);
+      dma_rsp_data <= response_beat % 2 == 0 ? bytes[255:0] : bytes[511:256];
+      dma_rsp_last <= response_beat == 2 * read_count[response_tag] - 1;
+      dma_rsp_err <= marks[response_beat % 2];
+    end else begin
+      dma_rsp_valid <= 1'b0;
+      dma_rsp_tag <= 6'(random32());
+      dma_rsp_last <= 1'b0;
+      dma_rsp_err <= 1'b0;
+    end
+  endfunction
+
+  // context memory, in order
+  function automatic void context_port();
+    logic [63:0] offset;
+    int ctx;
+    logic [127:0] stored;
+    if (ctx_req_valid && ctx_req_ready) begin
+      offset = ctx_req_addr - context_base_seen;
+      if (ctx_req_addr[3:0] != 4'd0 || ctx_req_addr < context_base_seen || offset >= 64'(CONTEXTS) * 16)
+        fail($sformatf("context %s at %h is outside the table at base %h", ctx_req_write ? "writeback" : "fill",
+                       ctx_req_addr, context_base_seen));
+      ctx = int'(offset >> 4);
+      if (!context_memory.exists(ctx_req_addr >> 4))
+        fail($sformatf("context %s of %0d at %h, which software never set up", ctx_req_write ? "writeback" : "fill", ctx, ctx_req_addr));
+      stored = context_memory[ctx_req_addr >> 4];
+      if (ctx_req_write) begin
+        if (ctx_req_data[127:24] !== destination_fields(ctx))
+          fail($sformatf("writeback of context %0d changes its destination fields", ctx));
+        if (!sequence_known[ctx] || ctx_req_data[23:0] !== expected_sequence[ctx])
+          fail($sformatf("writeback of context %0d carries sequence %h, expected %h", ctx, ctx_req_data[23:0], expected_sequence[ctx]));
+        if (context_pending[ctx] != 0 || context_buffered[ctx] != 0)
+          fail($sformatf("context %0d written back with %0d uncompleted and %0d buffered descriptors", ctx,
+                         context_pending[ctx], context_buffered[ctx]));
+        context_memory[ctx_req_addr >> 4] = ctx_req_data;
+        context_resident[ctx] = 1'b0;
+        writebacks_total++;
+      end else begin
+        if (fill_busy)
+          fail("second context fill while one is in flight");
+        if (sequence_known[ctx] && stored[23:0] !== expected_sequence[ctx])
+          fail($sformatf("fill of context %0d reads sequence %h, expected %h (writeback missing)", ctx, stored[23:0], expected_sequence[ctx]));
+        if (context_pending[ctx] != 0)
+          fail($sformatf("fill of context %0d while %0d of its descriptors are uncompleted", ctx, context_pending[ctx]));
+        if (!context_idle_seen[ctx])
+          fail($sformatf("second fill of context %0d, whose earlier way has not been idle since its fill", ctx));
+        context_idle_seen[ctx] = 1'b0;
+        fill_busy = 1'b1;
+        context_resident[ctx] = 1'b1;
+        fill_ctx = ctx;
+        fill_data = stored;
+        fill_due = cycle + longint'(ctx_latency) - 1;
+        fills_total++;
+        fill_cycles.push_back(cycle);
+      end
+    end
+
+    // deliver the fill
+    if (fill_showing && ctx_rsp_valid && ctx_rsp_ready) begin
+      fill_showing = 1'b0;
+      fill_busy = 1'b0;
+      context_filled[fill_ctx] = 1'b1;
+      if (!sequence_known[fill_ctx]) begin
+        sequence_known[fill_ctx] = 1'b1;
+        expected_sequence[fill_ctx] = fill_data[23:0];
+      end
+    end
+    if (fill_busy && !fill_showing && cycle >= fill_due)
+      fill_showing = 1'b1;
+    ctx_rsp_valid <= fill_showing;
+    ctx_rsp_data <= fill_showing ? fill_data : {random32(), random32(), random32(), random32()};
+  endfunction
+
+  // one descriptor leaving
+  function automatic void descriptor_out(logic [255:0] beat0, logic [255:0] beat1);
+    int queue;
+    int ctx;
+    int pending;
+    int position;
+    int epoch;
+    bit epoch_seen [16];
+    logic [15:0] index;
+    logic [511:0] bytes;
+    logic expected_error;
+    longint due;
+    fetched_t entry;
+    queue = int'(beat0[56:48]);
+    ctx = int'(beat0[47:32]);
+    pending = int'(beat0[7:0]);
+    if (!q_configured[queue])
+      fail($sformatf("descriptor of unconfigured queue %0d", queue));
+    if (q_fetched[queue].size() == 0)
+      fail($sformatf("descriptor of queue %0d, which has nothing fetched", queue));
+
+    // Each ring generation leaves in ring order, so only the first listed descriptor of each may match.
+    position = 0;
+    for (int number = 0; number < 16; number++)
+      epoch_seen[number] = 1'b0;
+    foreach (q_fetched[queue][number]) begin
+      entry = q_fetched[queue][number];
+      if (!epoch_seen[entry.epoch]) begin
+        epoch_seen[entry.epoch] = 1'b1;
+        bytes = descriptor_bytes(queue, entry.index, int'(entry.epoch));
+        if (beat1 === bytes[511:256]) begin
+          position = number;
+          break;
+        end
+      end
+    end
+    entry = q_fetched[queue][position];
+    index = entry.index;
+    epoch = int'(entry.epoch);
+    if (epoch == q_epoch[queue] && !ahead16(q_release[queue], index))
+      fail($sformatf("queue %0d index %0d left before its release (release index %0d)", queue, index, q_release[queue]));
+    if (!entry.arrived)
+      fail($sformatf("queue %0d index %0d left before both its beats arrived", queue, index));
+    bytes = descriptor_bytes(queue, index, epoch);
+    if (beat1 !== bytes[511:256])
+      fail($sformatf("queue %0d index %0d beat 1 differs from host bytes 32-63 (out of ring order or altered): %h, expected %h", queue,
+                     index, beat1, bytes[511:256]));
+    if (beat0[255:168] !== bytes[255:168])
+      fail($sformatf("queue %0d index %0d beat 0 bytes 21-31 differ: %h, expected %h", queue, index, beat0[255:168], bytes[255:168]));
+    if (ctx != int'(entry.dest))
+      fail($sformatf("queue %0d index %0d names context %0d, expected %0d", queue, index, ctx, entry.dest));
+    if (beat0[63:58] != 6'd0)
+      fail($sformatf("queue %0d index %0d beat 0 bits 63:58 are %b", queue, index, beat0[63:58]));
+    if (beat0[167:64] !== destination_fields(ctx))
+      fail($sformatf("queue %0d index %0d destination fields %h, expected %h", queue, index, beat0[167:64], destination_fields(ctx)));
+    expected_error = 1'b0;
+    if (error_marks.exists(error_key(queue, index, epoch))) begin
+      expected_error = 1'b1;
+      error_marks.delete(error_key(queue, index, epoch));
+    end
+    if (beat0[57] !== expected_error)
+      fail($sformatf("queue %0d index %0d error bit %b, expected %b", queue, index, beat0[57], expected_error));
+    if (!context_filled[ctx] || !sequence_known[ctx])
+      fail($sformatf("queue %0d index %0d sent for context %0d before any fill of it", queue, index, ctx));
+    if (beat0[31:8] !== expected_sequence[ctx])
+      fail($sformatf("queue %0d index %0d context %0d sequence %h, expected %h", queue, index, ctx, beat0[31:8], expected_sequence[ctx]));
+    if (pending_busy[pending])
+      fail($sformatf("pending index %0d reused while uncompleted", pending));
+
+    // account
+    expected_sequence[ctx] = expected_sequence[ctx] + 24'd1;
+    pending_busy[pending] = 1'b1;
+    pending_dest[pending] = ctx;
+    pending_total++;
+    context_pending[ctx]++;
+    context_buffered[ctx]--;
+    q_fetched[queue].delete(position);
+    buffered_now--;
+    if (epoch == q_epoch[queue])
+      q_out[queue] = index + 16'd1;
+    else
+      old_fetched--;
+    out_total++;
+    out_since_reset++;
+
+    // schedule its completion, in order per destination
+    due = cycle + longint'(random_range(cpl_min, cpl_max));
+    if (due < completion_last_due[ctx])
+      due = completion_last_due[ctx];
+    completion_last_due[ctx] = due;
+    completion_list.push_back({1'b0, 48'(due), 8'(pending), 16'(ctx)});
+  endfunction
+
+  function automatic void descriptor_port();
+    if (tx_desc_valid && tx_desc_ready) begin
+      if (!tx_second) begin
+        if (tx_desc_last)
+          fail("first beat of a descriptor carries tx_desc_last");
+        tx_beat0 = tx_desc_data;
+        tx_second = 1'b1;
+        beat0_times.push_back($realtime);
+        if (mark_armed && !mark_done) begin
+          latency_last = int'($ceil(($realtime - mark_time) / clk_period - 0.0001));
+          mark_beat_cycle = cycle;
+          mark_done = 1'b1;
+          mark_armed = 1'b0;
+        end
+      end else begin
+        if (!tx_desc_last)
+          fail("second beat of a descriptor lacks tx_desc_last");
+        tx_second = 1'b0;
+        descriptor_out(tx_beat0, tx_desc_data);
+      end
+    end
+  endfunction
+
+  // transport engine completions
+  function automatic void completion_port();
+    int dest;
+    int index;
+    logic [72:0] entry;
+    logic [63:0] noise;
+    if (completion_showing && tx_cpl_valid && tx_cpl_ready) begin
+      completion_showing = 1'b0;
+      if (completion_from_bogus) begin
+        void'(bogus_list.pop_front());
+      end else begin
+        entry = completion_list[completion_position];
+        index = int'(entry[23:16]);
+        dest = int'(entry[15:0]);
+        if (cycle - longint'(entry[71:24]) > max_completion_delay)
+          max_completion_delay = cycle - longint'(entry[71:24]);
+        pending_busy[index] = 1'b0;
+        pending_total--;
+        context_pending[dest]--;
+        if (dest == cpl_release_dest && cpl_accept_cycle == 0)
+          cpl_accept_cycle = cycle;
+        if (context_pending[dest] == 0 && context_buffered[dest] == 0)
+          context_idle_seen[dest] = 1'b1;
+        completion_list.delete(completion_position);
+      end
+    end
+
+    // pick the next completion
+    if (!completion_showing) begin
+      if (bogus_list.size() > 0) begin
+        completion_showing = 1'b1;
+        completion_from_bogus = 1'b1;
+        completion_shown = bogus_list[0];
+      end else begin
+        for (int position = 0; position < completion_list.size(); position++) begin
+          entry = completion_list[position];
+          if (longint'(entry[71:24]) <= cycle && !completion_hold[int'(entry[15:0])]) begin
+            completion_showing = 1'b1;
+            completion_from_bogus = 1'b0;
+            completion_position = position;
+            completion_shown = entry;
+            break;
+          end
+        end
+      end
+    end
+    noise = {random32(), random32()};
+    tx_cpl_valid <= completion_showing;
+    tx_cpl_data <= {noise[63:8], completion_showing ? completion_shown[23:16] : noise[7:0]};
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (cycle > WATCHDOG_CYCLES)
+      fail($sformatf("watchdog: %0d core cycles without an end; %0d descriptors out, %0d reads in flight;%s", WATCHDOG_CYCLES,
+                     out_total, live_reads, lagging_queues()));
+
+    // track the core reset
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+      if (core_high_edges > 1)
+        core_low_edges = 0;
+    end
+    if (core_in_reset_window()) begin
+      if (dma_req_valid !== 1'b0 || dma_rsp_ready !== 1'b0 || ctx_req_valid !== 1'b0 || ctx_rsp_ready !== 1'b0 ||
+          tx_desc_valid !== 1'b0 || tx_cpl_ready !== 1'b0)
+        fail($sformatf("core port active during core reset: dma_req_valid %b dma_rsp_ready %b ctx_req_valid %b ctx_rsp_ready %b tx_desc_valid %b tx_cpl_ready %b",
+                       dma_req_valid, dma_rsp_ready, ctx_req_valid, ctx_rsp_ready, tx_desc_valid, tx_cpl_ready));
+    end
+
+    if (!rst_n) begin
+      // offer everything during the reset, none of which may be taken
+      if (core_low_edges == 1)
+        core_models_reset();
+      dma_req_ready <= 1'b1;
+      ctx_req_ready <= 1'b1;
+      tx_desc_ready <= 1'b1;
+      dma_rsp_valid <= core_low_edges >= 4;
+      ctx_rsp_valid <= core_low_edges >= 4;
+      tx_cpl_valid <= core_low_edges >= 4;
+      dma_rsp_data <= {8{random32()}};
+      tx_cpl_data <= {random32(), random32()};
+    end else begin
+      dma_response();
+      if (dma_req_valid && dma_req_ready)
+        dma_request();
+      context_port();
+      descriptor_port();
+      if (cpl_release_at > 0 && cycle >= cpl_release_at) begin
+        completion_hold[cpl_release_dest] = 1'b0;
+        cpl_release_at = 0;
+      end
+      completion_port();
+      dma_req_ready <= chance(dma_ready_pct);
+      ctx_req_ready <= chance(ctx_ready_pct);
+      tx_desc_ready <= chance(tx_ready_pct);
+    end
+  end
+
+  // software: packets, posting and waiting
+
+  task automatic send_word(logic [63:0] data, bit last, logic [1:0] note = NOTE_RULE, bit mark = 1'b0);
+    while (db_queue.size() >= 16)
+      @(posedge host_clk);
+    db_queue.push_back({mark, note, last, data});
+  endtask
+
+  function automatic logic [63:0] header(int opcode, int queue, bit hold, logic [15:0] index);
+    logic [63:0] word;
+    word = {random32(), random32()};
+    word[63:60] = 4'(opcode);
+    word[40:32] = 9'(queue);
+    if (opcode == OP_DOORBELL) begin
+      word[56] = hold;
+      word[15:0] = index;
+    end
+    return word;
+  endfunction
+
+  task automatic flush_stream();
+    while (db_queue.size() > 0 || db_valid)
+      @(posedge host_clk);
+    repeat (4) @(posedge host_clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // The queue field of this header is ignored, so it carries noise, past NUM_QUEUES every other time.
+  int base_packets = 0;
+
+  task automatic set_context_base(logic [63:0] base);
+    logic [63:0] word;
+    word = header(OP_CONTEXT_BASE, 0, 1'b0, 16'd0);
+    word[40:32] = base_packets % 2 == 0 ? 9'(random_range(NUM_QUEUES, QUEUE_SPACE - 1)) : 9'(random_range(1, NUM_QUEUES - 1));
+    base_packets++;
+    send_word(word, 1'b0);
+    send_word(base | 64'(random32() % 16), 1'b1);
+    sw_context_base = base;
+  endtask
+
+  // A write-queue packet near the disable of its queue may be dropped, so it waits until the disable is well past.
+  task automatic configure(int queue, int size_code, int dest);
+    if (sw_disable_sent[queue]) begin
+      flush_stream();
+      while (cycle - q_disabled_at[queue] < WRITE_AFTER_DISABLE)
+        @(posedge clk);
+      sw_disable_sent[queue] = 1'b0;
+    end
+    sw_epoch[queue] = (sw_epoch[queue] + 1) % 15;
+    sw_base[queue] = ring_base(queue, sw_epoch[queue]);
+    sw_size[queue] = 1 << (size_code == 0 ? 1 : size_code);
+    sw_dest[queue] = dest;
+    sw_producer[queue] = 16'd0;
+    context_prepare(sw_context_base, dest);
+    send_word(header(OP_WRITE_QUEUE, queue, 1'b0, 16'd0), 1'b0);
+    send_word({2'(random32()), 16'(dest), 4'(size_code), sw_base[queue][47:6]}, 1'b1, NOTE_APPLY);
+  endtask
+
+  task automatic enable_queue(int queue);
+    send_word(header(OP_ENABLE, queue, 1'b0, 16'd0), 1'b1);
+  endtask
+
+  task automatic disable_queue(int queue);
+    sw_disable_sent[queue] = 1'b1;
+    send_word(header(OP_DISABLE, queue, 1'b0, 16'd0), 1'b1);
+  endtask
+
+  function automatic int ring_space(int queue);
+    return sw_size[queue] - int'(16'(sw_producer[queue] - q_out[queue]));
+  endfunction
+
+  // write descriptors into the ring, then ring the doorbell
+  task automatic post(int queue, int count, bit hold, bit mark = 1'b0);
+    logic [15:0] index;
+    logic [63:0] address;
+    while (ring_space(queue) < count)
+      @(posedge host_clk);
+    for (int number = 0; number < count; number++) begin
+      index = sw_producer[queue] + 16'(number);
+      address = sw_base[queue] + 64'((int'(index) % sw_size[queue]) * 64);
+      host_memory[address >> 6] = descriptor_bytes(queue, index, sw_epoch[queue]);
+      if (err_pct > 0 && chance(err_pct))
+        error_marks[error_key(queue, index, sw_epoch[queue])] = 2'(random_range(1, 3));
+    end
+    sw_producer[queue] = sw_producer[queue] + 16'(count);
+    send_word(header(OP_DOORBELL, queue, hold, sw_producer[queue]), 1'b1, NOTE_RULE, mark);
+  endtask
+
+  task automatic release_queue(int queue, bit mark = 1'b0);
+    send_word(header(OP_DOORBELL, queue, 1'b0, sw_producer[queue]), 1'b1, NOTE_RULE, mark);
+  endtask
+
+  function automatic bit released_all_out();
+    if (old_fetched != 0)
+      return 1'b0;
+    for (int queue = 0; queue < QUEUE_SPACE; queue++)
+      if (q_configured[queue] && q_out[queue] != q_release[queue])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string lagging_queues();
+    string text;
+    int shown;
+    text = "";
+    shown = 0;
+    for (int queue = 0; queue < QUEUE_SPACE && shown < 4; queue++)
+      if (q_configured[queue] && q_out[queue] != q_release[queue]) begin
+        text = {text, $sformatf(" q%0d out %0d release %0d producer %0d fetch %0d arrived %0d enabled %0b;", queue, q_out[queue],
+                                q_release[queue], q_producer[queue], q_fetch[queue], q_arrived[queue], q_enabled[queue])};
+        shown++;
+      end
+    return text;
+  endfunction
+
+  // wait until every released descriptor has left and been completed
+  task automatic drain(string what, int limit);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    forever begin
+      @(posedge clk);
+      if (db_queue.size() == 0 && !db_valid && released_all_out() && completion_list.size() == 0 && bogus_list.size() == 0 &&
+          live_reads == 0 && !fill_busy && pending_total == 0 && !tx_second)
+        break;
+      if (cycle > deadline)
+        fail($sformatf("%s: not drained after %0d cycles; %0d reads in flight, %0d completions waiting, fill %0b;%s", what, limit,
+                       live_reads, completion_list.size(), fill_busy, lagging_queues()));
+    end
+  endtask
+
+  task automatic wait_released(string what, int limit);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    while (!(db_queue.size() == 0 && !db_valid && released_all_out())) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        fail($sformatf("%s: released descriptors still waiting after %0d cycles;%s", what, limit, lagging_queues()));
+    end
+  endtask
+
+  task automatic wait_delivered(int queue, int limit);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    while (q_arrived[queue] != sw_producer[queue] || db_queue.size() > 0) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        fail($sformatf("queue %0d: posted descriptors not fetched after %0d cycles (fetch %0d, arrived %0d, producer %0d)",
+                       queue, limit, q_fetch[queue], q_arrived[queue], sw_producer[queue]));
+    end
+  endtask
+
+  task automatic wait_reading(int queue, int limit);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    while (q_reads[queue] == 0) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        fail($sformatf("queue %0d: no DMA read within %0d cycles", queue, limit));
+    end
+  endtask
+
+  // keep a group of queues posted until each has sent its share
+  task automatic traffic(int first, int count, int per_queue, int batch_min, int batch_max);
+    int posted [QUEUE_SPACE];
+    int remaining;
+    int amount;
+    bit progress;
+    for (int queue = first; queue < first + count; queue++)
+      posted[queue] = 0;
+    remaining = count * per_queue;
+    while (remaining > 0) begin
+      progress = 1'b0;
+      for (int queue = first; queue < first + count; queue++) begin
+        amount = random_range(batch_min, batch_max);
+        if (amount > per_queue - posted[queue])
+          amount = per_queue - posted[queue];
+        if (amount > 0 && ring_space(queue) >= amount) begin
+          post(queue, amount, 1'b0);
+          posted[queue] += amount;
+          remaining -= amount;
+          progress = 1'b1;
+        end
+      end
+      if (!progress)
+        @(posedge host_clk);
+    end
+  endtask
+
+  // start every queue of a group with its ring and destination
+  task automatic bring_up(int first, int count, int size_code, int dest_first, int dest_step);
+    for (int queue = first; queue < first + count; queue++) begin
+      configure(queue, size_code, dest_first + (queue - first) * dest_step);
+      enable_queue(queue);
+    end
+    flush_stream();
+  endtask
+
+  task automatic reset_both();
+    rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    repeat (40) @(posedge host_clk);
+    #0.21;
+    rst_n = 1'b1;
+    #0.53;
+    host_rst_n = 1'b1;
+  endtask
+
+  // sustained rate over the middle half of the descriptors
+  function automatic real cycles_per_descriptor();
+    int first;
+    int last;
+    first = beat0_times.size() / 4;
+    last = (3 * beat0_times.size()) / 4;
+    if (last <= first)
+      return 0.0;
+    return (beat0_times[last] - beat0_times[first]) / clk_period / real'(last - first);
+  endfunction
+
+  // runs
+
+  // sustained rate, every queue active
+  // The rate needs the DMA response port busy in every cycle, so the host answers after a fixed 80 cycles.
+  task automatic run_workload();
+    rt_min = 80;
+    rt_max = 80;
+    round_trip_watch_after = NUM_QUEUES * 4;
+    cpl_min = 30;
+    cpl_max = 200;
+    ctx_latency = 20;
+    set_context_base(CONTEXT_BASE_A);
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      configure(queue, 4, 16'h0400 + queue % 64);
+      enable_queue(queue);
+    end
+    flush_stream();
+    $display("workload: %0d queues on 64 contexts, ring 16, DMA round trip %0d cycles", NUM_QUEUES, rt_min);
+    traffic(0, NUM_QUEUES, 16, 4, 4);
+    drain("workload", 30000);
+    $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor());
+  endtask
+
+  // sustained rate, one queue
+  task automatic run_one_queue();
+    rt_min = 80;
+    rt_max = 80;
+    cpl_min = 30;
+    cpl_max = 200;
+    ctx_latency = 20;
+    set_context_base(CONTEXT_BASE_A);
+    configure(0, 7, 16'h0400);
+    enable_queue(0);
+    flush_stream();
+    $display("one_queue: queue 0, ring 128, DMA round trip %0d cycles", rt_min);
+    traffic(0, 1, 400, 4, 4);
+    drain("one_queue", 30000);
+    $display("one_queue: at most %0d reads in flight, longest round trip %0d cycles", live_peak, max_round_trip);
+    $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor());
+    if (max_round_trip > 100)
+      fail($sformatf("bench: DMA round trip reached %0d cycles, over the 100 for which the rate is stated", max_round_trip));
+  endtask
+
+  // doorbell to first beat for a prefetched, held queue
+  task automatic run_latency();
+    int queue;
+    int count;
+    rt_min = 16;
+    rt_max = 40;
+    cpl_min = 8;
+    cpl_max = 40;
+    ctx_latency = 20;
+    set_context_base(CONTEXT_BASE_A);
+    for (queue = 0; queue < 8; queue++) begin
+      configure(queue, 6, 16'h0100 + queue * 37);
+      enable_queue(queue);
+      post(queue, 1, 1'b0);
+    end
+    drain("latency warm-up", 5000);
+    for (int trial = 0; trial < 64; trial++) begin
+      queue = trial % 8;
+      count = random_range(1, 4);
+      post(queue, count, 1'b1);
+      wait_delivered(queue, 2000);
+      wait_cycles(random_range(20, 40));
+
+      // move the host clock against the core clock
+      host_stretch = real'(random_range(0, 999)) / 1000.0 * clk_period;
+      repeat (2) @(posedge host_clk);
+      mark_done = 1'b0;
+      release_queue(queue, 1'b1);
+      for (int wait_count = 0; !mark_done; wait_count++) begin
+        @(posedge clk);
+        if (wait_count > 400)
+          fail($sformatf("queue %0d: no descriptor within 400 cycles of its release", queue));
+      end
+      if (latency_last > latency_worst)
+        latency_worst = latency_last;
+      drain("latency trial", 2000);
+    end
+    $display("latency: 64 releases, worst %0d core cycles", latency_worst);
+    $display("FIGURE doorbell_latency_cycles %0d", latency_worst);
+    if (latency_worst > 10)
+      fail($sformatf("doorbell to first beat took %0d core cycles, over 10", latency_worst));
+  endtask
+
+  // core reset alone in mid-traffic
+  task automatic run_core_reset();
+    int reads_at_reset;
+    rt_min = 20;
+    rt_max = 80;
+    cpl_min = 10;
+    cpl_max = 100;
+    tx_ready_pct = 50;
+    ctx_latency = 12;
+    set_context_base(CONTEXT_BASE_A);
+    for (int queue = 0; queue < 16; queue++) begin
+      configure(queue, 4, 16'h0200 + queue * 3);
+      enable_queue(queue);
+    end
+    flush_stream();
+    for (int queue = 0; queue < 16; queue++)
+      post(queue, 8, 1'b0);
+    flush_stream();
+    while (out_since_reset < 24)
+      @(posedge clk);
+    repeat (40) @(posedge host_clk);
+
+    // reset the core at an odd phase
+    reads_at_reset = live_reads;
+    #(real'(random_range(0, 999)) / 1000.0 * clk_period);
+    rst_n = 1'b0;
+    $display("core_reset: rst_n low after %0d descriptors, %0d reads in flight, fill %0b", out_total, reads_at_reset, fill_busy);
+    for (int queue = 0; queue < QUEUE_SPACE; queue++)
+      sw_producer[queue] = 16'd0;
+    sw_context_base = 64'd0;
+
+    // offer the first packet while db_ready is low
+    repeat (12) @(posedge host_clk);
+    configure(0, 4, 16'h0300);
+    repeat (28) @(posedge host_clk);
+    #(real'(random_range(0, 999)) / 1000.0);
+    rst_n = 1'b1;
+    flush_stream();
+    $display("core_reset: first packet after the reset taken on host edge %0d after rst_n rose", core_accept_after_rise);
+    if (core_accept_after_rise < 0 || core_accept_after_rise > 12)
+      fail($sformatf("packet offered during the core reset taken %0d host edges after it ended", core_accept_after_rise));
+
+    // queues come back disabled and the cache empty
+    post(0, 4, 1'b0);
+    send_word(header(OP_DOORBELL, 1, 1'b0, 16'd3), 1'b1);
+    flush_stream();
+    wait_cycles(200);
+    if (out_since_reset != 0 || live_reads != 0)
+      fail($sformatf("%0d descriptors and %0d reads after the reset from disabled queues", out_since_reset, live_reads));
+    enable_queue(0);
+    wait_released("queue 0 after the core reset", 3000);
+
+    // traffic on the default context base
+    tx_ready_pct = 100;
+    for (int queue = 1; queue < 16; queue++) begin
+      configure(queue, 4, 16'h0300 + queue * 3);
+      enable_queue(queue);
+    end
+    flush_stream();
+    traffic(0, 16, 12, 1, 4);
+    drain("core_reset", 20000);
+  endtask
+
+  // host reset alone in mid-traffic
+  task automatic run_host_reset();
+    longint out_at_reset;
+    logic [63:0] word;
+    rt_min = 20;
+    rt_max = 80;
+    cpl_min = 10;
+    cpl_max = 100;
+    tx_ready_pct = 30;
+    ctx_latency = 12;
+    set_context_base(CONTEXT_BASE_A);
+    for (int queue = 0; queue < 32; queue++) begin
+      configure(queue, 4, 16'h0180 + queue);
+      enable_queue(queue);
+    end
+    flush_stream();
+    for (int queue = 0; queue < 32; queue++)
+      post(queue, 8, 1'b0);
+    flush_stream();
+    while (out_since_reset < 16)
+      @(posedge clk);
+
+    // doorbells that change nothing, then half a packet
+    for (int number = 0; number < 30; number++)
+      release_queue(number % 32);
+    word = header(OP_CONTEXT_BASE, 0, 1'b0, 16'd0);
+    word[40:32] = 9'd0;
+    send_word(word, 1'b0);
+    while (db_queue.size() > 0)
+      @(posedge host_clk);
+    #(real'(random_range(0, 1999)) / 1000.0);
+    host_rst_n = 1'b0;
+    out_at_reset = out_total;
+    $display("host_reset: host_rst_n low after %0d descriptors, %0d reads in flight", out_total, live_reads);
+
+    // offer a doorbell through the reset
+    repeat (8) @(posedge host_clk);
+    post(5, 4, 1'b0);
+    repeat (32) @(posedge host_clk);
+    #(real'(random_range(0, 1999)) / 1000.0);
+    host_rst_n = 1'b1;
+    if (out_total == out_at_reset)
+      fail("no descriptor left during the host reset");
+    flush_stream();
+    $display("host_reset: %0d descriptors left during the reset; first word after it taken on host edge %0d",
+             out_total - out_at_reset, host_accept_after_rise);
+    if (host_accept_after_rise < 1 || host_accept_after_rise > 4)
+      fail($sformatf("word offered through the host reset taken %0d host edges after host_rst_n rose", host_accept_after_rise));
+
+    // core state kept: old queues go on, new contexts fill from the same base
+    tx_ready_pct = 100;
+    for (int queue = 32; queue < 48; queue++) begin
+      configure(queue, 4, 16'h0280 + queue);
+      enable_queue(queue);
+    end
+    flush_stream();
+    traffic(0, 48, 4, 1, 4);
+    drain("host_reset", 20000);
+  endtask
+
+  // release, then hold, while the read is in flight
+  task automatic run_release_hold();
+    int queue;
+    int first;
+    int second;
+    rt_min = 30;
+    rt_max = 60;
+    cpl_min = 10;
+    cpl_max = 50;
+    ctx_latency = 12;
+    set_context_base(CONTEXT_BASE_A);
+    for (queue = 0; queue < 8; queue++) begin
+      configure(queue, 6, 16'h0040 + queue * 5);
+      enable_queue(queue);
+      post(queue, 1, 1'b0);
+    end
+    drain("release_hold warm-up", 5000);
+    for (int trial = 0; trial < 24; trial++) begin
+      queue = trial % 8;
+      first = random_range(1, 4);
+      second = random_range(1, 4);
+      dma_freeze[queue] = 1'b1;
+      case (trial % 3)
+        0: begin
+          post(queue, first, 1'b0);
+          wait_reading(queue, 500);
+          post(queue, second, 1'b1);
+          flush_stream();
+          wait_cycles(30);
+          dma_freeze[queue] = 1'b0;
+          wait_released($sformatf("queue %0d released before a hold doorbell", queue), 400);
+          wait_cycles(100);
+          release_queue(queue);
+        end
+        1: begin
+          post(queue, first, 1'b1);
+          wait_reading(queue, 500);
+          release_queue(queue);
+          flush_stream();
+          wait_cycles(30);
+          dma_freeze[queue] = 1'b0;
+          wait_released($sformatf("queue %0d released while its held read was in flight", queue), 400);
+        end
+        default: begin
+          post(queue, first, 1'b0);
+          wait_reading(queue, 500);
+          post(queue, second, 1'b1);
+          release_queue(queue);
+          flush_stream();
+          dma_freeze[queue] = 1'b0;
+        end
+      endcase
+      drain("release_hold trial", 3000);
+    end
+    $display("release_hold: 24 trials on 8 queues");
+  endtask
+
+  // 64 held queues and four held destinations in one set, then released traffic
+  task automatic run_held_starve();
+    rt_min = 20;
+    rt_max = 60;
+    cpl_min = 10;
+    cpl_max = 60;
+    ctx_latency = 12;
+    set_context_base(CONTEXT_BASE_A);
+    for (int queue = 0; queue < 96; queue++) begin
+      if (queue < 4)
+        configure(queue, 4, 32 * queue);
+      else if (queue < 64)
+        configure(queue, 4, 16'h0800 + 32 * ((queue - 4) / 31) + 1 + (queue - 4) % 31);
+      else if (queue < 72)
+        configure(queue, 4, 16'h0100 + 32 * (queue - 64));
+      else
+        configure(queue, 4, 16'h0C00 + (queue - 72));
+      enable_queue(queue);
+    end
+    flush_stream();
+
+    // Stall the output so that each of queues 0 to 3 keeps a released descriptor in its way of set 0, then
+    // post one held descriptor on each. The held fetch of queue 3 would hit the last unmarked way.
+    cpl_min = 20;
+    cpl_max = 20;
+    tx_ready_pct = 0;
+    for (int queue = 0; queue < 4; queue++) begin
+      post(queue, 1, 1'b0);
+      wait_delivered(queue, 2000);
+      while (!context_filled[32 * queue])
+        @(posedge clk);
+      post(queue, 1, 1'b1);
+      wait_cycles(200);
+    end
+    $display("held_starve: set 0 pinned, held fetches of queues 0 to 3 reached %0d %0d %0d %0d", q_fetch[0], q_fetch[1], q_fetch[2],
+             q_fetch[3]);
+    tx_ready_pct = 100;
+    wait_released("released descriptors of set 0", 2000);
+    while (completion_list.size() > 0)
+      @(posedge clk);
+
+    // a fifth context of set 0 must still find a way
+    mark_done = 1'b0;
+    post(64, 1, 1'b0, 1'b1);
+    for (int wait_count = 0; !mark_done; wait_count++) begin
+      @(posedge clk);
+      if (wait_count > 2000)
+        fail("queue 64: no descriptor for a fifth context of set 0 with three ways held");
+    end
+    $display("held_starve: fifth context of set 0 sent after %0d cycles (limit %0d)", latency_last, 10 + rt_max + ctx_latency + 16);
+    if (latency_last > 10 + rt_max + ctx_latency + 16)
+      fail($sformatf("fifth context of set 0 took %0d cycles, over the doorbell, round trip and one miss (%0d)", latency_last,
+                     10 + rt_max + ctx_latency + 16));
+    wait_released("queue 64", 2000);
+    cpl_min = 10;
+    cpl_max = 60;
+
+    // stage held descriptors everywhere
+    for (int queue = 0; queue < 64; queue++)
+      post(queue, 6, 1'b1);
+    flush_stream();
+    wait_cycles(1500);
+    $display("held_starve: %0d held descriptors buffered by 64 held queues, at most %0d held contexts in one set", held_buffered_total(),
+             held_set_peak);
+
+    // released traffic must still flow
+    for (int queue = 64; queue < 96; queue++)
+      post(queue, 8, 1'b0);
+    wait_released("released traffic beside 64 held queues", 20000);
+    $display("held_starve: released traffic done at cycle %0d", cycle);
+    for (int queue = 0; queue < 64; queue++)
+      release_queue(queue);
+    drain("held_starve", 20000);
+  endtask
+
+  // DMA responses out of tag order, with backpressure everywhere
+  task automatic run_reorder();
+    int size_code;
+    rt_min = 10;
+    rt_max = 120;
+    reorder_mode = 1;
+    dma_ready_pct = 70;
+    ctx_ready_pct = 80;
+    tx_ready_pct = 60;
+    db_gap_pct = 20;
+    ctx_latency = 10;
+    cpl_min = 0;
+    cpl_max = 100;
+    err_pct = 5;
+    set_context_base(CONTEXT_BASE_A);
+    for (int queue = 0; queue < 48; queue++) begin
+      size_code = queue % 6;
+      configure(queue, size_code, queue % 2 == 0 ? 3 + 32 * (queue % 12 / 2) : 16'h0101 + queue % 6);
+      enable_queue(queue);
+    end
+    flush_stream();
+    $display("reorder: 48 queues, rings of 2 to 32, responses in random order");
+    traffic(0, 48, 16, 1, 4);
+    reorder_mode = 2;
+    $display("reorder: responses newest first");
+    traffic(0, 48, 8, 1, 4);
+
+    // bursts on one queue, so that its own reads overtake each other
+    dma_ready_pct = 100;
+    for (int burst = 0; burst < 6; burst++) begin
+      reorder_mode = 1 + burst % 2;
+      post(5, 16, 1'b0);
+      post(11, 16, burst % 3 == 0);
+      if (burst % 3 == 0)
+        release_queue(11);
+    end
+    drain("reorder", 30000);
+    $display("reorder: %0d reads answered while an older read of their queue was in flight", same_queue_reorders);
+    if (same_queue_reorders < 20)
+      fail($sformatf("bench: only %0d reads overtook an older read of their own queue", same_queue_reorders));
+  endtask
+
+  // completions back to back with dispatches to one destination
+  task automatic run_cpl_b2b();
+    bit offsets_seen [9];
+    int shift;
+    int target;
+    int offset;
+    int covered;
+    int trials;
+    rt_min = 12;
+    rt_max = 30;
+    cpl_min = 0;
+    cpl_max = 3;
+    ctx_latency = 12;
+    set_context_base(CONTEXT_BASE_A);
+    for (int queue = 0; queue < 4; queue++) begin
+      configure(queue, 5, 16'h0007);
+      enable_queue(queue);
+    end
+    flush_stream();
+    $display("cpl_b2b: 640 descriptors to context 7, completions 0 to 3 cycles after the last beat");
+    traffic(0, 4, 160, 1, 4);
+    drain("cpl_b2b", 20000);
+
+    // Completion of the only pending descriptor A near the dispatch of B behind it. B waits held until a
+    // release doorbell, and A's completion follows that doorbell after a delay steered to cover -4 to +4 cycles
+    // around B's beat 0.
+    for (int offset = 0; offset < 9; offset++)
+      offsets_seen[offset] = 1'b0;
+    shift = 6;
+    trials = 0;
+    for (int trial = 0; trial < 40; trial++) begin
+      trials++;
+      target = -4 + trial % 9;
+      for (int offset = 0; offset < 9 && offsets_seen[target + 4]; offset++)
+        target = -4 + (target + 5) % 9;
+      completion_hold[16'h0007] = 1'b1;
+      post(0, 1, 1'b0);
+      post(0, 1, 1'b1);
+      wait_delivered(0, 2000);
+      while (q_out[0] != sw_producer[0] - 16'd1)
+        @(posedge clk);
+      wait_cycles(random_range(4, 12));
+      cpl_release_delay = target + shift > 0 ? target + shift : 0;
+      cpl_release_dest = 16'h0007;
+      cpl_accept_cycle = 0;
+      host_stretch = real'(random_range(0, 999)) / 1000.0 * clk_period;
+      repeat (2) @(posedge host_clk);
+      mark_done = 1'b0;
+      release_queue(0, 1'b1);
+      while (!mark_done || cpl_accept_cycle == 0)
+        @(posedge clk);
+      offset = int'(cpl_accept_cycle - mark_beat_cycle);
+      shift += target - offset;
+      if (offset >= -4 && offset <= 4)
+        offsets_seen[offset + 4] = 1'b1;
+      drain("completion beside a dispatch", 2000);
+      covered = 0;
+      foreach (offsets_seen[number])
+        covered += int'(offsets_seen[number]);
+      if (covered == 9)
+        break;
+    end
+    if (covered != 9)
+      fail($sformatf("bench: completion of A reached only %0d of the offsets -4 to +4 around beat 0 of B", covered));
+    $display("cpl_b2b: completion of the only pending descriptor accepted -4 to +4 cycles around the next beat 0, %0d trials", trials);
+
+    // with all 256 pending indices in use, dispatch waits
+    for (int queue = 11; queue < 19; queue++) begin
+      configure(queue, 6, 16'h0007);
+      enable_queue(queue);
+    end
+    flush_stream();
+    completion_hold[16'h0007] = 1'b1;
+    for (int queue = 11; queue < 19; queue++)
+      post(queue, 40, 1'b0);
+    for (int wait_count = 0; pending_total < 256; wait_count++) begin
+      @(posedge clk);
+      if (wait_count > 5000)
+        fail($sformatf("only %0d descriptors out with their completions held", pending_total));
+    end
+    wait_cycles(300);
+    if (pending_total != 256)
+      fail($sformatf("%0d descriptors uncompleted, over the 256 pending indices", pending_total));
+    completion_hold[16'h0007] = 1'b0;
+    drain("pending table full", 20000);
+    $display("cpl_b2b: dispatch waited with 256 descriptors uncompleted");
+
+    // its context must now be evictable, and come back with its sequence
+    for (int queue = 4; queue < 11; queue++) begin
+      configure(queue, 3, 16'h0027 + 32 * (queue - 4));
+      enable_queue(queue);
+    end
+    flush_stream();
+    traffic(0, 11, 24, 1, 2);
+    drain("cpl_b2b eviction", 20000);
+
+    // every way of set 7 in use at once, which needs context 7 evictable
+    for (int queue = 4; queue < 8; queue++) begin
+      completion_hold[16'h0027 + 32 * (queue - 4)] = 1'b1;
+      post(queue, 1, 1'b0);
+    end
+    for (int wait_count = 0; pending_total < 4; wait_count++) begin
+      @(posedge clk);
+      if (wait_count > 3000)
+        fail($sformatf("only %0d of four contexts of set 7 hold a way at once", pending_total));
+    end
+    for (int queue = 4; queue < 8; queue++)
+      completion_hold[16'h0027 + 32 * (queue - 4)] = 1'b0;
+    drain("four ways of set 7", 2000);
+    $display("cpl_b2b: 8 contexts through set 7 afterwards, %0d fills and %0d writebacks", fills_total, writebacks_total);
+  endtask
+
+  // more destinations than ways in one set, every victim dirty
+  task automatic run_thrash();
+    longint fills_before;
+    int posted [8];
+    int remaining;
+    int idle;
+    int first;
+    int last;
+    real interval;
+    rt_min = 12;
+    rt_max = 20;
+    cpl_min = 1;
+    cpl_max = 4;
+    ctx_latency = 16;
+    set_context_base(CONTEXT_BASE_A);
+    for (int queue = 0; queue < 8; queue++) begin
+      configure(queue, 3, 5 + 32 * queue);
+      enable_queue(queue);
+      posted[queue] = 0;
+    end
+    flush_stream();
+    $display("thrash: 8 queues on 8 contexts of set 5, fill latency %0d", ctx_latency);
+
+    // Post for a context only once its last descriptor has left and it has been written back, so that every
+    // descriptor misses.
+    remaining = 8 * 40;
+    idle = 0;
+    while (remaining > 0 && idle < 1000) begin
+      idle++;
+      for (int queue = 0; queue < 8; queue++)
+        if (posted[queue] < 40 && !context_resident[5 + 32 * queue] && q_out[queue] == sw_producer[queue] &&
+            q_producer[queue] == sw_producer[queue]) begin
+          post(queue, 1, 1'b0);
+          posted[queue]++;
+          remaining--;
+          idle = 0;
+        end
+      @(posedge host_clk);
+    end
+    drain("thrash", 30000);
+
+    // miss rate over the middle of the run
+    first = 16;
+    last = fill_cycles.size() - 16;
+    if (last <= first + 16)
+      fail($sformatf("only %0d fills for 320 descriptors on 8 contexts of one set", fill_cycles.size()));
+    interval = real'(fill_cycles[last] - fill_cycles[first]) / real'(last - first);
+    $display("thrash: %0d fills, %0d writebacks for %0d descriptors, %0.2f cycles a miss (limit %0d)", fills_total,
+             writebacks_total, out_total, interval, ctx_latency + 16);
+    if (out_total < 200)
+      fail($sformatf("only %0d descriptors went through the thrashed set", out_total));
+    if (fills_total != out_total)
+      fail($sformatf("%0d fills for %0d descriptors that each had to miss", fills_total, out_total));
+    if (writebacks_total < fills_total - 4)
+      fail($sformatf("%0d writebacks for %0d fills of dirty victims", writebacks_total, fills_total));
+    if (interval > real'(ctx_latency + 16))
+      fail($sformatf("one miss every %0.2f cycles, over %0d", interval, ctx_latency + 16));
+
+    // Two lookups close together in set 3, the second for the context just missed or for the victim of that miss.
+    // Contexts 0x03, 0x23, 0x43 and 0x63 are touched in that order first, so that 0x03 is the victim.
+    configure(8, 4, 16'h0083);
+    configure(9, 4, 16'h0083);
+    for (int queue = 10; queue < 14; queue++)
+      configure(queue, 4, 16'h0003 + 32 * (queue - 10));
+    for (int queue = 8; queue < 14; queue++)
+      enable_queue(queue);
+    flush_stream();
+    for (int trial = 0; trial < 12; trial++) begin
+      ctx_latency = trial % 3 == 0 ? 1 : trial % 3 == 1 ? 2 : 20;
+      for (int queue = 10; queue < 14; queue++) begin
+        post(queue, 1, 1'b0);
+        drain("set 3 touched", 2000);
+      end
+      fills_before = fills_total;
+      if (trial % 4 >= 2)
+        dma_ready_pct = 0;
+      post(8, 1, 1'b0);
+      post(trial % 2 == 0 ? 9 : 10, 1, 1'b0);
+      flush_stream();
+      wait_cycles(20);
+      dma_ready_pct = 100;
+      drain("set 3 lookups", 3000);
+      if (fills_total - fills_before != (trial % 2 == 0 ? 1 : 2))
+        fail($sformatf("set 3 trial %0d: %0d fills, expected %0d", trial, fills_total - fills_before, trial % 2 == 0 ? 1 : 2));
+    end
+    $display("thrash: 12 pairs of close lookups in set 3, fill latency 1, 2 and 20, %0d fills in all", fills_total);
+  endtask
+
+  // configuration edge cases
+  logic [67:0] config_words [CONFIG_WORDS];
+  logic [63:0] config_expect [160];
+
+  task automatic run_config();
+    int reads_frozen;
+    int words;
+    int queues;
+    int queue;
+    int dest;
+    int unused;
+    int second;
+    logic [63:0] address;
+    logic [63:0] entry;
+    rt_min = 10;
+    rt_max = 60;
+    cpl_min = 5;
+    cpl_max = 80;
+    ctx_latency = 12;
+    err_pct = 10;
+    set_context_base(CONTEXT_BASE_A);
+
+    // packet stream from the model
+    for (int index = 0; index < CONFIG_WORDS; index++)
+      config_words[index] = 68'd0;
+    for (int index = 0; index < 160; index++)
+      config_expect[index] = 64'd0;
+    $readmemh("tests/cases/config_packets.hex", config_words);
+    $readmemh("tests/cases/config_expect.hex", config_expect);
+    words = int'(config_words[0]);
+    queues = int'(config_expect[0]);
+    if (words < 100 || words >= CONFIG_WORDS || queues < 16 || queues >= 160)
+      fail($sformatf("case files hold %0d words and %0d queues", words, queues));
+    for (int index = 1; index <= queues; index++) begin
+      queue = int'(config_expect[index][63:48]);
+      configure(queue, 6, 16'h0A00 + index);
+      enable_queue(queue);
+      for (int slot = 0; slot < 64; slot++) begin
+        address = sw_base[queue] + 64'(slot * 64);
+        host_memory[address >> 6] = descriptor_bytes(queue, 16'(slot), sw_epoch[queue]);
+        if (chance(err_pct))
+          error_marks[error_key(queue, 16'(slot), sw_epoch[queue])] = 2'(random_range(1, 3));
+      end
+    end
+    flush_stream();
+    $display("config: %0d stream words on %0d queues (bad lengths, unknown opcodes, queues past %0d)", words, queues, NUM_QUEUES - 1);
+    for (int index = 1; index <= words; index++)
+      send_word(config_words[index][63:0], config_words[index][64], config_words[index][66:65]);
+    flush_stream();
+    for (int index = 1; index <= queues; index++) begin
+      entry = config_expect[index];
+      queue = int'(entry[63:48]);
+      if (q_producer[queue] != entry[47:32] || q_release[queue] != entry[31:16] || q_enabled[queue] != entry[0])
+        fail($sformatf("bench and model disagree on queue %0d: producer %0d/%0d release %0d/%0d enabled %0b/%0b", queue,
+                       q_producer[queue], entry[47:32], q_release[queue], entry[31:16], q_enabled[queue], entry[0]));
+      sw_producer[queue] = q_producer[queue];
+    end
+    wait_released("config stream", 20000);
+    wait_cycles(200);
+    for (int index = 1; index <= queues; index++)
+      release_queue(int'(config_expect[index][63:48]));
+    drain("config stream release", 20000);
+    $display("config: stream done, %0d packets dropped", dropped_packets);
+
+    // write-queue with a read in flight, well after the disable
+    configure(20, 4, 16'h0520);
+    enable_queue(20);
+    configure(21, 4, 16'h0521);
+    enable_queue(21);
+    flush_stream();
+    dma_freeze[20] = 1'b1;
+    post(20, 4, 1'b0);
+    wait_reading(20, 500);
+    disable_queue(20);
+    flush_stream();
+    wait_cycles(80);
+    freeze_reads(20);
+    dma_freeze[20] = 1'b0;
+    reads_frozen = q_reads[20];
+    configure(20, 3, 16'h0777);
+    enable_queue(20);
+    post(20, 6, 1'b0);
+    wait_delivered(20, 2000);
+    wait_cycles(100);
+    thaw_reads();
+    drain("write-queue with a read in flight", 3000);
+    $display("config: queue 20 rewritten with %0d reads in flight, which left on the old ring and destination", reads_frozen);
+
+    // write-queue while enabled
+    post(21, 4, 1'b0);
+    send_word(header(OP_WRITE_QUEUE, 21, 1'b0, 16'd0), 1'b0);
+    send_word({2'd0, 16'h0778, 4'd2, 42'(ring_base(21, 15) >> 6)}, 1'b1, NOTE_DROP);
+    post(21, 4, 1'b0);
+    drain("write-queue while enabled", 3000);
+    disable_queue(20);
+    flush_stream();
+    drain("disable", 1000);
+    configure(20, 4, 16'h0530);
+    enable_queue(20);
+    post(20, 5, 1'b0);
+    drain("queue rewritten", 3000);
+    $display("config: write-queue dropped while enabled, taken while disabled and idle");
+
+    // disable releases held descriptors
+    configure(22, 5, 16'h0522);
+    enable_queue(22);
+    post(22, 1, 1'b0);
+    drain("queue 22 warm-up", 3000);
+    post(22, 4, 1'b1);
+    wait_delivered(22, 2000);
+    wait_cycles(100);
+    disable_queue(22);
+    wait_released("disable of a queue with held descriptors", 400);
+    post(22, 3, 1'b0);
+    flush_stream();
+    wait_cycles(200);
+    if (q_out[22] != 16'd5)
+      fail($sformatf("disabled queue 22 sent %0d descriptors, expected 5", q_out[22]));
+    enable_queue(22);
+    drain("queue 22 enabled again", 3000);
+
+    // hold doorbell far ahead of the release index
+    configure(23, 6, 16'h0523);
+    enable_queue(23);
+    post(23, 20, 1'b1);
+    wait_released("hold doorbell 20 ahead", 3000);
+    wait_cycles(200);
+    if (q_out[23] != 16'd5)
+      fail($sformatf("hold doorbell 20 ahead released %0d descriptors, expected 5", q_out[23]));
+    release_queue(23);
+    drain("queue 23", 3000);
+
+    // ring size code 0 reads as two slots
+    configure(26, 0, 16'h0526);
+    enable_queue(26);
+    flush_stream();
+    traffic(26, 1, 10, 1, 2);
+    drain("ring of two", 3000);
+    $display("config: disable releases, hold clamp at 15, ring size 0 done");
+
+    // completions that name no oldest descriptor are ignored
+    dest = 16'h0524;
+    configure(24, 4, dest);
+    enable_queue(24);
+    post(24, 1, 1'b0);
+    drain("queue 24 warm-up", 3000);
+    completion_hold[dest] = 1'b1;
+    post(24, 2, 1'b0);
+    while (context_pending[dest] < 2)
+      @(posedge clk);
+    wait_cycles(20);
+    second = -1;
+    for (int position = 0; position < completion_list.size(); position++)
+      if (int'(completion_list[position][15:0]) == dest)
+        second = int'(completion_list[position][23:16]);
+    unused = 0;
+    while (pending_busy[unused])
+      unused++;
+    bogus_list.push_back({1'b1, 48'(cycle), 8'(second), 16'(dest)});
+    bogus_list.push_back({1'b1, 48'(cycle), 8'(unused), 16'(dest)});
+    while (bogus_list.size() > 0)
+      @(posedge clk);
+    wait_cycles(50);
+    cpl_min = 0;
+    cpl_max = 4;
+    for (int queue_number = 27; queue_number < 31; queue_number++) begin
+      configure(queue_number, 5, 16'h0540 + queue_number);
+      enable_queue(queue_number);
+    end
+    flush_stream();
+    traffic(27, 4, 150, 1, 4);
+    wait_released("traffic beside a destination whose completions wait", 20000);
+    completion_hold[dest] = 1'b0;
+    drain("bogus completions", 5000);
+    $display("config: completions naming index %0d (not oldest) and %0d (unused) ignored", second, unused);
+
+    // new context base with contexts cached
+    for (int position = 0; position < contexts_used.size(); position++) begin
+      context_prepare(CONTEXT_BASE_A, contexts_used[position]);
+      context_memory[context_word_address(CONTEXT_BASE_B, contexts_used[position]) >> 4] =
+        context_read(context_word_address(CONTEXT_BASE_A, contexts_used[position]));
+    end
+    set_context_base(CONTEXT_BASE_B);
+    flush_stream();
+    for (int queue_number = 32; queue_number < 40; queue_number++) begin
+      configure(queue_number, 4, 16'h0600 + 32 * (queue_number - 32));
+      enable_queue(queue_number);
+    end
+    flush_stream();
+    traffic(32, 8, 4, 1, 2);
+    post(20, 2, 1'b0);
+    post(21, 2, 1'b0);
+    post(22, 2, 1'b0);
+    post(24, 2, 1'b0);
+    traffic(32, 8, 4, 1, 2);
+    drain("context base B", 5000);
+    $display("config: context base moved with contexts cached, %0d writebacks in all", writebacks_total);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload();
+      "one_queue": run_one_queue();
+      "latency": run_latency();
+      "core_reset": run_core_reset();
+      "host_reset": run_host_reset();
+      "release_hold": run_release_hold();
+      "held_starve": run_held_starve();
+      "reorder": run_reorder();
+      "cpl_b2b": run_cpl_b2b();
+      "thrash": run_thrash();
+      "config": run_config();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    for (int queue = 0; queue < QUEUE_SPACE; queue++) begin
+      sw_epoch[queue] = 0;
+      sw_producer[queue] = 16'd0;
+      sw_size[queue] = 2;
+      sw_base[queue] = 64'd0;
+      sw_dest[queue] = 0;
+      dma_freeze[queue] = 1'b0;
+      sw_disable_sent[queue] = 1'b0;
+      q_base[queue] = 64'd0;
+      q_size[queue] = 2;
+      q_dest[queue] = 0;
+      q_epoch[queue] = 0;
+    end
+    for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+      completion_hold[ctx] = 1'b0;
+      context_listed[ctx] = 1'b0;
+      expected_sequence[ctx] = 24'd0;
+    end
+    for (int tag = 0; tag < 64; tag++) begin
+      read_queue[tag] = 0;
+      read_index[tag] = 16'd0;
+      read_count[tag] = 1;
+      read_issued[tag] = 0;
+      read_first_due[tag] = 0;
+      read_address[tag] = 64'd0;
+      read_epoch[tag] = 0;
+    end
+    core_models_reset();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("symi_de_tb: test %s, clk %0.3f ns, host_clk 2.000 ns", test_name, clk_period);
+    reset_both();
+    run_test();
+    if (!failed) begin
+      $display("descriptors out %0d of %0d released; %0d fetched; %0d fills, %0d writebacks; %0d packets dropped; longest DMA round trip %0d, completion wait %0d cycles",
+               out_total, released_total, fetched_total, fills_total, writebacks_total, dropped_packets, max_round_trip, max_completion_delay);
+      $display("at most %0d reads in flight, %0d descriptors buffered, %0d of them held, %0d held contexts in one set", live_peak,
+               buffered_peak, held_peak, held_set_peak);
+      if (out_total != released_total)
+        fail($sformatf("%0d descriptors out, %0d expected", out_total, released_total));
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
