@@ -71,21 +71,39 @@ module desc_buffer (
 
     assign take_position = pick_take ? pick_position : 64'd0;
 
-    // Shift position 0 up to the first free one. The occupied run from
-    // position 0 is a prefix AND, built as a tree so that the late allocation
-    // only gates its result.
+    // Shift position 0 up to the first free one in every cycle, whether or
+    // not a slot is allocated, so that the shift depends on flops alone. With
+    // no allocation position 0 is left empty. Nothing moves while all 64
+    // positions are occupied, and no slot can be allocated then.
+    //
+    // The occupied run is formed in groups of eight positions. Whether every
+    // position below a group is occupied is registered from the next state of
+    // the flags, so only the run inside one group is left to this cycle.
+    logic [7:0]  full_below;
     logic [63:0] run;
+    logic [63:0] occupied_load;
 
     always_comb begin
-        run = occupied;
-        for (int span = 1; span < 64; span = span * 2) begin
-            for (int k = 63; k >= span; k--) begin
-                run[k] = run[k] && run[k - span];
+        for (int g = 0; g < 8; g++) begin
+            run[8*g] = full_below[g] && occupied[8*g];
+            for (int i = 1; i < 8; i++) begin
+                run[8*g+i] = run[8*g+i-1] && occupied[8*g+i];
             end
         end
     end
 
-    assign shift = alloc_valid ? {run[62:0], 1'b1} : 64'd0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            full_below <= 8'd1;
+        end else begin
+            full_below[0] <= 1'b1;
+            for (int g = 1; g < 8; g++) begin
+                full_below[g] <= &(occupied_load | ~((64'd1 << (8 * g)) - 64'd1));
+            end
+        end
+    end
+
+    assign shift = valid_count[6] ? 64'd0 : {run[62:0], 1'b1};
 
     // Match positions against the events of this cycle
     logic [63:0] write_hit;
@@ -170,7 +188,7 @@ module desc_buffer (
             assign ring_index_in = alloc_index;
             assign entry_in = alloc_entry;
             assign pred_slot_in = new_pred_slot;
-            assign flags_in = {1'b1, new_held, alloc_context_ready, 1'b0, 1'b0, new_wait, 1'b0};
+            assign flags_in = {alloc_valid, new_held, alloc_context_ready, 1'b0, 1'b0, new_wait, 1'b0};
         end else begin : g_upper
             assign slot_in = slot[k-1];
             assign queue_in = queue[k-1];
@@ -202,13 +220,13 @@ module desc_buffer (
         assign entry[k] = entry_q;
         assign pred_slot[k] = pred_slot_q;
 
+        assign occupied_load[k] = shift[k] ? flags_in[6] : occupied_next[k];
+
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 occupied[k] <= 1'b0;
-            end else if (shift[k]) begin
-                occupied[k] <= flags_in[6];
             end else begin
-                occupied[k] <= occupied_next[k];
+                occupied[k] <= occupied_load[k];
             end
         end
 
@@ -234,7 +252,7 @@ module desc_buffer (
     logic [6:0]  pick_entry_next;
     logic        pick_error_next;
 
-    // Eligible positions at or above each one, as a tree like the run above
+    // Eligible positions at or above each one, as a tree
     logic [63:0] eligible_above;
 
     always_comb begin
@@ -357,23 +375,34 @@ module desc_buffer (
 
     assign slot_valid = slot_in_use;
 
-    // Counts for the prefetcher. Releases are counted a cycle late, which
-    // only keeps the held count high for that cycle.
-    logic [64:0] released;
-    logic [2:0]  released_count;
+    // Counts for the prefetcher. Releases are counted two cycles late, first
+    // in groups of eight positions, which only keeps the held count high for
+    // those cycles.
+    logic [71:0]     released;
+    logic [8:0][2:0] group_sum;
+    logic [8:0][2:0] released_group;
+    logic [2:0]      released_count;
+
+    always_comb begin
+        for (int g = 0; g < 9; g++) begin
+            group_sum[g] = '0;
+            for (int i = 0; i < 8; i++) begin
+                group_sum[g] = group_sum[g] + {2'd0, released[8*g+i]};
+            end
+        end
+        released_count = '0;
+        for (int g = 0; g < 9; g++) begin
+            released_count = released_count + released_group[g];
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             released <= '0;
+            released_group <= '0;
         end else begin
-            released <= {alloc_valid && alloc_held && new_release, release_hit};
-        end
-    end
-
-    always_comb begin
-        released_count = '0;
-        for (int k = 0; k < 65; k++) begin
-            released_count = released_count + {2'd0, released[k]};
+            released <= {7'd0, alloc_valid && alloc_held && new_release, release_hit};
+            released_group <= group_sum;
         end
     end
 

@@ -228,6 +228,13 @@ module prefetcher (
     assign behind = fetch_2 - release_2;
     assign limit_next = !lead[15] ? 3'd4 : behind > 16'd4 ? 3'd0 : 3'd4 - behind[2:0];
 
+    // Size the read before the held limit, which stage 3 applies
+    logic [2:0] count_raw;
+    logic [2:0] released_count;
+
+    assign count_raw = minimum(minimum(saturate_4(posted), saturate_4(to_end)), limit_next);
+    assign released_count = minimum(lead[15] ? 3'd0 : saturate_4(lead), count_raw);
+
     // Stage 3: read size and address
     logic [8:0]  queue_3;
     logic [15:0] release_3;
@@ -240,9 +247,8 @@ module prefetcher (
     logic [26:0] address_high_next_3;
     logic [2:0]  posted_3;
     logic        posted_small_3;
-    logic [2:0]  to_end_3;
-    logic [2:0]  released_3;
-    logic [2:0]  limit_3;
+    logic [2:0]  released_count_3;
+    logic [2:0]  held_raw_3;
     logic        release_hit_3;
     logic        touch_hit_3;
 
@@ -275,9 +281,8 @@ module prefetcher (
         address_high_next_3 <= base_2[41:15] + 27'd1;
         posted_3 <= saturate_4(posted);
         posted_small_3 <= posted <= 16'd4;
-        to_end_3 <= saturate_4(to_end);
-        released_3 <= lead[15] ? 3'd0 : saturate_4(lead);
-        limit_3 <= limit_next;
+        released_count_3 <= released_count;
+        held_raw_3 <= count_raw - released_count;
     end
 
     always_ff @(posedge clk) begin
@@ -297,9 +302,6 @@ module prefetcher (
     // Size the read within the held limit and the free slots
     logic [6:0] promised_slots;
     logic [5:0] promised_held;
-    logic [2:0] count_raw;
-    logic [2:0] released_count;
-    logic [2:0] held_raw;
     logic [7:0] held_room;
     logic [2:0] held_count_next;
     logic [2:0] count;
@@ -313,12 +315,15 @@ module prefetcher (
 
     // Room for held descriptors and free slots, registered and capped at one
     // read. They lag a cycle, which is safe because stage 4 stays full for the
-    // cycle after each read is sized.
+    // cycle after each read is sized. A read just sized is counted from its
+    // own register for one cycle before it joins the promised totals.
+    logic [2:0] sized_slots;
+    logic [2:0] sized_held;
     logic [2:0] held_room_read;
     logic [2:0] free_slots_read;
 
-    assign held_room = 8'(HELD_LIMIT) - {2'd0, held_count} - {2'd0, promised_held};
-    assign free_slots = 8'd64 - {1'b0, valid_count} - {1'b0, promised_slots};
+    assign held_room = 8'(HELD_LIMIT) - {2'd0, held_count} - {2'd0, promised_held} - {5'd0, sized_held};
+    assign free_slots = 8'd64 - {1'b0, valid_count} - {1'b0, promised_slots} - {5'd0, sized_slots};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -330,12 +335,9 @@ module prefetcher (
         end
     end
 
-    assign count_raw = minimum(minimum(posted_3, to_end_3), limit_3);
-    assign released_count = minimum(released_3, count_raw);
-    assign held_raw = count_raw - released_count;
-    assign held_count_next = minimum(held_raw, held_room_read);
-    assign count = released_count + held_count_next;
-    assign capped = held_count_next != held_raw;
+    assign held_count_next = minimum(held_raw_3, held_room_read);
+    assign count = released_count_3 + held_count_next;
+    assign capped = held_count_next != held_raw_3;
     assign slots_ok = free_slots_read >= count;
 
     // A refusal at the head of the result queue reports first
@@ -629,11 +631,15 @@ module prefetcher (
     // Track promised slots and held descriptors until the read is issued
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            sized_slots <= '0;
+            sized_held <= '0;
             promised_slots <= '0;
             promised_held <= '0;
         end else begin
-            promised_slots <= promised_slots + (s3_to_4 ? {4'd0, count} : 7'd0) - (pop ? {4'd0, count_f[head]} : 7'd0);
-            promised_held <= promised_held + (s3_to_4 ? {3'd0, held_count_next} : 6'd0) - (pop ? {3'd0, held_f[head]} : 6'd0);
+            sized_slots <= s3_to_4 ? count : 3'd0;
+            sized_held <= s3_to_4 ? held_count_next : 3'd0;
+            promised_slots <= promised_slots + {4'd0, sized_slots} - (pop ? {4'd0, count_f[head]} : 7'd0);
+            promised_held <= promised_held + {3'd0, sized_held} - (pop ? {3'd0, held_f[head]} : 6'd0);
         end
     end
 

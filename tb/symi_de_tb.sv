@@ -297,6 +297,7 @@ module symi_de_tb;
   int     held_peak = 0;
   int     held_set_peak = 0;
   longint same_queue_reorders = 0;
+  int     last_out_queue = -1;
   longint fills_total = 0;
   longint writebacks_total = 0;
   longint dropped_packets = 0;
@@ -1050,6 +1051,7 @@ module symi_de_tb;
       old_fetched--;
     out_total++;
     out_since_reset++;
+    last_out_queue = queue;
 
     // schedule its completion, in order per destination
     due = cycle + longint'(random_range(cpl_min, cpl_max));
@@ -1783,6 +1785,32 @@ module symi_de_tb;
         release_queue(11);
     end
     drain("reorder", 30000);
+
+    // Two queues of one destination wait for the same fill, so the descriptor fetched first must leave first
+    // although its read is answered last.
+    rt_min = 20;
+    rt_max = 30;
+    ctx_latency = 150;
+    configure(48, 3, 16'h0A17);
+    configure(49, 3, 16'h0A17);
+    enable_queue(48);
+    enable_queue(49);
+    flush_stream();
+    dma_freeze[49] = 1'b1;
+    post(49, 1, 1'b0);
+    wait_reading(49, 500);
+    post(48, 1, 1'b0);
+    wait_delivered(48, 500);
+    dma_freeze[49] = 1'b0;
+    wait_delivered(49, 500);
+    if (!fill_busy || context_filled[16'h0A17])
+      fail("bench: both reads answered after the fill of context 0x0A17 returned");
+    while (q_out[48] == 16'd0 && q_out[49] == 16'd0)
+      @(posedge clk);
+    if (last_out_queue != 49)
+      fail($sformatf("queue %0d left first, but queue 49 was fetched first and both waited for one fill", last_out_queue));
+    drain("one fill for two queues", 3000);
+    ctx_latency = 10;
     $display("reorder: %0d reads answered while an older read of their queue was in flight", same_queue_reorders);
     if (same_queue_reorders < 20)
       fail($sformatf("bench: only %0d reads overtook an older read of their own queue", same_queue_reorders));
