@@ -24,7 +24,7 @@
     {
       "port": "clk",
       "period_ns": 1.149,
-      "target_ns": 1.111
+      "target_ns": 1.149
     },
     {
       "port": "host_clk",

@@ -37,3 +37,12 @@ model = ["models/fakeram_32x46.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
+
+# port budgets in scan shift, where the specification gives none
+# Scan shift moves only the chains, at 100 MHz. The functional ports keep the
+# shares of the shift period that the shift SDC gives them, at least 40%.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0, 4.0]
+output_ns = [0, 4.0]
