@@ -1,0 +1,56 @@
+Symi-DE runs
+============
+
+One row for each run that reached a stage. Slack is at the slow corner (SS, 5% OCV, 30 ps setup
+uncertainty) with ideal clocks before the clock tree. Figures that involve the SRAM macros rest on their
+typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - ``clk`` period
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - ``synth-1``
+     - before the first RTL commit, ``NUM_QUEUES`` 384
+     - synthesis
+     - 1,149 ps
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 19,750
+     - 99,232
+   * - ``place-1``
+     - as ``synth-1``
+     - detailed placement
+     - 1,149 ps
+     - -2,433 (-1,417 between registers)
+     - -27,669,296
+     - not timed
+     - not routed
+     - not routed
+     - 20,464
+     - 116,671
+   * - ``synth-2``
+     - as ``synth-1``, ``NUM_QUEUES`` 256
+     - synthesis
+     - 1,149 ps
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 16,800
+     - 88,065
+
+Records: ``place-1.rst``.
