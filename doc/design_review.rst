@@ -3,7 +3,7 @@ Symi-DE plan review
 
 The plan was reviewed before any design work against the requirements alone. Each finding below was shown
 with a failing case worked through the plan. The plan carries the fix, and the last column names the test
-or run that covers it. A finding whose test has not landed yet says so.
+or run that covers it. A finding whose test has not run yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ or run that covers it. A finding whose test has not landed yet says so.
      - serious
      - A per-queue release index, set by every doorbell without hold. A slot is eligible only below it, and
        the release index never moves back
-     - pending: bench run ``test=release_hold``
+     - bench run ``test=release_hold`` (passes)
    * - 2
      - 64 queues each stage one held descriptor and fill every slot, or four held destinations pin every way
        of one set, and released traffic then waits on software
@@ -28,59 +28,59 @@ or run that covers it. A finding whose test has not landed yet says so.
      - At most four descriptors fetched beyond a queue's release index and at most 32 held slots. A held
        fetch never takes a set's last evictable way. Lookup comes before slots are taken, and a miss with
        no victim passes the queue over instead of stalling
-     - pending: bench run ``test=held``, pipeline model
+     - bench run ``test=held_starve`` (passes), model ``ctx_port`` (passes)
    * - 3
      - Tags 5 (descriptors 0 to 3) and 6 (4 to 7) of one queue. Tag 6 returns first, and descriptor 4 would
        leave before 0
      - serious
      - Each slot records its predecessor in the same queue and waits until it has left
-     - pending: bench run ``test=reorder``
+     - bench run ``test=reorder``, which also reorders reads of one queue (passes)
    * - 4
      - One deep queue with a 300 ns host read gives one descriptor every 4.4 cycles, because 64 slots cover
        only 128 cycles at the required rate
      - serious
      - The interface specification states the rate for a DMA round trip of at most 100 core cycles with
        cached contexts
-     - pending: bench runs ``test=workload`` and ``test=one_queue``, figure ``cycles_per_descriptor``
+     - bench runs ``test=workload`` (2.0, passes) and ``test=one_queue`` (2.5, open)
    * - 5
      - A destination with one pending entry t. A dispatch writes t.next in the cycle in which the completion
        of t reads it from the same single-port bank, and the new entry drops out of the list
      - minor
      - The link write wins, with a bypass to the completion. A new entry is allocated outside the tail's bank
-     - pending: pipeline model, bench run ``test=cpl_b2b``
+     - model ``pipeline`` (passes), bench run ``test=cpl_b2b`` (passes)
    * - 6
      - ``db_ready`` is high as the host reset asserts. The beat is accepted and the FIFO flush drops it
      - serious
      - Every ready and valid output is gated by its domain's internal reset, and ``db_ready`` also by the
        core reset synchronized into the host domain
-     - pending: bench runs ``test=core_reset`` and ``test=host_reset``
+     - bench runs ``test=core_reset`` and ``test=host_reset`` (pass)
    * - 7
      - With ``scan_en`` at 0 no chain hop is timed, and with ``scan_en`` at 1 the clock gate passes no edge
        in OpenSTA, so one SDC per mode leaves shift hold or gated registers untimed in the flow
      - minor
      - One flow SDC with both clocks and ``scan_en`` and ``test_mode`` free. One SDC per mode for sign-off
-     - pending: sign-off timing in both modes at the fast corner
+     - not run yet: sign-off timing in both modes at the fast corner
    * - 8
      - Revision B may touch 5% of the instances and so adds at most five points of SLVT. A revision A held
        to 20% SLVT cannot also carry a 40 ps margin
      - serious
      - Revision A repaired with about 40 ps of margin at about 28% SLVT, and the freeze gate taken at
        1,111 ps
-     - pending: placed-timing run at 1,111 ps before freeze, SLVT share script on both revisions
+     - run ``place-1`` timed at 1,111 ps (far from the gate, open). The SLVT share script is not written yet
    * - 9
      - 384 queues rung once each to destinations that thrash one set need a dispatch read, a writeback read
        and a fill write of the context memory per descriptor, three accesses in two cycles
      - serious
      - The rate is stated for cached contexts and the miss rate separately. The macro types are fixed by the
        requirements, so a two-port context memory was not adopted
-     - pending: bench run ``test=thrash``
+     - bench run ``test=thrash`` (passes)
    * - 10
      - A west-edge register 56.5 ps from the mean arrival passes at 1,149 ps and fails at 1,111 ps, and no
        ECO may change the tree
      - minor
      - Revision A's tree keeps port registers within 45 ps of the mean at every corner, and port registers
        are not behind clock gates
-     - pending: skew script on revision A at every corner
+     - not run yet: skew script on revision A after the clock tree
 
 Also checked and found sound: the 10-cycle count (at most nine, provided that the FIFO entry is the
 doorbell's port register), the one-cycle reference count and sequence number loops at the slow corner, the
