@@ -259,7 +259,7 @@ if {$misplaced > 0} {
 
 # The port that drives a pin through buffers, inverters and clock gates
 proc source_port {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 1000} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return ""
