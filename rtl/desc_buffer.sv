@@ -82,6 +82,8 @@ module desc_buffer (
     logic [7:0]  full_below;
     logic [63:0] run;
     logic [63:0] occupied_load;
+    logic [63:0] occupied_kept;
+    logic [63:0] take_moved;
 
     always_comb begin
         for (int g = 0; g < 8; g++) begin
@@ -98,7 +100,8 @@ module desc_buffer (
         end else begin
             full_below[0] <= 1'b1;
             for (int g = 1; g < 8; g++) begin
-                full_below[g] <= &(occupied_load | ~((64'd1 << (8 * g)) - 64'd1));
+                full_below[g] <= &(occupied_kept | ~((64'd1 << (8 * g)) - 64'd1))
+                              && !(pick_take && |(take_moved & ((64'd1 << (8 * g)) - 64'd1)));
             end
         end
     end
@@ -158,7 +161,8 @@ module desc_buffer (
     logic       new_wait;
     logic [5:0] new_pred_slot;
 
-    assign new_wait = |(tail & ~take_position);
+    // Form both outcomes of the take, which arrives late
+    assign new_wait = pick_take ? |(tail & ~pick_position) : |tail;
 
     always_comb begin
         new_pred_slot = '0;
@@ -222,6 +226,16 @@ module desc_buffer (
 
         assign occupied_load[k] = shift[k] ? flags_in[6] : occupied_next[k];
 
+        // The same, split into the state without a take and the place a take
+        // clears, so that the late take only gates the result
+        if (k == 0) begin : g_kept_bottom
+            assign occupied_kept[k] = shift[k] ? alloc_valid : occupied[k];
+            assign take_moved[k] = !shift[k] && pick_position[k];
+        end else begin : g_kept_upper
+            assign occupied_kept[k] = shift[k] ? occupied[k-1] : occupied[k];
+            assign take_moved[k] = shift[k] ? pick_position[k-1] : pick_position[k];
+        end
+
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 occupied[k] <= 1'b0;
@@ -252,34 +266,44 @@ module desc_buffer (
     logic [6:0]  pick_entry_next;
     logic        pick_error_next;
 
-    // Eligible positions at or above each one, as a tree
-    logic [63:0] eligible_above;
+    // Choose between pairs in a tree, the upper one first. Each node carries
+    // the fields of its choice, so no wide select follows the search.
+    logic [6:0][63:0]       node_any;
+    logic [6:0][63:0][22:0] node_fields;
+    logic [6:0][63:0]       node_pick;
 
     always_comb begin
-        eligible_above = eligible;
-        for (int span = 1; span < 64; span = span * 2) begin
-            for (int k = 0; k < 64 - span; k++) begin
-                eligible_above[k] = eligible_above[k] || eligible_above[k + span];
+        node_any = '0;
+        node_fields = '0;
+        for (int k = 0; k < 64; k++) begin
+            node_any[0][k] = eligible[k];
+            node_fields[0][k] = {error[k], entry[k], queue[k], slot[k]};
+        end
+        for (int level = 1; level <= 6; level++) begin
+            for (int n = 0; n < (64 >> level); n++) begin
+                node_any[level][n] = node_any[level-1][2*n] || node_any[level-1][2*n+1];
+                node_fields[level][n] = node_any[level-1][2*n+1] ? node_fields[level-1][2*n+1]
+                                                                 : node_fields[level-1][2*n];
             end
         end
     end
 
-    assign pick_found = eligible & ~{1'b0, eligible_above[63:1]};
-
-    assign pick_moved = (pick_found & ~shift) | ({pick_found[62:0], 1'b0} & {shift[62:0], 1'b0});
-
+    // Walk back down for the one-hot position
     always_comb begin
-        pick_slot_next = '0;
-        pick_queue_next = '0;
-        pick_entry_next = '0;
-        pick_error_next = 1'b0;
-        for (int k = 0; k < 64; k++) begin
-            pick_slot_next = pick_slot_next | (pick_found[k] ? slot[k] : 6'd0);
-            pick_queue_next = pick_queue_next | (pick_found[k] ? queue[k] : 9'd0);
-            pick_entry_next = pick_entry_next | (pick_found[k] ? entry[k] : 7'd0);
-            pick_error_next = pick_error_next | (pick_found[k] && error[k]);
+        node_pick = '0;
+        node_pick[6][0] = node_any[6][0];
+        for (int level = 6; level >= 1; level--) begin
+            for (int n = 0; n < (64 >> level); n++) begin
+                node_pick[level-1][2*n+1] = node_pick[level][n] && node_any[level-1][2*n+1];
+                node_pick[level-1][2*n] = node_pick[level][n] && !node_any[level-1][2*n+1];
+            end
         end
     end
+
+    assign pick_found = node_pick[0];
+    assign {pick_error_next, pick_entry_next, pick_queue_next, pick_slot_next} = node_fields[6][0];
+
+    assign pick_moved = (pick_found & ~shift) | ({pick_found[62:0], 1'b0} & {shift[62:0], 1'b0});
 
     // Offer the pick; after a take, offer nothing for one cycle
     always_ff @(posedge clk) begin

@@ -87,6 +87,12 @@ module prefetcher (
 
     localparam int HELD_LIMIT = 32;
 
+    // Keep at most 48 descriptors requested and not yet answered. The response
+    // port brings one descriptor every two cycles, so more reads would only
+    // queue at the host and stretch the round trip past 100 cycles, while 48
+    // still cover the rate for a round trip of 96 cycles.
+    localparam int FLIGHT_LIMIT = 48;
+
     function automatic logic [2:0] saturate_4(input logic [15:0] value);
         saturate_4 = value > 16'd4 ? 3'd4 : value[2:0];
     endfunction
@@ -228,12 +234,13 @@ module prefetcher (
     assign behind = fetch_2 - release_2;
     assign limit_next = !lead[15] ? 3'd4 : behind > 16'd4 ? 3'd0 : 3'd4 - behind[2:0];
 
-    // Size the read before the held limit, which stage 3 applies
-    logic [2:0] count_raw;
-    logic [2:0] released_count;
+    // Bound the read by the posted work and the ring end. The lead limit and
+    // the split into released and held descriptors follow in stage 3.
+    logic [2:0] span;
+    logic [2:0] lead_count;
 
-    assign count_raw = minimum(minimum(saturate_4(posted), saturate_4(to_end)), limit_next);
-    assign released_count = minimum(lead[15] ? 3'd0 : saturate_4(lead), count_raw);
+    assign span = minimum(saturate_4(posted), saturate_4(to_end));
+    assign lead_count = lead[15] ? 3'd0 : saturate_4(lead);
 
     // Stage 3: read size and address
     logic [8:0]  queue_3;
@@ -247,6 +254,11 @@ module prefetcher (
     logic [26:0] address_high_next_3;
     logic [2:0]  posted_3;
     logic        posted_small_3;
+    logic [2:0]  span_3;
+    logic [2:0]  limit_3;
+    logic [2:0]  lead_count_3;
+    logic [2:0]  count_raw_3;
+    logic        empty_3;
     logic [2:0]  released_count_3;
     logic [2:0]  held_raw_3;
     logic        release_hit_3;
@@ -281,9 +293,16 @@ module prefetcher (
         address_high_next_3 <= base_2[41:15] + 27'd1;
         posted_3 <= saturate_4(posted);
         posted_small_3 <= posted <= 16'd4;
-        released_count_3 <= released_count;
-        held_raw_3 <= count_raw - released_count;
+        span_3 <= span;
+        limit_3 <= limit_next;
+        lead_count_3 <= lead_count;
+        empty_3 <= span == 3'd0 || limit_next == 3'd0;
     end
+
+    // Split the read into released and held descriptors
+    assign count_raw_3 = minimum(span_3, limit_3);
+    assign released_count_3 = minimum(lead_count_3, count_raw_3);
+    assign held_raw_3 = count_raw_3 - released_count_3;
 
     always_ff @(posedge clk) begin
         if (s2_leave) begin
@@ -305,7 +324,6 @@ module prefetcher (
     logic [7:0] held_room;
     logic [2:0] held_count_next;
     logic [2:0] count;
-    logic       capped;
     logic [7:0] free_slots;
     logic       slots_ok;
     logic       valid_4;
@@ -321,27 +339,34 @@ module prefetcher (
     logic [2:0] sized_held;
     logic [2:0] held_room_read;
     logic [2:0] free_slots_read;
+    logic [6:0] requested;
+    logic [7:0] flight_room;
+    logic [2:0] flight_room_read;
 
     assign held_room = 8'(HELD_LIMIT) - {2'd0, held_count} - {2'd0, promised_held} - {5'd0, sized_held};
     assign free_slots = 8'd64 - {1'b0, valid_count} - {1'b0, promised_slots} - {5'd0, sized_slots};
+    assign flight_room = 8'(FLIGHT_LIMIT) - {1'b0, requested} - {1'b0, promised_slots} - {5'd0, sized_slots};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             held_room_read <= '0;
             free_slots_read <= '0;
+            flight_room_read <= '0;
         end else begin
             held_room_read <= held_room[7] ? 3'd0 : held_room > 8'd4 ? 3'd4 : held_room[2:0];
             free_slots_read <= free_slots[7] ? 3'd0 : free_slots > 8'd4 ? 3'd4 : free_slots[2:0];
+            flight_room_read <= flight_room[7] ? 3'd0 : flight_room > 8'd4 ? 3'd4 : flight_room[2:0];
         end
     end
 
     assign held_count_next = minimum(held_raw_3, held_room_read);
     assign count = released_count_3 + held_count_next;
-    assign capped = held_count_next != held_raw_3;
-    assign slots_ok = free_slots_read >= count;
+    assign slots_ok = free_slots_read >= count && flight_room_read >= count;
 
-    // A refusal at the head of the result queue reports first
-    assign s3_idle = valid_3 && count == 3'd0 && !head_refused;
+    // A refusal at the head of the result queue reports first. The count is
+    // zero when the read is empty, or all held with no held room, which
+    // keeps the give-back off the sizing path.
+    assign s3_idle = valid_3 && (empty_3 || lead_count_3 == 3'd0 && held_room_read == 3'd0) && !head_refused;
     assign s3_to_4 = valid_3 && count != 3'd0 && slots_ok && !valid_4;
     assign s3_leave = s3_idle || s3_to_4;
 
@@ -416,6 +441,7 @@ module prefetcher (
     logic [8:0]  queue_f    [4];
     logic [2:0]  first_held_f [4];
     logic [15:0] fetch_f    [4];
+    logic [15:0] fetch_end_f [4];
     logic [41:0] address_f  [4];
     logic [2:0]  count_f    [4];
     logic [2:0]  held_f     [4];
@@ -426,6 +452,7 @@ module prefetcher (
     logic        granted_f  [4];
     logic [6:0]  entry_f    [4];
     logic        filled_f   [4];
+    logic        due_f      [4];
     logic [1:0]  head;
     logic [1:0]  tail;
     logic [1:0]  answer;
@@ -486,6 +513,7 @@ module prefetcher (
         logic        answer_clk;
         logic [8:0]  queue_q;
         logic [15:0] fetch_q;
+        logic [15:0] fetch_end_q;
         logic [41:0] address_q;
         logic [2:0]  count_q;
         logic [2:0]  held_q;
@@ -510,6 +538,7 @@ module prefetcher (
         always_ff @(posedge push_clk) begin
             queue_q <= queue_4;
             fetch_q <= fetch_4;
+            fetch_end_q <= fetch_4 + {13'd0, count_4};
             address_q <= address_4;
             count_q <= count_4;
             held_q <= held_4;
@@ -523,6 +552,7 @@ module prefetcher (
 
         assign queue_f[e] = queue_q;
         assign fetch_f[e] = fetch_q;
+        assign fetch_end_f[e] = fetch_end_q;
         assign address_f[e] = address_q;
         assign count_f[e] = count_q;
         assign held_f[e] = held_q;
@@ -533,42 +563,63 @@ module prefetcher (
 
     // Free slot candidate, found one cycle ahead. Both outcomes of this
     // cycle's allocation are searched, and the allocation picks one at the end.
+    // The candidate is also kept one-hot, so that no decoder precedes the search.
     logic [63:0] tag_busy;
     logic [63:0] open_now;
     logic [63:0] open_after;
     logic        candidate_valid;
     logic [5:0]  candidate;
-    logic        candidate_next_valid;
-    logic [5:0]  candidate_next;
-    logic [5:0]  lowest_now;
-    logic [5:0]  lowest_after;
+    logic [63:0] candidate_mask;
 
     assign open_now = ~slot_valid & ~tag_busy;
-    assign open_after = open_now & ~(64'd1 << candidate);
+    assign open_after = open_now & ~candidate_mask;
+
+    // Find the lowest open slot of each with a tree of two-way choices
+    logic [1:0][6:0][63:0]      low_any;
+    logic [1:0][6:0][63:0][5:0] low_index;
+    logic [1:0][6:0][63:0]      low_pick;
 
     always_comb begin
-        lowest_now = '0;
-        lowest_after = '0;
-        for (int s = 63; s >= 0; s--) begin
-            if (open_now[s]) begin
-                lowest_now = 6'(s);
+        low_any = '0;
+        low_index = '0;
+        low_pick = '0;
+        for (int s = 0; s < 64; s++) begin
+            low_any[0][0][s] = open_now[s];
+            low_any[1][0][s] = open_after[s];
+            low_index[0][0][s] = 6'(s);
+            low_index[1][0][s] = 6'(s);
+        end
+        for (int c = 0; c < 2; c++) begin
+            for (int level = 1; level <= 6; level++) begin
+                for (int n = 0; n < (64 >> level); n++) begin
+                    low_any[c][level][n] = low_any[c][level-1][2*n] || low_any[c][level-1][2*n+1];
+                    low_index[c][level][n] = low_any[c][level-1][2*n] ? low_index[c][level-1][2*n]
+                                                                      : low_index[c][level-1][2*n+1];
+                end
             end
-            if (open_after[s]) begin
-                lowest_after = 6'(s);
+            low_pick[c][6][0] = low_any[c][6][0];
+            for (int level = 6; level >= 1; level--) begin
+                for (int n = 0; n < (64 >> level); n++) begin
+                    low_pick[c][level-1][2*n] = low_pick[c][level][n] && low_any[c][level-1][2*n];
+                    low_pick[c][level-1][2*n+1] = low_pick[c][level][n] && !low_any[c][level-1][2*n];
+                end
             end
         end
     end
-
-    assign candidate_next = alloc_valid ? lowest_after : lowest_now;
-    assign candidate_next_valid = alloc_valid ? |open_after : |open_now;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             candidate_valid <= 1'b0;
             candidate <= '0;
+            candidate_mask <= '0;
+        end else if (alloc_valid) begin
+            candidate_valid <= low_any[1][6][0];
+            candidate <= low_index[1][6][0];
+            candidate_mask <= low_pick[1][0];
         end else begin
-            candidate_valid <= candidate_next_valid;
-            candidate <= candidate_next;
+            candidate_valid <= low_any[0][6][0];
+            candidate <= low_index[0][6][0];
+            candidate_mask <= low_pick[0][0];
         end
     end
 
@@ -589,18 +640,54 @@ module prefetcher (
     assign head_granted = head_answered && granted_f[head];
     assign last_step = {1'b0, step} == count_f[head] - 3'd1;
 
-    assign commit_valid = head_granted && candidate_valid && step == 2'd0 && (!last_step || !request_valid);
-    assign alloc_valid = head_granted && candidate_valid && (step != 2'd0 || commit_ready) && (!last_step || !request_valid);
+    assign alloc_valid = head_granted && !due_f[head] && candidate_valid && (!last_step || !request_valid);
     assign pop = head_refused || alloc_valid && last_step;
 
-    assign commit_queue = queue_f[head];
-    assign commit_fetch = fetch_f[head] + {13'd0, count_f[head]};
-    assign commit_drained = drained_f[head] && !touched_f[head];
+    // Write the fetch index back as soon as a grant comes in, so that the
+    // queue can be picked again while its slots are still being allocated.
+    // A grant that finds the port busy waits as due, and due ones go first.
+    logic       due_any;
+    logic [1:0] due_entry;
+    logic [1:0] commit_entry;
+    logic       grant_now;
+
+    always_comb begin
+        due_any = 1'b0;
+        due_entry = '0;
+        for (int e = 3; e >= 0; e--) begin
+            if (due_f[e]) begin
+                due_any = 1'b1;
+                due_entry = 2'(e);
+            end
+        end
+    end
+
+    assign grant_now = lookup_done && lookup_granted;
+    assign commit_entry = due_any ? due_entry : answer;
+    assign commit_valid = due_any || grant_now;
+    assign commit_queue = queue_f[commit_entry];
+    assign commit_fetch = fetch_end_f[commit_entry];
+    assign commit_drained = drained_f[commit_entry] && !touched_f[commit_entry];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int e = 0; e < 4; e++) begin
+                due_f[e] <= 1'b0;
+            end
+        end else begin
+            if (due_any && commit_ready) begin
+                due_f[due_entry] <= 1'b0;
+            end
+            if (grant_now && (due_any || !commit_ready)) begin
+                due_f[answer] <= 1'b1;
+            end
+        end
+    end
 
     // Give the pick back on a refusal or when there is nothing to read
     assign finish_valid = head_refused || s3_idle;
     assign finish_queue = head_refused ? queue_f[head] : queue_3;
-    assign finish_drained = !head_refused && !capped && !touched_3;
+    assign finish_drained = !head_refused && empty_3 && !touched_3;
     assign finish_block = head_refused && !woken_f[head];
 
     // Mark a descriptor held when its index is at or beyond the release index.
@@ -640,6 +727,16 @@ module prefetcher (
             sized_held <= s3_to_4 ? held_count_next : 3'd0;
             promised_slots <= promised_slots + {4'd0, sized_slots} - (pop ? {4'd0, count_f[head]} : 7'd0);
             promised_held <= promised_held + {3'd0, sized_held} - (pop ? {3'd0, held_f[head]} : 6'd0);
+        end
+    end
+
+    // Descriptors allocated and not yet answered, counted at the second beat
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            requested <= '0;
+        end else begin
+            requested <= requested + (pop && !head_refused ? {4'd0, count_f[head]} : 7'd0)
+                       - {6'd0, write_valid && write_beat};
         end
     end
 
@@ -729,7 +826,7 @@ module prefetcher (
         if (!rst_n) begin
             tag_busy <= '0;
         end else begin
-            tag_busy <= (tag_busy | (alloc_valid && step == 2'd0 ? 64'd1 << candidate : 64'd0))
+            tag_busy <= (tag_busy | (alloc_valid && step == 2'd0 ? candidate_mask : 64'd0))
                       & ~(done_valid ? 64'd1 << read_tag : 64'd0);
         end
     end

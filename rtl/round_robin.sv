@@ -12,26 +12,45 @@ module round_robin #(
     output logic [WIDTH-1:0]      grant_above
 );
 
-    logic [WIDTH-1:0] masked;
-    logic [WIDTH-1:0] chosen;
+    // Search the requests above the last grant and all requests side by
+    // side, and choose between the two results at the end
+    logic [1:0][WIDTH-1:0]      search;
+    logic [1:0][WIDTH-1:0]      lower_set;
+    logic [1:0][WIDTH-1:0]      lowest;
+    logic [1:0][INDEX_BITS-1:0] lowest_index;
+    logic                       wrap;
 
-    // Prefer requests above the last grant, then wrap to the lowest
-    assign masked = request & above_last;
-    assign chosen = (|masked) ? masked : request;
+    assign search[0] = request & above_last;
+    assign search[1] = request;
+    assign wrap = ~|search[0];
     assign grant_valid = |request;
 
-    // Keep the lowest set bit
-    assign grant = chosen & ~(chosen - WIDTH'(1));
-
-    // Positions above the grant, the mask for the next round
-    assign grant_above = ~(grant | (grant - WIDTH'(1)));
-
-    // Encode the grant
+    // Mark the positions above the lowest set bit with a prefix OR; they are
+    // also the mask for the next round
     always_comb begin
-        grant_index = '0;
-        for (int i = 0; i < WIDTH; i++) begin
-            grant_index = grant_index | (grant[i] ? INDEX_BITS'(i) : '0);
+        for (int c = 0; c < 2; c++) begin
+            lower_set[c] = {search[c][WIDTH-2:0], 1'b0};
+            for (int span = 1; span < WIDTH; span = span * 2) begin
+                for (int i = WIDTH - 1; i >= span; i--) begin
+                    lower_set[c][i] = lower_set[c][i] || lower_set[c][i - span];
+                end
+            end
+            lowest[c] = search[c] & ~lower_set[c];
         end
     end
+
+    // Encode the lowest set bit of each
+    always_comb begin
+        for (int c = 0; c < 2; c++) begin
+            lowest_index[c] = '0;
+            for (int i = 0; i < WIDTH; i++) begin
+                lowest_index[c] = lowest_index[c] | (lowest[c][i] ? INDEX_BITS'(i) : '0);
+            end
+        end
+    end
+
+    assign grant = wrap ? lowest[1] : lowest[0];
+    assign grant_index = wrap ? lowest_index[1] : lowest_index[0];
+    assign grant_above = wrap ? lower_set[1] : lower_set[0];
 
 endmodule

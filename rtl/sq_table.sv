@@ -454,6 +454,14 @@ module sq_table #(
     assign pick_valid = pick_held && !cmd_valid && !update_conflict && old_enabled;
     assign pick_taken = pick_valid && pick_ready;
 
+    // Offer a queue again straight from its fetch index write when no group
+    // is chosen, which means that no other queue asked in the last cycle.
+    // This skips the two arbiter cycles, so one busy queue alone keeps enough
+    // reads in flight for the full rate.
+    logic repick;
+
+    assign repick = commit_taken && !commit_drained && !pick_held && !group_held;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pick_held <= 1'b0;
@@ -462,6 +470,8 @@ module sq_table #(
             if (pick_taken || !pick_live) begin
                 pick_held <= 1'b0;
             end
+        end else if (repick) begin
+            pick_held <= 1'b1;
         end else if (member_turn && member_valid) begin
             pick_held <= 1'b1;
             for (int g = 0; g < NUM_GROUPS; g++) begin
@@ -474,9 +484,15 @@ module sq_table #(
 
     always_ff @(posedge clk) begin
         if (!pick_held) begin
-            pick_queue_q <= {group_chosen_index, member_grant_index};
-            pick_group <= 32'(group_chosen);
-            pick_member <= member_grant;
+            if (repick) begin
+                pick_queue_q <= commit_queue;
+                pick_group <= 32'd1 << commit_queue[8:4];
+                pick_member <= 16'd1 << commit_queue[3:0];
+            end else begin
+                pick_queue_q <= {group_chosen_index, member_grant_index};
+                pick_group <= 32'(group_chosen);
+                pick_member <= member_grant;
+            end
         end
     end
 
