@@ -52,5 +52,16 @@ typical-only views and are estimates.
      - none
      - 16,800
      - 88,065
+   * - ``place-2``
+     - between c2fe822 and a6e5c6f, ``NUM_QUEUES`` 384
+     - detailed placement
+     - 1,149 ps
+     - -696
+     - -543,519
+     - not timed
+     - not routed
+     - not routed
+     - 20,472
+     - 115,658
 
-Records: ``place-1.rst``.
+Records: ``place-1.rst``, ``place-2.rst``.

@@ -13,8 +13,10 @@ Placement of run `place-1` (`NUM_QUEUES` 384, 411 x 103 um core): context data m
 descriptor banks along the north edge, pending banks along the south edge, send-queue state memories at the
 east end.
 
-Status: trial netlist, placed but far from timing closure. The block is not signed off, and the RTL is not
-frozen.
+Status: trial netlist, placed but not yet near timing closure. The block is not signed off, and the RTL is
+not frozen. The front-end units meet 1,000 ps after synthesis (92ba630). The context cache, pending table
+and dispatcher still hold the longest paths, and the context cache does not yet behave the same in Yosys
+as in Verilator, which keeps mutants out of CI.
 
 ## Targets
 
@@ -23,12 +25,12 @@ typical-only views and are estimates.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Sustained rate, all queues (cycles per descriptor) | at most 2.0 | 2.0 | c2fe822, bench `test=workload` | met |
-| Sustained rate, one queue (cycles per descriptor) | at most 2.0 | 2.5 | c2fe822, bench `test=one_queue` | open |
-| Doorbell to first beat (core cycles) | at most 10 | 9 | c2fe822, bench `test=latency` | met |
-| Placed setup slack at 1,149 ps, between registers | at least 0 | -1,417 ps | before c2fe822, run `place-1` | open |
-| Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -1,417 ps | before c2fe822, run `place-1` | open |
-| Cells as placed | about 50,000 | 116,671 (`NUM_QUEUES` 384) | before c2fe822, run `place-1` | open |
+| Sustained rate, all queues (cycles per descriptor) | at most 2.0 | 2.0 | 92ba630, bench `test=workload` | met |
+| Sustained rate, one queue (cycles per descriptor) | at most 2.0 | 2.0 | 92ba630, bench `test=one_queue` | met |
+| Doorbell to first beat (core cycles) | at most 10 | 9 | 92ba630, bench `test=latency` | met |
+| Placed setup slack at 1,149 ps | at least 0 | -696 ps | before a6e5c6f, run `place-2` | open |
+| Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -734 ps | before a6e5c6f, run `place-2` | open |
+| Cells as placed | about 50,000 | 115,658 (`NUM_QUEUES` 384) | before a6e5c6f, run `place-2` | open |
 | Starting utilization | 52% | 52.0% | before c2fe822, run `place-1` | met |
 | SLVT share | at most 32% | 0% | before c2fe822, run `place-1` | met |
 | Hold, IR drop, DRC, LVS, clock skew | specification's limits | not run | | open |
