@@ -13,10 +13,12 @@ pipelined. The outline came out at 414.72 x 103.68 um.
    clk 1149 ps    WNS   -696.2 ps  TNS  -543519.0 ps
    clk 1111 ps    WNS   -734.2 ps  TNS  -741971.6 ps
 
-The scan enable no longer limits any path. TNS fell from -27.7 ms to -0.54 ms. The worst paths now end in
-the context cache (the context request address and reference counts) and the front-end paths that the
-later commit 92ba630 removed, which after synthesis have at least 207 ps of slack at 1,149 ps. Placement
-with timing-driven repair takes about 55 minutes of the flow's 65.
+The scan enable no longer limits any path. TNS fell from -27.7 ms to -0.54 ms. The report lists the ten
+worst paths of each group, and those of ``clk`` all end on the upper bits of ``ctx_req_addr``, the 64-bit
+sum of the context base and the context number in the context cache (-696 to -533 ps). Other endpoints
+were not listed in this run. After this run, commit 92ba630 left every front-end path with at least
+207 ps of slack at 1,149 ps after synthesis. Placement with timing-driven repair takes about 55 minutes
+of the flow's 65.
 
 The cell count barely moved, so ``NUM_QUEUES`` stays at 384 until a placement at 256 queues is measured.
 Synthesis at 256 queues gave 88,065 cells (run ``synth-2``), against 99,232 at 384.
