@@ -63,5 +63,18 @@ typical-only views and are estimates.
      - not routed
      - 20,472
      - 115,658
+   * - ``place-3``
+     - a6e5c6f, ``NUM_QUEUES`` 384, in a CI run
+     - detailed placement
+     - 1,149 ps
+     - -743
+     - -1,095,205
+     - not timed
+     - not routed
+     - not routed
+     - 20,710
+     - 118,040
 
-Records: ``place-1.rst``, ``place-2.rst``.
+Records: ``place-1.rst``, ``place-2.rst``. Run ``place-3`` was the flow of ``.ci/run`` on a clean clone of
+091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on ``ctx_req_addr`` (-743 to -591 ps). The
+flow took 85 minutes, and the early sign-off on its placed database passed.

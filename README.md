@@ -28,11 +28,11 @@ typical-only views and are estimates.
 | Sustained rate, all queues (cycles per descriptor) | at most 2.0 | 2.0 | 92ba630, bench `test=workload` | met |
 | Sustained rate, one queue (cycles per descriptor) | at most 2.0 | 2.0 | 92ba630, bench `test=one_queue` | met |
 | Doorbell to first beat (core cycles) | at most 10 | 9 | 92ba630, bench `test=latency` | met |
-| Placed setup slack at 1,149 ps | at least 0 | -696 ps | before a6e5c6f, run `place-2` | open |
-| Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -734 ps | before a6e5c6f, run `place-2` | open |
-| Cells as placed | about 50,000 | 115,658 (`NUM_QUEUES` 384) | before a6e5c6f, run `place-2` | open |
-| Starting utilization | 52% | 52.0% | before c2fe822, run `place-1` | met |
-| SLVT share | at most 32% | 0% | before c2fe822, run `place-1` | met |
+| Placed setup slack at 1,149 ps | at least 0 | -743 ps | a6e5c6f, run `place-3` | open |
+| Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -781 ps | a6e5c6f, run `place-3` | open |
+| Cells as placed | about 50,000 | 118,040 (`NUM_QUEUES` 384) | a6e5c6f, run `place-3` | open |
+| Starting utilization | 52% | 52.0% | a6e5c6f, run `place-3` | met |
+| SLVT share | at most 32% | 0% | a6e5c6f, run `place-3` | met |
 | Hold, IR drop, DRC, LVS, clock skew | specification's limits | not run | | open |
 
 The runs are recorded in `runs/`. What is still open stands in `signoff/pending`.
