@@ -40,8 +40,8 @@ hierarchy -check -top $top
 # Drop initial values, which the flops can't hold
 setattr -unset init
 
-# Flatten and map to generic gates
-synth -top $top -flatten -noabc
+# Flatten and map to generic gates, with parallel-prefix carries
+synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # Name each flop after the register it holds

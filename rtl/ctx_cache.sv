@@ -461,7 +461,39 @@ module ctx_cache (
     assign request_context = track_state == TRACK_LOAD ? victim_context
                            : track_state == TRACK_WRITEBACK ? track_context
                            : l1_context;
-    assign request_word = context_base + {44'd0, request_context};
+
+    // Split the address sum so that no carry runs across all 60 bits. The base
+    // and its upper part plus one are registered, so the cache applies a new
+    // context base one cycle after it changes.
+    logic [15:0]       base_lower;
+    logic [43:0]       base_upper;
+    logic [3:0][10:0]  base_chunk_next;
+    logic [2:0]        base_chunk_full;
+    logic [43:0]       base_upper_next;
+    logic [16:0]       request_low;
+    logic              request_carry;
+
+    always_ff @(posedge clk) begin
+        base_lower <= context_base[15:0];
+        base_upper <= context_base[59:16];
+        for (int k = 0; k < 4; k++) begin
+            base_chunk_next[k] <= context_base[16+11*k +: 11] + 11'd1;
+        end
+        for (int k = 0; k < 3; k++) begin
+            base_chunk_full[k] <= &context_base[16+11*k +: 11];
+        end
+    end
+
+    assign base_upper_next[10:0] = base_chunk_next[0];
+
+    for (genvar k = 1; k < 4; k++) begin : g_chunk
+        assign base_upper_next[11*k +: 11] = &base_chunk_full[k-1:0] ? base_chunk_next[k] : base_upper[11*k +: 11];
+    end
+
+    assign request_low = {1'b0, base_lower} + {1'b0, request_context};
+    assign request_carry = request_low[16];
+
+    assign request_word = {request_carry ? base_upper_next : base_upper, request_low[15:0]};
     assign request_load = grant_miss && !writeback_needed
                        || track_state == TRACK_LOAD
                        || track_state == TRACK_WRITEBACK && ctx_req_ready;
