@@ -54,7 +54,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 14,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=one_queue",

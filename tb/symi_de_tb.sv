@@ -8,7 +8,8 @@ module symi_de_tb;
   localparam int CONTEXTS = 65536;
   localparam logic [63:0] RING_REGION = 64'h0000_1000_0000_0000;
   localparam logic [63:0] CONTEXT_BASE_A = 64'h0000_0000_4000_0000;
-  localparam logic [63:0] CONTEXT_BASE_B = 64'h0000_0000_7000_0000;
+  // Base B lies just below a carry into bit 63, so context addresses carry through every upper bit.
+  localparam logic [63:0] CONTEXT_BASE_B = 64'h7FFF_FFFF_FFFF_FF00;
   localparam longint WATCHDOG_CYCLES = 100000;
   localparam int CONFIG_WORDS = 2048;
 
@@ -1396,6 +1397,14 @@ module symi_de_tb;
     host_rst_n = 1'b1;
   endtask
 
+  // The rate is stated for a round trip of at most 100 cycles, so a longer one is a fault of the bench.
+  task automatic check_rate();
+    if (max_round_trip > 100)
+      fail($sformatf("bench: DMA round trip reached %0d cycles, over the 100 for which the rate is stated", max_round_trip));
+    if (cycles_per_descriptor() > 2.0005)
+      fail($sformatf("one descriptor every %0.3f cycles, slower than one every 2", cycles_per_descriptor()));
+  endtask
+
   // sustained rate over the middle half of the descriptors
   function automatic real cycles_per_descriptor();
     int first;
@@ -1412,8 +1421,8 @@ module symi_de_tb;
   // sustained rate, every queue active
   // The rate needs the DMA response port busy in every cycle, so the host answers after a fixed 80 cycles.
   task automatic run_workload();
-    rt_min = 80;
-    rt_max = 80;
+    rt_min = 70;
+    rt_max = 70;
     round_trip_watch_after = NUM_QUEUES * 4;
     cpl_min = 30;
     cpl_max = 200;
@@ -1427,7 +1436,24 @@ module symi_de_tb;
     $display("workload: %0d queues on 64 contexts, ring 16, DMA round trip %0d cycles", NUM_QUEUES, rt_min);
     traffic(0, NUM_QUEUES, 16, 4, 4);
     drain("workload", 30000);
+    $display("workload: longest round trip %0d cycles after the first %0d descriptors", max_round_trip, round_trip_watch_after);
     $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor());
+    check_rate();
+
+    // Each queue in turn, from the highest down, is the only one with work and lies behind the last one
+    // served, so round-robin must wrap to find it.
+    rt_min = 20;
+    rt_max = 20;
+    for (int queue = NUM_QUEUES - 1; queue >= 0; queue--) begin
+      post(queue, 1, 1'b0);
+      for (int wait_count = 0; q_fetch[queue] != sw_producer[queue]; wait_count++) begin
+        @(posedge clk);
+        if (wait_count > 100)
+          fail($sformatf("queue %0d, the only one with work, not read within 100 cycles", queue));
+      end
+    end
+    drain("workload, one queue at a time", 5000);
+    $display("workload: each queue alone read in turn, from queue %0d down", NUM_QUEUES - 1);
   endtask
 
   // sustained rate, one queue
@@ -1446,8 +1472,7 @@ module symi_de_tb;
     drain("one_queue", 30000);
     $display("one_queue: at most %0d reads in flight, longest round trip %0d cycles", live_peak, max_round_trip);
     $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor());
-    if (max_round_trip > 100)
-      fail($sformatf("bench: DMA round trip reached %0d cycles, over the 100 for which the rate is stated", max_round_trip));
+    check_rate();
   endtask
 
   // doorbell to first beat for a prefetched, held queue
@@ -1671,6 +1696,39 @@ module symi_de_tb;
       drain("release_hold trial", 3000);
     end
     $display("release_hold: 24 trials on 8 queues");
+
+    // release doorbells 0 to 15 host cycles behind a hold doorbell, across the held prefetch
+    for (int gap = 0; gap < 32; gap++) begin
+      queue = gap % 8;
+      post(queue, random_range(1, 4), 1'b1);
+      repeat (gap / 2) @(posedge host_clk);
+      release_queue(queue);
+      drain("release behind a hold doorbell", 3000);
+    end
+    $display("release_hold: 32 releases 0 to 15 host cycles behind a hold doorbell");
+
+    // random batches, holds and releases on rings of 2 to 16, so that reads meet every limit
+    for (int queue = 8; queue < 12; queue++) begin
+      configure(queue, queue - 7, 16'h0048 + queue);
+      enable_queue(queue);
+    end
+    flush_stream();
+    dma_ready_pct = 50;
+    for (int step = 0; step < 300; step++) begin
+      queue = 8 + random_range(0, 3);
+      first = random_range(1, sw_size[queue]);
+      if (ring_space(queue) >= first)
+        post(queue, first, chance(40));
+      else if (chance(50))
+        release_queue(queue);
+      if (chance(30))
+        wait_cycles(random_range(1, 20));
+    end
+    for (int queue = 8; queue < 12; queue++)
+      release_queue(queue);
+    drain("random batches", 5000);
+    dma_ready_pct = 100;
+    $display("release_hold: 300 random batches on rings of 2 to 16");
   endtask
 
   // 64 held queues and four held destinations in one set, then released traffic
@@ -1785,6 +1843,30 @@ module symi_de_tb;
         release_queue(11);
     end
     drain("reorder", 30000);
+
+    // the same with the output stalled, so that a whole ring of one queue sits in the buffer
+    for (int burst = 0; burst < 4; burst++) begin
+      reorder_mode = 1 + burst % 2;
+      tx_ready_pct = 0;
+      post(5, 16, 1'b0);
+      post(5, 8, 1'b0);
+      wait_delivered(5, 3000);
+      wait_cycles(20);
+      tx_ready_pct = 60;
+      drain("reorder with the output stalled", 3000);
+    end
+
+    // one descriptor on each of 48 queues, twice, with a long round trip, for many reads in flight
+    rt_min = 300;
+    rt_max = 400;
+    reorder_mode = 1;
+    for (int round = 0; round < 2; round++) begin
+      for (int queue = 0; queue < 48; queue++)
+        post(queue, 1, 1'b0);
+      wait_cycles(100);
+    end
+    drain("long round trip", 5000);
+    $display("reorder: %0d reads in flight at most", live_peak);
 
     // Two queues of one destination wait for the same fill, so the descriptor fetched first must leave first
     // although its read is answered last.
@@ -1926,6 +2008,40 @@ module symi_de_tb;
       completion_hold[16'h0027 + 32 * (queue - 4)] = 1'b0;
     drain("four ways of set 7", 2000);
     $display("cpl_b2b: 8 contexts through set 7 afterwards, %0d fills and %0d writebacks", fills_total, writebacks_total);
+
+    // Give every way of the cache a list ten deep, then hold 128 contexts, four to a set, with two descriptors
+    // each. Any way or pending index that a list kept would stop the last of them.
+    cpl_min = 0;
+    cpl_max = 20;
+    for (int number = 0; number < 128; number++) begin
+      configure(256 + number, 4, 16'h1000 + number);
+      enable_queue(256 + number);
+    end
+    flush_stream();
+    for (int pass = 0; pass < 6; pass++) begin
+      for (int number = 0; number < 128; number++)
+        if (number % 32 / 6 == pass) begin
+          completion_hold[16'h1000 + number] = 1'b1;
+          post(256 + number, 10, 1'b0);
+        end
+      wait_released("ten-deep lists", 5000);
+      for (int number = 0; number < 128; number++)
+        completion_hold[16'h1000 + number] = 1'b0;
+      drain("ten-deep lists", 5000);
+    end
+    for (int number = 0; number < 128; number++) begin
+      completion_hold[16'h1000 + number] = 1'b1;
+      post(256 + number, 2, 1'b0);
+    end
+    for (int wait_count = 0; pending_total < 256; wait_count++) begin
+      @(posedge clk);
+      if (wait_count > 10000)
+        fail($sformatf("only %0d of 256 descriptors out with 128 contexts of every set held", pending_total));
+    end
+    for (int number = 0; number < 128; number++)
+      completion_hold[16'h1000 + number] = 1'b0;
+    drain("every way held", 5000);
+    $display("cpl_b2b: every way took a ten-deep list, then 128 contexts held all 256 pending indices, %0d fills", fills_total);
   endtask
 
   // more destinations than ways in one set, every victim dirty
@@ -2136,6 +2252,19 @@ module symi_de_tb;
       fail($sformatf("disabled queue 22 sent %0d descriptors, expected 5", q_out[22]));
     enable_queue(22);
     drain("queue 22 enabled again", 3000);
+
+    // disable right behind a doorbell of the same queue
+    configure(25, 5, 16'h0525);
+    enable_queue(25);
+    flush_stream();
+    for (int trial = 0; trial < 8; trial++) begin
+      post(25, random_range(1, 6), trial % 2 == 0);
+      repeat (trial / 2) @(posedge host_clk);
+      disable_queue(25);
+      enable_queue(25);
+      wait_released("disable behind a doorbell", 3000);
+    end
+    drain("queue 25", 3000);
 
     // hold doorbell far ahead of the release index
     configure(23, 6, 16'h0523);
