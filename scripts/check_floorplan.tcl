@@ -57,11 +57,13 @@ foreach layer [$tech getLayers] {
   }
 }
 lassign $target_signal_layers lowest highest
-lassign $signal_layers low high
-if {[dict get $layer_number $low] < [dict get $layer_number $lowest] || [dict get $layer_number $high] > [dict get $layer_number $highest]} {
-  fail "settings: signals on $low to $high, target $lowest to $highest"
-} else {
-  pass "settings: signals on $low to $high"
+foreach {kind layers} [list signals $signal_layers clocks $clock_layers] {
+  lassign $layers low high
+  if {[dict get $layer_number $low] < [dict get $layer_number $lowest] || [dict get $layer_number $high] > [dict get $layer_number $highest]} {
+    fail "settings: $kind on $low to $high, target $lowest to $highest"
+  } else {
+    pass "settings: $kind on $low to $high"
+  }
 }
 if {$scan_chains ne $target_chains} {
   fail "settings: scan chains {$scan_chains}, target {$target_chains}"
