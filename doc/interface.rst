@@ -42,9 +42,15 @@ Clocks and resets
      - Scan chain outputs
 
 Each reset passes through a synchronizer in its own domain. The domain is in reset while that internal
-reset is asserted. The internal reset asserts by the third rising edge of the domain's clock after the port
-falls and releases by the third rising edge after the port rises. Both clocks must run during reset. Hold each
-reset low for at least 16 cycles of the slower clock.
+reset is asserted. Both clocks must run during reset.
+
+The doorbell FIFO spans both domains, so a reset at either port clears it on both sides in one handshake and
+its two pointers are always cleared together. The domain whose reset port falls closes its ports by the
+third rising edge of its clock and asks the other domain to clear its side of the FIFO. The request is
+latched, so a low pulse that a single rising edge samples starts the whole sequence. The other domain answers
+once its side is cleared, and the requesting domain then clears its own state. It leaves reset only when its
+reset port has risen and the answer has ended. ``db_ready`` is closed before any state is cleared and opens
+last.
 
 All other ports belong to one domain. A valid or ready output is low in every cycle in which its domain is in
 reset, so no transfer completes at a port while the logic behind it is in reset. A transfer that you offer in
@@ -111,7 +117,8 @@ above ``NUM_QUEUES`` is dropped.
    * - 2
      - Set context base
      - 2
-     - The second word is the byte address of context 0 in host memory. Bits 3:0 are taken as zero
+     - The second word is the byte address of context 0 in host memory. Bits 3:0 are taken as zero. See
+       Changing the context base
    * - 3
      - Write queue
      - 2
@@ -124,6 +131,18 @@ above ``NUM_QUEUES`` is dropped.
      - Disable queue
      - 1
      - The queue stops prefetching, and its release index is set to its producer index
+
+Changing the context base
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A set-context-base packet pauses prefetching and waits until no read is in flight and no descriptor is
+buffered or pending. The engine then writes every cached context whose sequence number has moved since its
+fill back to the old base, invalidates every way, and applies the new base. The doorbell stream is held
+meanwhile, so completions for every dispatched descriptor must return before later packets take effect. You
+need not disable the queues first.
+
+Queue packets
+~~~~~~~~~~~~~
 
 A write-queue packet is dropped while the queue is enabled. Reads that a queue issued before a write-queue
 packet are not affected, and their descriptors leave with the ring index and destination that they were
@@ -163,7 +182,10 @@ behind moves the release index up to 15 below the new producer index. A doorbell
 everything up to its producer index. A doorbell that repeats the current producer index without hold only
 releases.
 
-Disabling a queue releases everything that has been posted, so its buffered descriptors still leave.
+Disabling a queue releases everything that has been posted, so its buffered descriptors and those of its
+reads in flight still leave, and their slots and context references return as they do. Descriptors that
+were posted but not fetched wait in the ring. A later write-queue packet clears the indices, so they are
+never fetched, and the next doorbell counts from zero in the new ring.
 Doorbells to a disabled queue update its indices, and prefetching resumes when the queue is enabled.
 
 DMA read port
@@ -217,8 +239,10 @@ either beat is still dispatched, with its error bit set.
 
 The engine has at most 64 reads in flight and at most 64 descriptors buffered, and up to four more may be
 on their way from the buffer to the port. It fetches at most four descriptors beyond a queue's release index,
-and it holds at most 32 held descriptors in all. One queue may have many reads in flight, so a single queue
-alone can reach the full rate. Among queues with work, prefetching is round-robin.
+and it holds at most 8 held descriptors in all, so that at least 56 slots are left for released
+descriptors. A read never spans the release index: it holds only released or only held descriptors, and a
+read of released descriptors ends at the release index. One queue may have many reads in flight, so a single
+queue alone can reach the full rate. Among queues with work, prefetching is round-robin.
 
 Context port
 ------------
@@ -282,8 +306,10 @@ to a filling context wait for the fill. A miss that finds no evictable way issue
 over until a way of that set becomes evictable, so other queues go on.
 
 Held descriptors must never pin a whole set. A way is marked held while it has a held descriptor bound to
-it, and the mark clears when its reference count returns to zero. A fetch of held descriptors never binds
-the last way of its set that is not marked held, whether by a hit or as a victim.
+it, and the mark clears when its reference count returns to zero. A read of held descriptors never binds
+the last way of its set that is not marked held, whether by a hit or as a victim. It is passed over instead,
+and tried again later. A hit on a way that released descriptors of another queue are using counts, so that
+way is marked held too.
 
 Each miss costs a context-port read, plus a write when the victim was written to. Fills are served one at a
 time. With a fill latency of ``L`` core cycles, every descriptor missing and every victim dirty, the engine
@@ -387,7 +413,8 @@ Where requests meet
    * - Write-queue packet while the queue is enabled or reading
      - Dropped
    * - Set context base with contexts cached
-     - Applies to fills and writebacks issued after it. Cached contexts stay
+     - The cache is drained, written back to the old base and invalidated before the new base applies, so
+       every later lookup misses and fills from the new table
 
 Rate and latency
 ----------------
@@ -395,7 +422,7 @@ Rate and latency
 The engine sends one descriptor every two core cycles when the following hold. The contexts in use are
 cached, the DMA read round trip from request to last beat is at most 100 core cycles, ``tx_desc_ready`` is
 high, and every descriptor is completed within 256 core cycles of its last beat. This holds for any number
-of active queues.
+of active queues, and while up to 8 held descriptors are buffered.
 
 From a doorbell without hold, on a queue whose held descriptors are buffered and whose context is cached, to
 the first beat of its first released descriptor takes at most 10 core cycles without contention. The count
@@ -412,14 +439,16 @@ Reset of one domain
      - Effect
    * - ``rst_n`` alone
      - Clears every queue, the context base, the cache, the pending table and the descriptor buffer. The
-       doorbell FIFO is emptied. ``db_ready`` is low from the eighth ``host_clk`` edge after ``rst_n`` falls
-       until the core reset has ended in the host domain, and a word offered then is taken within 12
-       ``host_clk`` edges after ``rst_n`` rises.
-       Requests issued before the reset are never answered after it, so the DMA, context and transport
-       sides must be reset with the core
+       doorbell FIFO is emptied on both sides. ``db_ready`` is low from the eighth ``host_clk`` edge after
+       ``rst_n`` falls until the core has left reset, and a word offered then is taken within 16
+       ``host_clk`` edges after ``rst_n`` rises. The DMA, context and transport sides must be reset with
+       the core. Each discards every request and completion that it holds before ``rst_n`` rises and
+       returns nothing for them afterwards, because the engine's tags and pending indices start again from
+       reset
    * - ``host_rst_n`` alone
-     - Empties the doorbell FIFO and drops a partial packet. Core state is kept, and packets that had fully
-       crossed take effect
+     - Empties the doorbell FIFO on both sides and drops a partial packet. Core state is kept, and packets
+       that had fully crossed take effect. ``db_ready`` is low while the host domain is in reset and opens
+       within 16 ``host_clk`` edges after ``host_rst_n`` rises
 
 Scan
 ----
