@@ -86,3 +86,64 @@ Also checked and found sound: the 10-cycle count (at most nine, provided that th
 doorbell's port register), the one-cycle reference count and sequence number loops at the slow corner, the
 scheduler's in-flight mask, the macro area against a 324 x 81 um core at 52%, macro stacks against the 81 um
 height, and the pin count of the west edge.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found the cases below. Each is settled in the
+interface specification, and the last column names the test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 11
+     - Sixteen DMA reads, a context fill and completions are outstanding when ``rst_n`` alone is asserted.
+       After the reset a new read reuses tag 0, and the old tag 0 response, or an old fill or completion,
+       would be taken as the answer to the new request
+     - serious
+     - The tags and pending indices restart from reset, so the DMA, context and transport sides are reset
+       with the core and discard everything they hold before ``rst_n`` rises
+     - not run yet
+   * - 12
+     - Three ways of a set are held, and the fourth serves queue A's released traffic for context X. A hold
+       doorbell on queue B, also bound to X, hits and pins the last way, and queue C's released work for
+       context Y in that set then waits on software. A read that spans the release index does the same
+     - serious
+     - A held read never binds the last way of its set that is not marked held, by a hit or as a victim, and
+       a read of released descriptors ends at the release index
+     - not run yet
+   * - 13
+     - ``db_ready`` closes only after the core reset has crossed into ``host_clk``, so a doorbell taken in
+       between is lost, and a core reset shorter than a ``host_clk`` period resets the read pointer alone
+       and replays old FIFO words
+     - serious
+     - A reset at either port clears both FIFO pointers in one latched handshake. ``db_ready`` closes
+       first and opens last
+     - not run yet
+   * - 14
+     - A queue with descriptors 10 to 13 staged is disabled. Either unreleased work is sent, or four slots
+       and a reference stay taken for good, and a later doorbell on a new ring releases the old descriptors
+     - minor
+     - Disabling releases everything posted, so the buffered descriptors leave and return their slots and
+       references. A write-queue packet, taken only while the queue is disabled, clears the indices
+     - not run yet
+   * - 15
+     - Context 5 is cached and dirty under base A when the base is set to B. Later hits use the old entry,
+       and its eventual writeback lands in table B
+     - serious
+     - A set-context-base packet drains the cache, writes dirty contexts back to the old base and
+       invalidates every way before the new base applies
+     - not run yet
+   * - 16
+     - Eight queues stage four descriptors each and hold 32 slots. The other 32 slots cover only 64 cycles
+       at the required rate, so released traffic with a 100-cycle round trip runs at one descriptor in over
+       three cycles
+     - serious
+     - At most 8 held descriptors in all, so 56 slots cover 112 cycles at the required rate
+     - not run yet

@@ -203,8 +203,11 @@ The phase between the two clocks adds up to one cycle, which leaves one cycle of
 can be added on this path without taking one out.
 
 One descriptor is two beats, so the descriptor banks run at their full port rate at one descriptor every two
-cycles, and every other memory has at least one free cycle in two. The 64 slots cover 128 cycles at that
-rate, which holds the rate for a DMA round trip of up to 100 cycles plus the block's own stages. Two loops
+cycles, and every other memory has at least one free cycle in two. Held descriptors may take at most 8 of
+the 64 slots, so that 56 slots are always left for released traffic. A slot is taken when its read is issued
+and freed when its descriptor is dispatched, so at one descriptor every two cycles the 56 slots cover 112
+cycles: a DMA round trip of up to 100 cycles plus 12 cycles of the block's own stages. A read of released
+descriptors ends at the release index, so that a read is either wholly released or wholly held. Two loops
 must close in one cycle: the reference count update for back-to-back hits on one entry (select, add or
 subtract, zero detect) and the sequence number increment.
 
@@ -215,6 +218,18 @@ Every flop has a synchronous reset from its domain's reset synchronizer, because
 asynchronous reset. In test mode the synchronizers are bypassed so that ``rst_n`` and ``host_rst_n`` act
 directly, and the clock gates' test enable is ``scan_en``. Full scan uses 16 chains at 100 MHz, 15 on ``clk``
 and one on ``host_clk``. No chain crosses clocks or ends on a synchronizer's first stage.
+
+The doorbell FIFO is the only state that spans both domains, so a reset of either domain clears it through a
+handshake. The domain whose reset port falls closes its ports and raises a latched request, which the other
+domain synchronizes. The other domain clears its own FIFO pointer and answers, and only then is the
+requesting domain's state cleared. Because the request is latched, a reset pulse that one clock edge samples
+still clears both pointers together, and the FIFO can never replay old words. ``db_ready`` closes before
+either pointer is cleared and opens last.
+
+A set-context-base packet drains the cache before the new base applies. The context cache stops taking
+lookups, waits until every reference count and pending list is empty, writes each dirty way back to the old
+base, invalidates every way and then loads the new base. The host interface takes no further packet until
+this is done.
 
 Floorplan
 ---------

@@ -74,6 +74,17 @@ typical-only views and are estimates.
      - not routed
      - 20,710
      - 118,040
+   * - ``synth-3``
+     - f3410a4, ``NUM_QUEUES`` 384
+     - synthesis
+     - 1,149 ps
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 20,500
+     - 105,967
 
 Records: ``place-1.rst``, ``place-2.rst``. Run ``place-3`` was the flow of ``.ci/run`` on a clean clone of
 091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on ``ctx_req_addr`` (-743 to -591 ps). The
