@@ -58,6 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=one_queue",
+      "+test=held_rate",
       "+test=latency",
       "+test=core_reset",
       "+test=host_reset",

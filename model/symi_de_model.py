@@ -19,12 +19,12 @@ import sys
 from dataclasses import dataclass, field
 from pathlib import Path
 
-NUM_QUEUES = 384
+NUM_QUEUES = 256
 INDEX_MASK = 0xFFFF
 SEQUENCE_MASK = 0xFFFFFF
 HOLD_LIMIT = 15
 FETCH_AHEAD_LIMIT = 4
-HELD_LIMIT = 32
+HELD_LIMIT = 8
 BUFFER_SLOTS = 64
 
 OP_DOORBELL = 1
@@ -106,9 +106,11 @@ class Queue:
         """A read of count descriptors from the fetch index keeps every fetch rule of one queue."""
         slot = self.fetch % self.size
         beyond = distance((self.fetch + count) & INDEX_MASK, self.release)
+        spans = ahead(self.release, self.fetch) and ahead((self.fetch + count) & INDEX_MASK, self.release)
         return (1 <= count <= 4 and slot + count <= self.size
                 and distance(self.producer, self.fetch) >= count
-                and not (0 < beyond < 0x8000 and beyond > FETCH_AHEAD_LIMIT))
+                and not (0 < beyond < 0x8000 and beyond > FETCH_AHEAD_LIMIT)
+                and not spans)
 
     def may_leave(self, index):
         """A descriptor may leave when it is the next in ring order and below the release index."""
@@ -177,8 +179,8 @@ def next_sequence(sequence):
 # config run case ------------------------------------------------------------------------------------
 
 CONFIG_QUEUES = list(range(0, 16)) + list(range(112, 144)) + list(range(240, 256))
-# Queue numbers past NUM_QUEUES whose likely aliases (minus 256, minus 384, low eight bits) are configured
-OUT_OF_RANGE = list(range(384, 400)) + list(range(496, 512))
+# Queue numbers past NUM_QUEUES whose likely aliases (low eight bits, minus 128) are configured
+OUT_OF_RANGE = list(range(256, 272)) + list(range(368, 400)) + list(range(496, 512))
 RING_SLOTS = 64
 
 
@@ -300,6 +302,11 @@ def check():
     assert queue.may_fetch(1) and not queue.may_fetch(2), "at most four beyond the release index"
     queue = Queue(enabled=True, size=8, producer=12, release=12, fetch=6)
     assert queue.may_fetch(2) and not queue.may_fetch(3), "a read never crosses the ring end"
+    queue = Queue(enabled=True, size=64)
+    queue.doorbell(17, 1)
+    assert queue.release == 2 and queue.may_fetch(2) and not queue.may_fetch(3), "a read never spans the release index"
+    queue.fetch = 2
+    assert queue.may_fetch(4) and not queue.may_fetch(1 + FETCH_AHEAD_LIMIT), "held reads stay four beyond it"
 
     engine = Engine()
     engine.accept(header(OP_DOORBELL, 3, 0, 5), False)

@@ -6,7 +6,9 @@ module ctx_cache (
     input  logic         scan_en,
 
     // context table base, address bits 63:4
-    input  logic [59:0]  context_base,
+    input  logic         base_write,
+    input  logic [59:0]  base_value,
+    output logic         base_busy,
 
     // lookup request from the prefetcher
     input  logic         lookup_valid,
@@ -54,6 +56,14 @@ module ctx_cache (
     localparam logic [2:0] TRACK_WRITEBACK = 3'd3;
     localparam logic [2:0] TRACK_FILL = 3'd4;
     localparam logic [2:0] TRACK_STORE = 3'd5;
+    localparam logic [2:0] TRACK_FLUSH = 3'd6;
+
+    // Base change states
+    localparam logic [2:0] BASE_IDLE = 3'd0;
+    localparam logic [2:0] BASE_SETTLE = 3'd1;
+    localparam logic [2:0] BASE_DRAIN = 3'd2;
+    localparam logic [2:0] BASE_SCAN = 3'd3;
+    localparam logic [2:0] BASE_CLEAR = 3'd4;
 
     function automatic logic at_least_two(input logic [3:0] bits);
         at_least_two = (bits[0] && (bits[1] || bits[2] || bits[3]))
@@ -107,18 +117,25 @@ module ctx_cache (
     logic         d2_valid;
     logic [6:0]   d2_entry;
     logic         fill_write;
+    logic [2:0]   base_state;
+    logic         flushing;
+    logic         flush_start;
+    logic [6:0]   flush_entry;
+    logic         base_apply;
 
-    // Read the set's tags in L0 unless the tag memory is being written
+    // Read the set's tags in L0. A lookup is decided in L1 and applied in L2,
+    // so the next one is taken no earlier than L2, and not while the tag
+    // memory is being written.
+    logic        l1_valid;
     logic        tag_write_valid;
     logic [4:0]  tag_write_set;
-    logic [1:0]  tag_write_way;
     logic [45:0] tag_write_word;
     logic        lookup_take;
     logic        tag_select;
     logic [4:0]  tag_address;
     logic [45:0] tag_read;
 
-    assign lookup_ready = !tag_write_valid;
+    assign lookup_ready = !l1_valid && !tag_write_valid && !base_busy;
     assign lookup_take = lookup_valid && lookup_ready;
     assign tag_select = lookup_take || tag_write_valid;
     assign tag_address = tag_write_valid ? tag_write_set : lookup_context[4:0];
@@ -132,7 +149,6 @@ module ctx_cache (
         .read_data  (tag_read)
     );
 
-    logic        l1_valid;
     logic [15:0] l1_context;
     logic [2:0]  l1_count;
     logic        l1_held;
@@ -170,17 +186,13 @@ module ctx_cache (
     assign l1_tag = l1_context[15:5];
     assign set_age = age[l1_set];
 
-    // The way whose tag is written in this cycle compares against the new tag,
-    // because the tag read of this lookup came before the write.
     for (genvar w = 0; w < 4; w++) begin : g_way
         logic [6:0] entry;
-        logic       bypass;
         logic       zero;
         logic       dispatched;
 
         assign entry = {l1_set, 2'(w)};
-        assign bypass = tag_write_valid && tag_write_set == l1_set && tag_write_way == 2'(w);
-        assign way_tag[w] = bypass ? tag_write_word[11*w +: 11] : tag_read[11*w +: 11];
+        assign way_tag[w] = tag_read[11*w +: 11];
         assign way_present[w] = present[entry];
         assign way_filled[w] = filled[entry];
         assign way_dirty[w] = dirty[entry];
@@ -246,11 +258,15 @@ module ctx_cache (
 
     // Write the victim's new tag in L2
     logic [45:0] new_tag_word;
+    logic [5:0]  age_next;
 
-    always_comb begin
-        new_tag_word = {2'd0, way_tag[3], way_tag[2], way_tag[1], way_tag[0]};
-        new_tag_word[11*victim_way +: 11] = l1_tag;
+    // Select each tag with a mux, because Yosys turns a part select at a variable
+    // offset into a shift that reads outside the tag and simulates wrongly
+    for (genvar w = 0; w < 4; w++) begin : g_new_tag
+        assign new_tag_word[11*w +: 11] = victim_way == 2'(w) ? l1_tag : way_tag[w];
     end
+
+    assign new_tag_word[45:44] = 2'd0;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -261,15 +277,52 @@ module ctx_cache (
     end
 
     always_ff @(posedge clk) begin
-        if (grant_miss) begin
+        if (l1_valid) begin
             tag_write_set <= l1_set;
-            tag_write_way <= victim_way;
             tag_write_word <= new_tag_word;
         end
     end
 
+    // Carry the grant to L2, where it updates the entry, its set's age and the
+    // tracker. Nothing but a grant raises a reference count or marks a way, so
+    // what L1 found evictable stays so until L2.
+    logic       l2_grant;
+    logic       l2_miss;
+    logic       l2_hit;
+    logic       l2_held;
+    logic       l2_writeback;
+    logic [6:0] l2_entry;
+    logic [6:0] l2_sum;
+    logic [5:0] l2_age;
+    logic       l2_dispatched;
+    logic [6:0] l2_refs;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            l2_grant <= 1'b0;
+            l2_miss <= 1'b0;
+        end else begin
+            l2_grant <= grant;
+            l2_miss <= grant_miss;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (l1_valid) begin
+            l2_hit <= hit;
+            l2_held <= l1_held;
+            l2_writeback <= writeback_needed;
+            l2_entry <= grant_entry;
+            l2_sum <= way_sum[target_way];
+            l2_age <= age_next;
+        end
+    end
+
+    // Take off a dispatch of the L2 cycle too
+    assign l2_dispatched = d2_valid && d2_entry == l2_entry;
+    assign l2_refs = l2_sum - {6'd0, l2_dispatched};
+
     // Make the granted way the most recently used of its set
-    logic [5:0] age_next;
 
     assign age_next[0] = target_way != 2'd0 && (target_way == 2'd1 || set_age[0]);
     assign age_next[1] = target_way != 2'd0 && (target_way == 2'd2 || set_age[1]);
@@ -284,8 +337,8 @@ module ctx_cache (
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 set_bits <= '0;
-            end else if (grant && l1_set == 5'(set)) begin
-                set_bits <= age_next;
+            end else if (l2_grant && l2_entry[6:2] == 5'(set)) begin
+                set_bits <= l2_age;
             end
         end
 
@@ -307,22 +360,36 @@ module ctx_cache (
         end
     end
 
+    // Keep the entry of D2, or else the tracker's, also one-hot. It selects
+    // the reference count and sequence number to update without a wide
+    // decoder in front of the selection.
+    logic [127:0] d2_select;
+    logic [6:0]   d2_refs;
+    logic         d2_held;
+    logic [23:0]  sequence_read;
+
+    for (genvar e = 0; e < 128; e++) begin : g_select
+        always_ff @(posedge clk) begin
+            d2_select[e] <= dispatch_valid ? dispatch_entry == 7'(e) : track_entry == 7'(e);
+        end
+    end
+
     // Release one reference in D2 and clear the held bit at zero
     logic [6:0] d2_left;
     logic       d2_zero;
     logic       held_cleared;
 
-    assign d2_left = refs[d2_entry] - 7'd1;
+    assign d2_left = d2_refs - 7'd1;
     assign d2_zero = d2_left == 7'd0;
-    assign held_cleared = d2_valid && d2_zero && held[d2_entry] && !(grant && grant_entry == d2_entry);
+    assign held_cleared = d2_valid && d2_zero && d2_held && !(l2_grant && l2_entry == d2_entry);
 
     for (genvar e = 0; e < 128; e++) begin : g_entry
         logic granted;
         logic released;
         logic stored;
 
-        assign granted = grant && grant_entry == 7'(e);
-        assign released = d2_valid && d2_entry == 7'(e);
+        assign granted = l2_grant && l2_entry == 7'(e);
+        assign released = d2_valid && d2_select[e];
         assign stored = fill_write && track_entry == 7'(e);
 
         always_ff @(posedge clk) begin
@@ -332,17 +399,22 @@ module ctx_cache (
                 dirty[e] <= 1'b0;
                 held[e] <= 1'b0;
                 refs[e] <= '0;
+            end else if (base_apply) begin
+                present[e] <= 1'b0;
+                filled[e] <= 1'b0;
+                dirty[e] <= 1'b0;
+                held[e] <= 1'b0;
             end else begin
                 if (granted) begin
-                    refs[e] <= way_sum[target_way];
-                    held[e] <= grant_hit && held[e] || l1_held;
+                    refs[e] <= l2_refs;
+                    held[e] <= l2_hit && held[e] || l2_held;
                 end else if (released) begin
                     refs[e] <= d2_left;
                     if (d2_zero) begin
                         held[e] <= 1'b0;
                     end
                 end
-                if (granted && grant_miss) begin
+                if (granted && l2_miss) begin
                     present[e] <= 1'b1;
                     filled[e] <= 1'b0;
                 end else if (stored) begin
@@ -362,8 +434,6 @@ module ctx_cache (
     // carries a D2, so that both writers share one bus. The entry is dispatched
     // two cycles after the fill write at the earliest.
     logic [127:0][23:0] sequence_number;
-    logic [6:0]         sequence_select;
-    logic [23:0]        sequence_read;
     logic [23:0]        sequence_write;
     logic               sequence_store;
 
@@ -375,9 +445,19 @@ module ctx_cache (
         end
     end
 
-    // Share the read between D2 and the writeback, which never meet
-    assign sequence_select = d2_valid ? d2_entry : track_entry;
-    assign sequence_read = sequence_number[sequence_select];
+    // Select the count, mark and number of the D2 entry, or the sequence number
+    // of the tracker's entry for a writeback, which never meets a D2
+    always_comb begin
+        d2_refs = '0;
+        d2_held = 1'b0;
+        sequence_read = '0;
+        for (int e = 0; e < 128; e++) begin
+            d2_refs = d2_refs | (d2_select[e] ? refs[e] : 7'd0);
+            d2_held = d2_held | d2_select[e] && held[e];
+            sequence_read = sequence_read | (d2_select[e] ? sequence_number[e] : 24'd0);
+        end
+    end
+
     assign dispatch_sequence = sequence_read;
     assign sequence_write = sequence_store ? fill_data[23:0] : sequence_read + 24'd1;
 
@@ -386,7 +466,7 @@ module ctx_cache (
         logic        sequence_clk;
         logic [23:0] number;
 
-        assign load = sequence_store && track_entry == 7'(e) || d2_valid && d2_entry == 7'(e);
+        assign load = sequence_store && track_entry == 7'(e) || d2_valid && d2_select[e];
 
         clock_gate u_sequence_gate (
             .clk       (clk),
@@ -405,7 +485,7 @@ module ctx_cache (
     // Wake blocked queues after a way may have become usable
     logic freed_next;
 
-    assign freed_next = fill_write || held_cleared || |(list_empty & ~empty_before);
+    assign freed_next = fill_write || held_cleared || |(list_empty & ~empty_before) || base_apply;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -458,29 +538,41 @@ module ctx_cache (
     logic [15:0] request_context;
     logic [59:0] request_word;
 
-    assign request_context = track_state == TRACK_LOAD ? victim_context
-                           : track_state == TRACK_WRITEBACK ? track_context
-                           : l1_context;
+    assign request_context = track_state == TRACK_LOAD || track_state == TRACK_FLUSH ? victim_context : track_context;
 
-    // Split the address sum so that no carry runs across all 60 bits. The base
-    // and its upper part plus one are registered, so the cache applies a new
-    // context base one cycle after it changes.
-    logic [15:0]       base_lower;
-    logic [43:0]       base_upper;
-    logic [3:0][10:0]  base_chunk_next;
-    logic [2:0]        base_chunk_full;
-    logic [43:0]       base_upper_next;
-    logic [16:0]       request_low;
-    logic              request_carry;
+    // Split the address sum at bit 16. The upper part of the base is kept in
+    // four chunks of 11 bits, each with its value plus one and whether it is
+    // all ones, so that no carry runs across the upper part.
+    logic [59:0]      base_pending;
+    logic [15:0]      base_lower;
+    logic [43:0]      base_upper;
+    logic [3:0][10:0] base_chunk_next;
+    logic [2:0]       base_chunk_full;
+    logic [43:0]      base_upper_next;
+    logic [16:0]      request_low;
+    logic             request_carry;
 
     always_ff @(posedge clk) begin
-        base_lower <= context_base[15:0];
-        base_upper <= context_base[59:16];
-        for (int k = 0; k < 4; k++) begin
-            base_chunk_next[k] <= context_base[16+11*k +: 11] + 11'd1;
+        if (base_write) begin
+            base_pending <= base_value;
         end
-        for (int k = 0; k < 3; k++) begin
-            base_chunk_full[k] <= &context_base[16+11*k +: 11];
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            base_lower <= '0;
+            base_upper <= '0;
+            base_chunk_next <= {4{11'd1}};
+            base_chunk_full <= '0;
+        end else if (base_apply) begin
+            base_lower <= base_pending[15:0];
+            base_upper <= base_pending[59:16];
+            for (int k = 0; k < 4; k++) begin
+                base_chunk_next[k] <= base_pending[16+11*k +: 11] + 11'd1;
+            end
+            for (int k = 0; k < 3; k++) begin
+                base_chunk_full[k] <= &base_pending[16+11*k +: 11];
+            end
         end
     end
 
@@ -494,9 +586,10 @@ module ctx_cache (
     assign request_carry = request_low[16];
 
     assign request_word = {request_carry ? base_upper_next : base_upper, request_low[15:0]};
-    assign request_load = grant_miss && !writeback_needed
-                       || track_state == TRACK_LOAD
-                       || track_state == TRACK_WRITEBACK && ctx_req_ready;
+    assign request_load = l2_miss && !l2_writeback
+                       || track_state == TRACK_LOAD && !flushing
+                       || track_state == TRACK_FLUSH
+                       || track_state == TRACK_WRITEBACK && ctx_req_ready && !flushing;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -507,9 +600,11 @@ module ctx_cache (
         end else begin
             case (track_state)
                 TRACK_IDLE: begin
-                    if (grant_miss) begin
-                        track_state <= writeback_needed ? TRACK_READ : TRACK_FILL;
-                        ctx_rsp_ready <= !writeback_needed;
+                    if (l2_miss) begin
+                        track_state <= l2_writeback ? TRACK_READ : TRACK_FILL;
+                        ctx_rsp_ready <= !l2_writeback;
+                    end else if (flush_start) begin
+                        track_state <= TRACK_READ;
                     end
                 end
                 TRACK_READ: begin
@@ -518,12 +613,15 @@ module ctx_cache (
                     end
                 end
                 TRACK_LOAD: begin
+                    track_state <= flushing ? TRACK_FLUSH : TRACK_WRITEBACK;
+                end
+                TRACK_FLUSH: begin
                     track_state <= TRACK_WRITEBACK;
                 end
                 TRACK_WRITEBACK: begin
                     if (ctx_req_ready) begin
-                        track_state <= TRACK_FILL;
-                        ctx_rsp_ready <= 1'b1;
+                        track_state <= flushing ? TRACK_IDLE : TRACK_FILL;
+                        ctx_rsp_ready <= !flushing;
                     end
                 end
                 TRACK_FILL: begin
@@ -541,7 +639,7 @@ module ctx_cache (
 
             if (request_load) begin
                 ctx_req_valid <= 1'b1;
-                ctx_req_write <= track_state == TRACK_LOAD;
+                ctx_req_write <= track_state == TRACK_LOAD || track_state == TRACK_FLUSH;
             end else if (ctx_req_ready) begin
                 ctx_req_valid <= 1'b0;
             end
@@ -549,10 +647,19 @@ module ctx_cache (
     end
 
     always_ff @(posedge clk) begin
-        if (grant_miss) begin
-            track_entry <= grant_entry;
+        // Load the tracker in L1 for any lookup while it is idle, so that the
+        // load does not wait for the tag compare
+        if (l1_valid && track_state == TRACK_IDLE) begin
+            track_entry <= {l1_set, victim_way};
             track_context <= l1_context;
             victim_context <= {way_tag[victim_way], l1_set};
+        end else if (flush_start) begin
+            track_entry <= flush_entry;
+        end
+
+        // Take the context number of a flushed entry from its data word
+        if (track_state == TRACK_LOAD && flushing) begin
+            victim_context <= data_read[15:0];
         end
     end
 
@@ -570,6 +677,60 @@ module ctx_cache (
     always_ff @(posedge clk) begin
         if (ctx_rsp_ready && ctx_rsp_valid) begin
             fill_data <= ctx_rsp_data;
+        end
+    end
+
+    // Change the context base: drain, write every dirty way back to the old
+    // base, invalidate, then apply. The drain test is registered, so it is
+    // first used two cycles after the write, when the last lookup taken has
+    // added its references.
+    logic drained;
+
+    always_ff @(posedge clk) begin
+        drained <= ~|refs && &list_empty && track_state == TRACK_IDLE && !l1_valid && !l2_grant;
+    end
+
+    assign flushing = base_state == BASE_SCAN || base_state == BASE_CLEAR;
+    assign flush_start = base_state == BASE_SCAN && track_state == TRACK_IDLE
+                      && present[flush_entry] && dirty[flush_entry];
+    assign base_apply = base_state == BASE_CLEAR && track_state == TRACK_IDLE;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            base_state <= BASE_IDLE;
+            base_busy <= 1'b0;
+            flush_entry <= '0;
+        end else begin
+            case (base_state)
+                BASE_IDLE: begin
+                    if (base_write) begin
+                        base_state <= BASE_SETTLE;
+                        base_busy <= 1'b1;
+                    end
+                end
+                BASE_SETTLE: begin
+                    base_state <= BASE_DRAIN;
+                end
+                BASE_DRAIN: begin
+                    if (drained) begin
+                        base_state <= BASE_SCAN;
+                    end
+                end
+                BASE_SCAN: begin
+                    if (track_state == TRACK_IDLE) begin
+                        flush_entry <= flush_entry + 7'd1;
+                        if (flush_entry == 7'd127) begin
+                            base_state <= BASE_CLEAR;
+                        end
+                    end
+                end
+                default: begin
+                    if (base_apply) begin
+                        base_state <= BASE_IDLE;
+                        base_busy <= 1'b0;
+                    end
+                end
+            endcase
         end
     end
 

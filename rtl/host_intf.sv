@@ -1,12 +1,13 @@
 // Host interface
 
 module host_intf #(
-    parameter int NUM_QUEUES = 384
+    parameter int NUM_QUEUES = 256
 ) (
     // host domain
     input  logic        host_clk,
     input  logic        host_rst_n,
-    input  logic        host_reset_port_n,
+    input  logic        host_active,
+    input  logic        host_flush,
     input  logic        db_valid,
     output logic        db_ready,
     input  logic [63:0] db_data,
@@ -15,6 +16,9 @@ module host_intf #(
     // core domain
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        core_active,
+    input  logic        core_up,
+    input  logic        core_flush,
 
     // decoded packet, one cycle
     output logic        cmd_valid,
@@ -28,8 +32,10 @@ module host_intf #(
     output logic        cmd_hold,
     output logic [63:0] cmd_data,
 
-    // context table base, address bits 63:4
-    output logic [59:0] context_base
+    // context table base change, address bits 63:4
+    output logic        base_write,
+    output logic [59:0] base_value,
+    input  logic        base_busy
 );
 
     localparam logic [3:0] OP_DOORBELL = 4'd1;
@@ -49,10 +55,9 @@ module host_intf #(
     logic [3:0]  read_pointer_next;
     logic [3:0]  read_gray;
     logic [3:0]  read_gray_synced;
-    logic        core_reset_host_n;
-    logic        host_reset_core_n;
-    logic        host_flush;
-    logic        core_flush;
+    logic        core_up_seen;
+    logic        write_flush;
+    logic        read_flush;
     logic        space;
     logic        push;
     logic        full_next;
@@ -60,13 +65,13 @@ module host_intf #(
 
     // Host side
 
-    // Bring the core reset into the host domain
+    // Bring the state of the core reset into the host domain
     sync_cell #(
         .WIDTH (1)
-    ) u_core_reset_sync (
+    ) u_core_up_sync (
         .clk      (host_clk),
-        .data_in  (rst_n),
-        .data_out (core_reset_host_n)
+        .data_in  (core_up),
+        .data_out (core_up_seen)
     );
 
     sync_cell #(
@@ -77,10 +82,10 @@ module host_intf #(
         .data_out (read_gray_synced)
     );
 
-    assign host_flush = !host_rst_n || !core_reset_host_n;
+    assign write_flush = !host_rst_n || host_flush;
 
-    // Gate ready with both resets as seen in the host domain
-    assign db_ready = space && host_rst_n && core_reset_host_n;
+    // Close the port from the start of either reset until the core is up
+    assign db_ready = space && host_active && !host_flush && core_up_seen;
 
     assign push = db_valid && db_ready;
     assign write_pointer_next = write_pointer + {3'd0, push};
@@ -89,7 +94,7 @@ module host_intf #(
 
     // Advance the write pointer
     always_ff @(posedge host_clk) begin
-        if (host_flush) begin
+        if (write_flush) begin
             write_pointer <= '0;
             write_gray <= '0;
             space <= 1'b1;
@@ -119,23 +124,28 @@ module host_intf #(
         .data_out (write_gray_synced)
     );
 
-    // The raw port reset is synchronized here, not the host's internal one,
-    // so that reads stop before the cleared write pointer can reach this side.
-    sync_cell #(
-        .WIDTH (1)
-    ) u_host_reset_sync (
-        .clk      (clk),
-        .data_in  (host_reset_port_n),
-        .data_out (host_reset_core_n)
-    );
+    // Stop reading while a base change is applied, and from the cycle of the
+    // packet's pulse on, since the busy flag rises only a cycle after it.
+    logic base_write_seen;
+    logic base_wait;
 
-    assign core_flush = !rst_n || !host_reset_core_n;
-    assign pop = write_gray_synced != read_gray && !core_flush;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            base_write_seen <= 1'b0;
+        end else begin
+            base_write_seen <= base_write;
+        end
+    end
+
+    assign base_wait = base_write || base_write_seen || base_busy;
+
+    assign read_flush = !rst_n || core_flush;
+    assign pop = write_gray_synced != read_gray && !read_flush && core_active && !base_wait;
     assign read_pointer_next = read_pointer + 4'd1;
 
     // Advance the read pointer
     always_ff @(posedge clk) begin
-        if (core_flush) begin
+        if (read_flush) begin
             read_pointer <= '0;
             read_gray <= '0;
         end else if (pop) begin
@@ -169,7 +179,7 @@ module host_intf #(
 
     // Track packet boundaries
     always_ff @(posedge clk) begin
-        if (core_flush) begin
+        if (read_flush) begin
             expect_second <= 1'b0;
             skipping <= 1'b0;
         end else if (pop) begin
@@ -233,12 +243,16 @@ module host_intf #(
         end
     end
 
-    // Load the context base
+    // Announce a new context base, which stays on base_value until the next
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            context_base <= '0;
-        end else if (complete_context_base) begin
-            context_base <= word[63:4];
+            base_write <= 1'b0;
+            base_value <= '0;
+        end else begin
+            base_write <= complete_context_base;
+            if (complete_context_base) begin
+                base_value <= word[63:4];
+            end
         end
     end
 

@@ -54,7 +54,6 @@ module prefetcher (
 
     // descriptor buffer
     input  logic [63:0]  slot_valid,
-    input  logic [6:0]   valid_count,
     input  logic [5:0]   held_count,
     output logic         alloc_valid,
     output logic [5:0]   alloc_slot,
@@ -85,13 +84,9 @@ module prefetcher (
     input  logic         dma_rsp_err
 );
 
-    localparam int HELD_LIMIT = 32;
-
-    // Keep at most 48 descriptors requested and not yet answered. The response
-    // port brings one descriptor every two cycles, so more reads would only
-    // queue at the host and stretch the round trip past 100 cycles, while 48
-    // still cover the rate for a round trip of 96 cycles.
-    localparam int FLIGHT_LIMIT = 48;
+    // At most 8 of the 64 slots hold held descriptors, so 56 are left for
+    // released ones, which cover 112 cycles at one descriptor every two
+    localparam int HELD_LIMIT = 8;
 
     function automatic logic [2:0] saturate_4(input logic [15:0] value);
         saturate_4 = value > 16'd4 ? 3'd4 : value[2:0];
@@ -299,10 +294,11 @@ module prefetcher (
         empty_3 <= span == 3'd0 || limit_next == 3'd0;
     end
 
-    // Split the read into released and held descriptors
+    // Read either released or held descriptors, never both. A released read
+    // ends at the release index, so a held read is held whole.
     assign count_raw_3 = minimum(span_3, limit_3);
     assign released_count_3 = minimum(lead_count_3, count_raw_3);
-    assign held_raw_3 = count_raw_3 - released_count_3;
+    assign held_raw_3 = lead_count_3 == 3'd0 ? count_raw_3 : 3'd0;
 
     always_ff @(posedge clk) begin
         if (s2_leave) begin
@@ -318,56 +314,43 @@ module prefetcher (
         end
     end
 
-    // Size the read within the held limit and the free slots
-    logic [6:0] promised_slots;
+    // Size the read within the held limit. Slots are not reserved here: the
+    // head of the result queue takes them one a cycle as they free up, so a
+    // slot lives only from its allocation to its dispatch.
     logic [5:0] promised_held;
     logic [7:0] held_room;
     logic [2:0] held_count_next;
     logic [2:0] count;
-    logic [7:0] free_slots;
-    logic       slots_ok;
     logic       valid_4;
     logic       s3_idle;
     logic       head_refused;
     logic       s3_to_4;
 
-    // Room for held descriptors and free slots, registered and capped at one
-    // read. They lag a cycle, which is safe because stage 4 stays full for the
-    // cycle after each read is sized. A read just sized is counted from its
-    // own register for one cycle before it joins the promised totals.
-    logic [2:0] sized_slots;
+    // Room for held descriptors, registered and capped at one read. It lags a
+    // cycle, which is safe because stage 4 stays full for the cycle after each
+    // read is sized. A read just sized is counted from its own register for
+    // one cycle before it joins the promised total.
     logic [2:0] sized_held;
     logic [2:0] held_room_read;
-    logic [2:0] free_slots_read;
-    logic [6:0] requested;
-    logic [7:0] flight_room;
-    logic [2:0] flight_room_read;
 
     assign held_room = 8'(HELD_LIMIT) - {2'd0, held_count} - {2'd0, promised_held} - {5'd0, sized_held};
-    assign free_slots = 8'd64 - {1'b0, valid_count} - {1'b0, promised_slots} - {5'd0, sized_slots};
-    assign flight_room = 8'(FLIGHT_LIMIT) - {1'b0, requested} - {1'b0, promised_slots} - {5'd0, sized_slots};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             held_room_read <= '0;
-            free_slots_read <= '0;
-            flight_room_read <= '0;
         end else begin
             held_room_read <= held_room[7] ? 3'd0 : held_room > 8'd4 ? 3'd4 : held_room[2:0];
-            free_slots_read <= free_slots[7] ? 3'd0 : free_slots > 8'd4 ? 3'd4 : free_slots[2:0];
-            flight_room_read <= flight_room[7] ? 3'd0 : flight_room > 8'd4 ? 3'd4 : flight_room[2:0];
         end
     end
 
     assign held_count_next = minimum(held_raw_3, held_room_read);
     assign count = released_count_3 + held_count_next;
-    assign slots_ok = free_slots_read >= count && flight_room_read >= count;
 
     // A refusal at the head of the result queue reports first. The count is
     // zero when the read is empty, or all held with no held room, which
     // keeps the give-back off the sizing path.
     assign s3_idle = valid_3 && (empty_3 || lead_count_3 == 3'd0 && held_room_read == 3'd0) && !head_refused;
-    assign s3_to_4 = valid_3 && count != 3'd0 && slots_ok && !valid_4;
+    assign s3_to_4 = valid_3 && count != 3'd0 && !valid_4;
     assign s3_leave = s3_idle || s3_to_4;
 
 
@@ -634,13 +617,18 @@ module prefetcher (
     logic [41:0] request_address;
     logic [1:0]  request_count;
     logic [5:0]  request_tag;
+    logic [3:0]  elapsed;
+    logic        pace_start;
 
     assign head_answered = outstanding != 3'd0 && answered_f[head];
     assign head_refused = head_answered && !granted_f[head];
     assign head_granted = head_answered && granted_f[head];
     assign last_step = {1'b0, step} == count_f[head] - 3'd1;
 
-    assign alloc_valid = head_granted && !due_f[head] && candidate_valid && (!last_step || !request_valid);
+    // Start taking the slots of a read only when its request can go out as
+    // soon as they are all taken, so that no slot waits for the pacing below
+    assign pace_start = step != 2'd0 || request_valid || elapsed >= {1'b0, count_f[head]};
+    assign alloc_valid = head_granted && !due_f[head] && candidate_valid && pace_start && (!last_step || !request_valid);
     assign pop = head_refused || alloc_valid && last_step;
 
     // Write the fetch index back as soon as a grant comes in, so that the
@@ -715,28 +703,37 @@ module prefetcher (
         end
     end
 
-    // Track promised slots and held descriptors until the read is issued
+    // Track promised held descriptors until their slots are taken
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            sized_slots <= '0;
             sized_held <= '0;
-            promised_slots <= '0;
             promised_held <= '0;
         end else begin
-            sized_slots <= s3_to_4 ? count : 3'd0;
             sized_held <= s3_to_4 ? held_count_next : 3'd0;
-            promised_slots <= promised_slots + {4'd0, sized_slots} - (pop ? {4'd0, count_f[head]} : 7'd0);
             promised_held <= promised_held + {3'd0, sized_held} - (pop ? {3'd0, held_f[head]} : 6'd0);
         end
     end
 
-    // Descriptors allocated and not yet answered, counted at the second beat
+    // Pace the requests at the rate of the response port. A read of n
+    // descriptors goes out at least 2n cycles after the one before it, so its
+    // beats start after the last beat of that read at any fixed round trip,
+    // and a host of constant latency never has to queue a response.
+    logic [3:0] elapsed_next;
+    logic [1:0] request_count_next;
+    logic       request_open;
+    logic       request_taken;
+
+    assign request_taken = request_valid && request_open && dma_req_ready;
+    assign elapsed_next = request_taken ? 4'd1 : elapsed == 4'd8 ? 4'd8 : elapsed + 4'd1;
+    assign request_count_next = alloc_valid && last_step ? 2'(count_f[head] - 3'd1) : request_count;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            requested <= '0;
+            elapsed <= 4'd8;
+            request_open <= 1'b1;
         end else begin
-            requested <= requested + (pop && !head_refused ? {4'd0, count_f[head]} : 7'd0)
-                       - {6'd0, write_valid && write_beat};
+            elapsed <= elapsed_next;
+            request_open <= elapsed_next >= {1'b0, request_count_next, 1'b0} + 4'd2;
         end
     end
 
@@ -746,7 +743,7 @@ module prefetcher (
             request_valid <= 1'b0;
         end else if (alloc_valid && last_step) begin
             request_valid <= 1'b1;
-        end else if (dma_req_ready) begin
+        end else if (request_taken) begin
             request_valid <= 1'b0;
         end
     end
@@ -759,7 +756,7 @@ module prefetcher (
         end
     end
 
-    assign dma_req_valid = request_valid;
+    assign dma_req_valid = request_valid && request_open;
     assign dma_req_addr = {16'd0, request_address, 6'd0};
     assign dma_req_count = request_count;
     assign dma_req_tag = request_tag;

@@ -1,7 +1,7 @@
 // Send-queue table
 
 module sq_table #(
-    parameter int NUM_QUEUES = 384
+    parameter int NUM_QUEUES = 256
 ) (
     input  logic        clk,
     input  logic        rst_n,

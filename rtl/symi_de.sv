@@ -1,7 +1,7 @@
 // Symi-DE descriptor engine
 
 module symi_de #(
-    parameter int NUM_QUEUES = 384
+    parameter int NUM_QUEUES = 256
 ) (
     // clocks, resets and test
     input  logic         clk,
@@ -59,22 +59,48 @@ module symi_de #(
     // Chains are stitched after synthesis
     assign scan_out = '0;
 
-    // Reset synchronizers
+    // Reset synchronizers and their handshake
+    // A reset at either port clears both sides of the doorbell FIFO. The
+    // domain whose port falls asks the other to clear its side and clears its
+    // own state only after the answer, so the two pointers restart together.
     logic core_reset_n;
+    logic core_active;
+    logic core_up;
+    logic core_request;
+    logic core_answer;
+    logic core_flush;
     logic host_reset_n;
+    logic host_active;
+    logic host_request;
+    logic host_answer;
+    logic host_flush;
 
     reset_sync u_core_reset (
-        .clk         (clk),
-        .reset_in_n  (rst_n),
-        .test_mode   (test_mode),
-        .reset_out_n (core_reset_n)
+        .clk          (clk),
+        .reset_in_n   (rst_n),
+        .test_mode    (test_mode),
+        .request      (core_request),
+        .answer       (core_answer),
+        .peer_request (host_request),
+        .peer_answer  (host_answer),
+        .reset_out_n  (core_reset_n),
+        .active       (core_active),
+        .up           (core_up),
+        .peer_flush   (core_flush)
     );
 
     reset_sync u_host_reset (
-        .clk         (host_clk),
-        .reset_in_n  (host_rst_n),
-        .test_mode   (test_mode),
-        .reset_out_n (host_reset_n)
+        .clk          (host_clk),
+        .reset_in_n   (host_rst_n),
+        .test_mode    (test_mode),
+        .request      (host_request),
+        .answer       (host_answer),
+        .peer_request (core_request),
+        .peer_answer  (core_answer),
+        .reset_out_n  (host_reset_n),
+        .active       (host_active),
+        .up           (),
+        .peer_flush   (host_flush)
     );
 
     // Decoded packets
@@ -88,20 +114,26 @@ module symi_de #(
     logic [15:0] cmd_queue_member;
     logic        cmd_hold;
     logic [63:0] cmd_data;
-    logic [59:0] context_base;
+    logic        base_write;
+    logic [59:0] base_value;
+    logic        base_busy;
 
     host_intf #(
         .NUM_QUEUES (NUM_QUEUES)
     ) u_host_intf (
         .host_clk          (host_clk),
         .host_rst_n        (host_reset_n),
-        .host_reset_port_n (host_rst_n),
+        .host_active       (host_active),
+        .host_flush        (host_flush),
         .db_valid          (db_valid),
         .db_ready          (db_ready),
         .db_data           (db_data),
         .db_last           (db_last),
         .clk               (clk),
         .rst_n             (core_reset_n),
+        .core_active       (core_active),
+        .core_up           (core_up),
+        .core_flush        (core_flush),
         .cmd_valid         (cmd_valid),
         .cmd_doorbell      (cmd_doorbell),
         .cmd_write_queue   (cmd_write_queue),
@@ -112,7 +144,9 @@ module symi_de #(
         .cmd_queue_member  (cmd_queue_member),
         .cmd_hold          (cmd_hold),
         .cmd_data          (cmd_data),
-        .context_base      (context_base)
+        .base_write        (base_write),
+        .base_value        (base_value),
+        .base_busy         (base_busy)
     );
 
     // Send-queue table
@@ -257,7 +291,6 @@ module symi_de #(
         .fill_entry          (fill_entry),
         .ways_freed          (ways_freed),
         .slot_valid          (slot_valid),
-        .valid_count         (valid_count),
         .held_count          (held_count),
         .alloc_valid         (alloc_valid),
         .alloc_slot          (alloc_slot),
@@ -343,7 +376,9 @@ module symi_de #(
         .clk               (clk),
         .rst_n             (core_reset_n),
         .scan_en           (scan_en),
-        .context_base      (context_base),
+        .base_write        (base_write),
+        .base_value        (base_value),
+        .base_busy         (base_busy),
         .lookup_valid      (lookup_valid),
         .lookup_ready      (lookup_ready),
         .lookup_context    (lookup_context),
@@ -429,11 +464,11 @@ module symi_de #(
     );
 
     // Hold every core-domain valid and ready low while the core is in reset
-    assign dma_req_valid = request_valid && core_reset_n;
-    assign dma_rsp_ready = response_ready && core_reset_n;
-    assign ctx_req_valid = context_request_valid && core_reset_n;
-    assign ctx_rsp_ready = context_response_ready && core_reset_n;
-    assign tx_desc_valid = descriptor_valid && core_reset_n;
-    assign tx_cpl_ready = completion_ready && core_reset_n;
+    assign dma_req_valid = request_valid && core_active;
+    assign dma_rsp_ready = response_ready && core_active;
+    assign ctx_req_valid = context_request_valid && core_active;
+    assign ctx_rsp_ready = context_response_ready && core_active;
+    assign tx_desc_valid = descriptor_valid && core_active;
+    assign tx_cpl_ready = completion_ready && core_active;
 
 endmodule

@@ -3,13 +3,14 @@
 module symi_de_tb;
 
   // sizes and address plan
-  localparam int NUM_QUEUES = 384;
+  localparam int NUM_QUEUES = 256;
   localparam int QUEUE_SPACE = 512;
   localparam int CONTEXTS = 65536;
   localparam logic [63:0] RING_REGION = 64'h0000_1000_0000_0000;
   localparam logic [63:0] CONTEXT_BASE_A = 64'h0000_0000_4000_0000;
   // Base B lies just below a carry into bit 63, so context addresses carry through every upper bit.
   localparam logic [63:0] CONTEXT_BASE_B = 64'h7FFF_FFFF_FFFF_FF00;
+  localparam longint LONG_AGO = -(64'sd1 << 40);
   localparam longint WATCHDOG_CYCLES = 100000;
   localparam int CONFIG_WORDS = 2048;
 
@@ -17,7 +18,7 @@ module symi_de_tb;
   // A descriptor leaves the buffer when it is dispatched, so up to four more may sit between the buffer and the port.
   localparam int BUFFER_SLOTS = 64;
   localparam int OUTPUT_PIPELINE = 4;
-  localparam int HELD_SLOTS = 32;
+  localparam int HELD_SLOTS = 8;
   localparam int WAYS = 4;
   localparam int WRITE_AFTER_DISABLE = 24;
 
@@ -158,6 +159,7 @@ module symi_de_tb;
   // stimulus knobs
   int rt_min = 20;
   int rt_max = 40;
+  bit rt_exact = 1'b0;
   int reorder_mode = 0;
   int dma_ready_pct = 100;
   int ctx_ready_pct = 100;
@@ -303,6 +305,10 @@ module symi_de_tb;
   longint writebacks_total = 0;
   longint dropped_packets = 0;
   int max_round_trip = 0;
+  int min_round_trip = 1 << 30;
+  longint response_stalls = 0;
+  longint request_throttled = 0;
+  longint response_busy = 0;
   longint round_trip_watch_after = 0;
   longint max_completion_delay = 0;
   real beat0_times [$];
@@ -346,10 +352,31 @@ module symi_de_tb;
   int host_accept_after_rise = -1;
   int core_accept_after_rise = -1;
 
+  // core reset sequence, counted from the fall of rst_n in both clocks
+  int  core_sequence_edges = 0;
+  bit  core_fall_active = 1'b0;
+  int  core_fall_host_edges = 0;
+  bit  db_closed_seen = 1'b0;
+  bit  core_void = 1'b0;
+  bit  host_fall_active = 1'b0;
+  int  host_fall_edges = 0;
+  bit  host_closed_seen = 1'b1;
+  int  db_closed_at_edge = 0;
+  int  core_pulses = 0;
+  int  host_pulses = 0;
+
   // The internal reset asserts by the third edge after the port falls, so outputs are judged from the
   // fourth edge on, and up to the first edge after the port rises.
   function automatic bit core_in_reset_window();
     return (!rst_n && core_low_edges >= 4) || (rst_n && core_high_edges == 1 && core_low_edges >= 4);
+  endfunction
+
+  // The core leaves reset only after the host side has answered, and the host side closes db_ready before it
+  // clears anything, so the core is still in reset until db_ready has been seen low. This also covers a pulse
+  // that a single edge samples.
+  function automatic bit core_guard_window();
+    return core_sequence_edges >= 4 &&
+           (!rst_n || core_high_edges <= 1 || (core_fall_active && !db_closed_seen && core_fall_host_edges < 9));
   endfunction
 
   function automatic bit host_in_reset_window();
@@ -360,6 +387,34 @@ module symi_de_tb;
   function automatic bit core_reset_seen_by_host();
     return (!rst_n && core_low_host_edges >= 9) || (rst_n && core_high_host_edges == 1 && core_low_host_edges >= 9);
   endfunction
+
+  // Words taken from the fall of rst_n until db_ready closes are lost with the FIFO, so the mirror skips them.
+  always @(negedge rst_n) if ($realtime > 0.0) begin
+    core_fall_active = 1'b1;
+    core_fall_host_edges = 0;
+    db_closed_seen = 1'b0;
+    core_void = 1'b1;
+    core_pulses++;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_host_edges = 0;
+    core_accept_awaited = 1'b1;
+    core_accept_after_rise = -1;
+  end
+
+  always @(negedge host_rst_n) if ($realtime > 0.0) begin
+    host_fall_active = 1'b1;
+    host_fall_edges = 0;
+    host_closed_seen = 1'b0;
+    host_pulses++;
+  end
+
+  always @(posedge host_rst_n) begin
+    host_rise_edges = 0;
+    host_accept_awaited = 1'b1;
+    host_accept_after_rise = -1;
+  end
 
   // doorbell stream driver and packet mirror
 
@@ -406,7 +461,15 @@ module symi_de_tb;
       return;
     end
     if (opcode == OP_CONTEXT_BASE) begin
-      context_base_seen = {second[63:4], 4'd0};
+      if (base_pending)
+        fail("bench sequence: context-base packet while another is waiting");
+      base_pending = 1'b1;
+      base_next = {second[63:4], 4'd0};
+      base_accepted_at = cycle;
+      base_drained_ever = 1'b0;
+      base_drained_now = 1'b0;
+      for (int number = 0; number < QUEUE_SPACE; number++)
+        base_snapshot[number] = q_producer[number];
       return;
     end
     queue = int'(header[40:32]);
@@ -422,6 +485,7 @@ module symi_de_tb;
           release_to(queue, index);
         else if (16'(index - q_release[queue]) > 16'd15 && 16'(index - q_release[queue]) < 16'h8000)
           release_to(queue, index - 16'd15);
+        record_indices(queue, 1'b0);
       end
       OP_WRITE_QUEUE: begin
         if (note == NOTE_DROP || (note == NOTE_RULE && q_enabled[queue])) begin
@@ -452,6 +516,7 @@ module symi_de_tb;
         q_fetch[queue] = 16'd0;
         q_arrived[queue] = 16'd0;
         q_out[queue] = 16'd0;
+        record_indices(queue, 1'b1);
       end
       OP_ENABLE: q_enabled[queue] = 1'b1;
       OP_DISABLE: begin
@@ -459,6 +524,7 @@ module symi_de_tb;
           q_disabled_at[queue] = cycle;
         q_enabled[queue] = 1'b0;
         release_to(queue, q_producer[queue]);
+        record_indices(queue, 1'b0);
       end
       default: ;
     endcase
@@ -512,19 +578,33 @@ module symi_de_tb;
     end
 
     // count host edges since each reset rose, for the first word taken after it
-    if (!host_rst_n) begin
-      host_rise_edges = 0;
-      host_accept_awaited = 1'b1;
-      host_accept_after_rise = -1;
-    end else begin
-      host_rise_edges++;
+    host_rise_edges++;
+    core_rise_host_edges++;
+
+    // db_ready closes within eight host edges of rst_n falling, however short the pulse
+    if (core_fall_active) begin
+      core_fall_host_edges++;
+      if (db_ready === 1'b0 && !db_closed_seen) begin
+        db_closed_seen = 1'b1;
+        db_closed_at_edge = core_fall_host_edges;
+        core_void = 1'b0;
+        packet_words = 0;
+      end
+      if (core_fall_host_edges == 9 && !db_closed_seen)
+        fail("db_ready not closed within eight host_clk edges of rst_n falling");
+      if (core_fall_host_edges >= 9 && rst_n)
+        core_fall_active = 1'b0;
     end
-    if (!rst_n) begin
-      core_rise_host_edges = 0;
-      core_accept_awaited = 1'b1;
-      core_accept_after_rise = -1;
-    end else begin
-      core_rise_host_edges++;
+
+    // The host side closes by the third edge of its own reset and cannot have left it by the fourth.
+    if (host_fall_active) begin
+      host_fall_edges++;
+      if (db_ready === 1'b0)
+        host_closed_seen = 1'b1;
+      if (host_fall_edges == 4 && db_ready !== 1'b0)
+        fail($sformatf("db_ready high on the fourth host_clk edge after host_rst_n fell (%0d edges sampled it low)", host_low_edges));
+      if (host_fall_edges >= 4 && host_rst_n)
+        host_fall_active = 1'b0;
     end
 
     // db_ready low while either reset is in effect
@@ -535,16 +615,29 @@ module symi_de_tb;
 
     // take an accepted word
     if (db_valid && db_ready) begin
-      if (host_accept_awaited) begin
+      if (host_accept_awaited && host_rst_n && host_closed_seen) begin
         host_accept_after_rise = host_rise_edges;
         host_accept_awaited = 1'b0;
       end
-      if (core_accept_awaited) begin
+      if (core_accept_awaited && rst_n && !core_void) begin
         core_accept_after_rise = core_rise_host_edges;
         core_accept_awaited = 1'b0;
       end
-      mirror_word(db_shown);
+      if (!core_void)
+        mirror_word(db_shown);
       void'(db_queue.pop_front());
+    end
+
+    // a word offered through either reset is taken within 16 host edges of its rise
+    if (host_accept_awaited && host_rise_edges == 17) begin
+      if (db_valid)
+        fail("word offered through host_rst_n not taken within 16 host_clk edges of its rise");
+      host_accept_awaited = 1'b0;
+    end
+    if (core_accept_awaited && core_rise_host_edges == 17) begin
+      if (db_valid)
+        fail("word offered through rst_n not taken within 16 host_clk edges of its rise");
+      core_accept_awaited = 1'b0;
     end
 
     // present the next word, with gaps only between words
@@ -575,6 +668,51 @@ module symi_de_tb;
   int          live_reads = 0;
   int          response_tag = -1;
   int          response_beat = 0;
+  longint      dma_slot_free = 0;
+
+  // In exact mode every read's last beat comes exactly rt_max cycles after its request. A request is taken
+  // only when its beats fit behind those already scheduled, assuming four descriptors unless one is shown.
+  function automatic bit dma_slot_open();
+    int count;
+    count = dma_req_valid === 1'b1 && dma_req_ready !== 1'b1 ? int'(dma_req_count) + 1 : 4;
+    return dma_slot_free <= cycle + 1 + longint'(rt_max - 2 * count);
+  endfunction
+
+  // context base change: pending from the packet until the engine is seen on the new table
+  bit          base_pending = 1'b0;
+  logic [63:0] base_next = 64'd0;
+  longint      base_accepted_at = 0;
+  bit          base_drained_ever = 1'b0;
+  bit          base_drained_now = 1'b0;
+  longint      base_drained_since = 0;
+  logic [15:0] base_snapshot [QUEUE_SPACE];
+  bit          context_dirty [CONTEXTS];
+  int          dirty_total = 0;
+  int          base_writebacks_old = 0;
+  localparam int BASE_APPLY_CYCLES = 300;
+  localparam int BASE_WRITEBACK_CYCLES = 2000;
+
+  // index states of each queue that the engine may still be acting on
+  typedef struct packed {
+    longint      at;
+    logic [15:0] producer;
+    logic [15:0] release_index;
+  } index_state_t;
+  localparam int HISTORY_CYCLES = 64;
+  index_state_t q_history [QUEUE_SPACE][$];
+
+  function automatic void record_indices(int queue, bit restart);
+    index_state_t state;
+    if (restart)
+      q_history[queue].delete();
+    state.at = cycle;
+    state.producer = q_producer[queue];
+    state.release_index = q_release[queue];
+    q_history[queue].push_back(state);
+    while (q_history[queue].size() > 1 && !base_pending && q_history[queue][1].at < cycle - HISTORY_CYCLES)
+      void'(q_history[queue].pop_front());
+  endfunction
+
 
   // context fill in flight
   bit          fill_busy = 1'b0;
@@ -684,6 +822,7 @@ module symi_de_tb;
       pending_busy[index] = 1'b0;
     pending_total = 0;
     for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+      context_dirty[ctx] = 1'b0;
       sequence_known[ctx] = 1'b0;
       context_filled[ctx] = 1'b0;
       context_resident[ctx] = 1'b0;
@@ -702,8 +841,12 @@ module symi_de_tb;
       q_out[queue] = 16'd0;
       q_reads[queue] = 0;
       q_fetched[queue].delete();
-      q_disabled_at[queue] = cycle;
+      q_history[queue].delete();
+      q_disabled_at[queue] = LONG_AGO;
     end
+    dirty_total = 0;
+    base_pending = 1'b0;
+    dma_slot_free = 0;
     old_fetched = 0;
     error_marks.delete();
     released_total = out_total;
@@ -750,6 +893,17 @@ module symi_de_tb;
     beyond = q_fetch[queue] + 16'(count) - q_release[queue];
     if (beyond < 16'h8000 && beyond > 16'd4)
       fail($sformatf("queue %0d fetch reaches %0d beyond its release index %0d", queue, beyond, q_release[queue]));
+    read_spans_check(queue, count);
+
+    // Descriptors posted behind a context-base packet are read only once the new base applies.
+    if (base_pending && int'(16'(base_snapshot[queue] - q_fetch[queue])) < count) begin
+      if (!base_drained_ever)
+        fail($sformatf("queue %0d read of descriptors posted after a context-base packet, before the engine drained", queue));
+      if (dirty_total > 0)
+        fail($sformatf("queue %0d read of descriptors posted after a context-base packet, with %0d dirty contexts not yet written back to the old base",
+                       queue, dirty_total));
+      base_switch("a read behind the packet");
+    end
 
     // record the read and its descriptors
     read_live[tag] = 1'b1;
@@ -761,6 +915,12 @@ module symi_de_tb;
     read_issued[tag] = cycle;
     round_trip = random_range(rt_min, rt_max);
     read_first_due[tag] = cycle + longint'(round_trip > 2 * count ? round_trip - 2 * count + 1 : 1);
+    if (rt_exact) begin
+      read_first_due[tag] = cycle + longint'(rt_max - 2 * count);
+      if (read_first_due[tag] < dma_slot_free)
+        read_first_due[tag] = dma_slot_free;
+      dma_slot_free = read_first_due[tag] + longint'(2 * count);
+    end
     live_reads++;
     q_reads[queue]++;
     if (live_reads > live_peak)
@@ -787,6 +947,38 @@ module symi_de_tb;
         fail($sformatf("held fetch of queue %0d for context %0d leaves %0d contexts of set %0d with held descriptors, every way",
                        queue, ctx, held_contexts, ctx % 32));
     end
+  endfunction
+
+  // A read holds only released or only held descriptors, in some index state that the engine may still see.
+  function automatic void read_spans_check(int queue, int count);
+    logic [15:0] first;
+    logic [15:0] available;
+    logic [15:0] release_index;
+    bit fits;
+    bit legal;
+    index_state_t state;
+    first = q_fetch[queue];
+    fits = 1'b0;
+    legal = 1'b0;
+    release_index = q_release[queue];
+    for (int position = 0; position < q_history[queue].size() || position == 0; position++) begin
+      if (q_history[queue].size() > 0)
+        state = q_history[queue][position];
+      else begin
+        state.producer = q_producer[queue];
+        state.release_index = q_release[queue];
+      end
+      available = state.producer - first;
+      if (available < 16'h8000 && int'(available) >= count) begin
+        fits = 1'b1;
+        release_index = state.release_index;
+        if (!(ahead16(state.release_index, first) && ahead16(first + 16'(count), state.release_index)))
+          legal = 1'b1;
+      end
+    end
+    if (fits && !legal)
+      fail($sformatf("queue %0d read of %0d from index %0d spans its release index %0d (%0d index states since cycle %0d)", queue, count,
+                     first, release_index, q_history[queue].size(), q_history[queue].size() > 0 ? q_history[queue][0].at : cycle));
   endfunction
 
   function automatic int fetched_position(int queue, int epoch, logic [15:0] index);
@@ -841,6 +1033,8 @@ module symi_de_tb;
     int candidates;
 
     // account for a beat taken
+    if (response_tag >= 0 && dma_rsp_valid && !dma_rsp_ready)
+      response_stalls++;
     if (response_tag >= 0 && dma_rsp_valid && dma_rsp_ready) begin
       queue = read_queue[response_tag];
       descriptor_arrival(response_tag, response_beat);
@@ -848,6 +1042,8 @@ module symi_de_tb;
       if (response_beat == 2 * read_count[response_tag]) begin
         if (out_total >= round_trip_watch_after && int'(cycle - read_issued[response_tag]) > max_round_trip)
           max_round_trip = int'(cycle - read_issued[response_tag]);
+        if (out_total >= round_trip_watch_after && int'(cycle - read_issued[response_tag]) < min_round_trip)
+          min_round_trip = int'(cycle - read_issued[response_tag]);
         for (int tag = 0; tag < 64; tag++)
           if (read_live[tag] && tag != response_tag && read_queue[tag] == queue && read_issued[tag] < read_issued[response_tag]) begin
             same_queue_reorders++;
@@ -913,8 +1109,18 @@ module symi_de_tb;
     int ctx;
     logic [127:0] stored;
     if (ctx_req_valid && ctx_req_ready) begin
+      // An access to the new table while a base change waits means that the engine has applied it.
+      if (base_pending && !in_table(ctx_req_addr, context_base_seen) && in_table(ctx_req_addr, base_next)) begin
+        if (!base_drained_ever)
+          fail($sformatf("context %s at %h on the new base before the engine drained", ctx_req_write ? "writeback" : "fill",
+                         ctx_req_addr));
+        if (dirty_total > 0)
+          fail($sformatf("context %s at %h on the new base while %0d dirty contexts are not written back to the old one, context %0d among them",
+                         ctx_req_write ? "writeback" : "fill", ctx_req_addr, dirty_total, first_dirty()));
+        base_switch("an access to the new table");
+      end
       offset = ctx_req_addr - context_base_seen;
-      if (ctx_req_addr[3:0] != 4'd0 || ctx_req_addr < context_base_seen || offset >= 64'(CONTEXTS) * 16)
+      if (ctx_req_addr[3:0] != 4'd0 || !in_table(ctx_req_addr, context_base_seen))
         fail($sformatf("context %s at %h is outside the table at base %h", ctx_req_write ? "writeback" : "fill",
                        ctx_req_addr, context_base_seen));
       ctx = int'(offset >> 4);
@@ -924,7 +1130,9 @@ module symi_de_tb;
       if (ctx_req_write) begin
         if (ctx_req_data[127:24] !== destination_fields(ctx))
           fail($sformatf("writeback of context %0d changes its destination fields", ctx));
-        if (!sequence_known[ctx] || ctx_req_data[23:0] !== expected_sequence[ctx])
+        if (!sequence_known[ctx])
+          fail($sformatf("writeback of context %0d at %h, which was not filled from this table", ctx, ctx_req_addr));
+        if (ctx_req_data[23:0] !== expected_sequence[ctx])
           fail($sformatf("writeback of context %0d carries sequence %h, expected %h", ctx, ctx_req_data[23:0], expected_sequence[ctx]));
         if (context_pending[ctx] != 0 || context_buffered[ctx] != 0)
           fail($sformatf("context %0d written back with %0d uncompleted and %0d buffered descriptors", ctx,
@@ -932,6 +1140,12 @@ module symi_de_tb;
         context_memory[ctx_req_addr >> 4] = ctx_req_data;
         context_resident[ctx] = 1'b0;
         writebacks_total++;
+        if (base_pending)
+          base_writebacks_old++;
+        if (context_dirty[ctx]) begin
+          context_dirty[ctx] = 1'b0;
+          dirty_total--;
+        end
       end else begin
         if (fill_busy)
           fail("second context fill while one is in flight");
@@ -966,6 +1180,51 @@ module symi_de_tb;
       fill_showing = 1'b1;
     ctx_rsp_valid <= fill_showing;
     ctx_rsp_data <= fill_showing ? fill_data : {random32(), random32(), random32(), random32()};
+  endfunction
+
+  function automatic bit in_table(logic [63:0] address, logic [63:0] base);
+    return address >= base && address - base < 64'(CONTEXTS) * 16;
+  endfunction
+
+  function automatic int first_dirty();
+    foreach (contexts_used[position])
+      if (context_dirty[contexts_used[position]])
+        return contexts_used[position];
+    return -1;
+  endfunction
+
+  // The new base applies: every way is invalid, and every context is filled again from the new table.
+  function automatic void base_switch(string cause);
+    context_base_seen = base_next;
+    base_pending = 1'b0;
+    foreach (contexts_used[position]) begin
+      sequence_known[contexts_used[position]] = 1'b0;
+      context_filled[contexts_used[position]] = 1'b0;
+      context_resident[contexts_used[position]] = 1'b0;
+      context_idle_seen[contexts_used[position]] = 1'b1;
+    end
+    if (base_accepted_at > 100)
+      $display("context base %h applies at cycle %0d, %0d cycles after its packet, on %s; %0d writebacks to the old base",
+               base_next, cycle, cycle - base_accepted_at, cause, base_writebacks_old);
+    base_writebacks_old = 0;
+  endfunction
+
+  // The engine drains, writes every dirty context back to the old base, and then applies the new one.
+  function automatic void base_change_watch();
+    bit drained;
+    if (!base_pending)
+      return;
+    drained = live_reads == 0 && buffered_now == 0 && pending_total == 0 && !fill_busy && !tx_second && cycle > base_accepted_at;
+    if (drained && !base_drained_now)
+      base_drained_since = cycle;
+    base_drained_now = drained;
+    if (drained)
+      base_drained_ever = 1'b1;
+    if (drained && dirty_total > 0 && cycle - base_drained_since > BASE_WRITEBACK_CYCLES)
+      fail($sformatf("%0d dirty contexts, %0d among them, not written back to the old base %0d cycles after the engine drained for a base change",
+                     dirty_total, first_dirty(), BASE_WRITEBACK_CYCLES));
+    if (drained && dirty_total == 0 && cycle - base_drained_since > BASE_APPLY_CYCLES)
+      base_switch("time");
   endfunction
 
   // one descriptor leaving
@@ -1039,6 +1298,10 @@ module symi_de_tb;
 
     // account
     expected_sequence[ctx] = expected_sequence[ctx] + 24'd1;
+    if (!context_dirty[ctx]) begin
+      context_dirty[ctx] = 1'b1;
+      dirty_total++;
+    end
     pending_busy[pending] = 1'b1;
     pending_dest[pending] = ctx;
     pending_total++;
@@ -1151,23 +1414,30 @@ module symi_de_tb;
       if (core_high_edges > 1)
         core_low_edges = 0;
     end
-    if (core_in_reset_window()) begin
+    if (!rst_n && core_sequence_edges == 0) begin
+      core_sequence_edges = 1;
+      core_models_reset();
+    end else if (core_sequence_edges > 0) begin
+      core_sequence_edges++;
+    end
+    if (core_in_reset_window() || core_guard_window()) begin
       if (dma_req_valid !== 1'b0 || dma_rsp_ready !== 1'b0 || ctx_req_valid !== 1'b0 || ctx_rsp_ready !== 1'b0 ||
           tx_desc_valid !== 1'b0 || tx_cpl_ready !== 1'b0)
-        fail($sformatf("core port active during core reset: dma_req_valid %b dma_rsp_ready %b ctx_req_valid %b ctx_rsp_ready %b tx_desc_valid %b tx_cpl_ready %b",
-                       dma_req_valid, dma_rsp_ready, ctx_req_valid, ctx_rsp_ready, tx_desc_valid, tx_cpl_ready));
+        fail($sformatf("core port active during core reset (edge %0d after rst_n fell): dma_req_valid %b dma_rsp_ready %b ctx_req_valid %b ctx_rsp_ready %b tx_desc_valid %b tx_cpl_ready %b",
+                       core_sequence_edges, dma_req_valid, dma_rsp_ready, ctx_req_valid, ctx_rsp_ready, tx_desc_valid, tx_cpl_ready));
     end
+    if (core_sequence_edges >= 4 && !core_guard_window())
+      core_sequence_edges = 0;
 
-    if (!rst_n) begin
-      // offer everything during the reset, none of which may be taken
-      if (core_low_edges == 1)
-        core_models_reset();
+    // Everything the core held is dropped when rst_n falls. Transfers up to the third edge are part of the old
+    // state and are dropped with it, and from the fourth edge on everything is offered and none may be taken.
+    if (core_sequence_edges > 0) begin
       dma_req_ready <= 1'b1;
       ctx_req_ready <= 1'b1;
       tx_desc_ready <= 1'b1;
-      dma_rsp_valid <= core_low_edges >= 4;
-      ctx_rsp_valid <= core_low_edges >= 4;
-      tx_cpl_valid <= core_low_edges >= 4;
+      dma_rsp_valid <= core_sequence_edges >= 4;
+      ctx_rsp_valid <= core_sequence_edges >= 4;
+      tx_cpl_valid <= core_sequence_edges >= 4;
       dma_rsp_data <= {8{random32()}};
       tx_cpl_data <= {random32(), random32()};
     end else begin
@@ -1181,7 +1451,12 @@ module symi_de_tb;
         cpl_release_at = 0;
       end
       completion_port();
-      dma_req_ready <= chance(dma_ready_pct);
+      base_change_watch();
+      if (dma_req_valid && !dma_req_ready)
+        request_throttled++;
+      if (dma_rsp_valid)
+        response_busy++;
+      dma_req_ready <= rt_exact ? dma_slot_open() : chance(dma_ready_pct);
       ctx_req_ready <= chance(ctx_ready_pct);
       tx_desc_ready <= chance(tx_ready_pct);
     end
@@ -1231,22 +1506,32 @@ module symi_de_tb;
   endtask
 
   // A write-queue packet near the disable of its queue may be dropped, so it waits until the disable is well past.
-  task automatic configure(int queue, int size_code, int dest);
+  task automatic wait_write_gap(int queue);
     if (sw_disable_sent[queue]) begin
       flush_stream();
       while (cycle - q_disabled_at[queue] < WRITE_AFTER_DISABLE)
         @(posedge clk);
       sw_disable_sent[queue] = 1'b0;
     end
+  endtask
+
+  task automatic configure(int queue, int size_code, int dest);
+    wait_write_gap(queue);
+    while (db_queue.size() >= 15)
+      @(posedge host_clk);
+    configure_words(queue, size_code, dest);
+  endtask
+
+  function automatic void configure_words(int queue, int size_code, int dest);
     sw_epoch[queue] = (sw_epoch[queue] + 1) % 15;
     sw_base[queue] = ring_base(queue, sw_epoch[queue]);
     sw_size[queue] = 1 << (size_code == 0 ? 1 : size_code);
     sw_dest[queue] = dest;
     sw_producer[queue] = 16'd0;
     context_prepare(sw_context_base, dest);
-    send_word(header(OP_WRITE_QUEUE, queue, 1'b0, 16'd0), 1'b0);
-    send_word({2'(random32()), 16'(dest), 4'(size_code), sw_base[queue][47:6]}, 1'b1, NOTE_APPLY);
-  endtask
+    db_queue.push_back({1'b0, NOTE_RULE, 1'b0, header(OP_WRITE_QUEUE, queue, 1'b0, 16'd0)});
+    db_queue.push_back({1'b0, NOTE_APPLY, 1'b1, {2'(random32()), 16'(dest), 4'(size_code), sw_base[queue][47:6]}});
+  endfunction
 
   task automatic enable_queue(int queue);
     send_word(header(OP_ENABLE, queue, 1'b0, 16'd0), 1'b1);
@@ -1347,7 +1632,8 @@ module symi_de_tb;
     while (q_reads[queue] == 0) begin
       @(posedge clk);
       if (cycle > deadline)
-        fail($sformatf("queue %0d: no DMA read within %0d cycles", queue, limit));
+        fail($sformatf("queue %0d: no DMA read within %0d cycles (fetch %0d, producer %0d, enabled %0b; %0d reads in flight, %0d descriptors buffered)",
+                       queue, limit, q_fetch[queue], q_producer[queue], q_enabled[queue], live_reads, buffered_now));
     end
   endtask
 
@@ -1397,10 +1683,101 @@ module symi_de_tb;
     host_rst_n = 1'b1;
   endtask
 
+  // continuous doorbell stream through the short resets
+  // Mode 1 mixes ring changes, enables and disables of the scratch queues with doorbells of the traffic
+  // queues, and mode 2 sends doorbells alone. Packets go in whole, so a purge leaves no partial one.
+  int  stream_mode = 0;
+  bit  stream_running = 1'b0;
+  int  stream_seen_mode = 0;
+  int  stream_first = 0;
+  int  stream_count = 1;
+  int  scratch_first = 0;
+  int  scratch_count = 0;
+  bit  scratch_on [QUEUE_SPACE];
+
+  function automatic int scratch_dest(int queue);
+    return 16'h0900 + queue;
+  endfunction
+
+  task automatic stream_process();
+    int queue;
+    int scratch;
+    queue = stream_first;
+    scratch = scratch_first;
+    stream_running = 1'b1;
+    while (stream_mode != 0) begin
+      stream_seen_mode = stream_mode;
+      while (db_queue.size() >= 2)
+        @(posedge host_clk);
+      if (stream_mode == 1 && scratch_count > 0 && chance(50)) begin
+        if (scratch_on[scratch]) begin
+          disable_queue(scratch);
+          scratch_on[scratch] = 1'b0;
+        end else begin
+          wait_write_gap(scratch);
+          if (stream_mode == 1) begin
+            configure_words(scratch, 3, scratch_dest(scratch));
+            enable_queue(scratch);
+            post(scratch, 1, 1'b0);
+            scratch_on[scratch] = 1'b1;
+          end
+        end
+        scratch = scratch + 1 < scratch_first + scratch_count ? scratch + 1 : scratch_first;
+      end else if (stream_mode != 0) begin
+        if (ring_space(queue) >= 1)
+          post(queue, 1, 1'b0);
+        else
+          release_queue(queue);
+        queue = queue + 1 < stream_first + stream_count ? queue + 1 : stream_first;
+      end
+    end
+    stream_running = 1'b0;
+  endtask
+
+  task automatic stream_start(int mode);
+    stream_mode = mode;
+    if (!stream_running)
+      fork
+        stream_process();
+      join_none
+    while (stream_seen_mode != mode)
+      @(posedge host_clk);
+  endtask
+
+  task automatic stream_stop();
+    stream_mode = 0;
+    while (stream_running)
+      @(posedge host_clk);
+    stream_seen_mode = 0;
+    flush_stream();
+  endtask
+
+  // drop the words not yet offered, keeping the one on the port
+  function automatic void purge_stream();
+    while (db_queue.size() > (db_valid ? 1 : 0))
+      void'(db_queue.pop_back());
+  endfunction
+
+  // software forgets what the core reset cleared
+  function automatic void software_reset();
+    for (int queue = 0; queue < QUEUE_SPACE; queue++) begin
+      sw_producer[queue] = 16'd0;
+      sw_disable_sent[queue] = 1'b0;
+      scratch_on[queue] = 1'b0;
+      dma_freeze[queue] = 1'b0;
+    end
+    for (int ctx = 0; ctx < CONTEXTS; ctx++)
+      completion_hold[ctx] = 1'b0;
+    sw_context_base = 64'd0;
+  endfunction
+
   // The rate is stated for a round trip of at most 100 cycles, so a longer one is a fault of the bench.
   task automatic check_rate();
     if (max_round_trip > 100)
-      fail($sformatf("bench: DMA round trip reached %0d cycles, over the 100 for which the rate is stated", max_round_trip));
+      fail($sformatf("DMA round trip reached %0d cycles, over the 100 for which the rate is stated (%0d response beats held by dma_rsp_ready low)",
+                     max_round_trip, response_stalls));
+    if (rt_exact && min_round_trip < rt_max)
+      fail($sformatf("bench: a DMA round trip of %0d cycles, short of the %0d scheduled", min_round_trip, rt_max));
     if (cycles_per_descriptor() > 2.0005)
       fail($sformatf("one descriptor every %0.3f cycles, slower than one every 2", cycles_per_descriptor()));
   endtask
@@ -1419,11 +1796,13 @@ module symi_de_tb;
   // runs
 
   // sustained rate, every queue active
-  // The rate needs the DMA response port busy in every cycle, so the host answers after a fixed 80 cycles.
+  // Every read is answered exactly 100 cycles after its request, the longest round trip for which the rate
+  // is stated.
   task automatic run_workload();
-    rt_min = 70;
-    rt_max = 70;
-    round_trip_watch_after = NUM_QUEUES * 4;
+    rt_exact = 1'b1;
+    rt_min = 100;
+    rt_max = 100;
+    round_trip_watch_after = 0;
     cpl_min = 30;
     cpl_max = 200;
     ctx_latency = 20;
@@ -1436,9 +1815,10 @@ module symi_de_tb;
     $display("workload: %0d queues on 64 contexts, ring 16, DMA round trip %0d cycles", NUM_QUEUES, rt_min);
     traffic(0, NUM_QUEUES, 16, 4, 4);
     drain("workload", 30000);
-    $display("workload: longest round trip %0d cycles after the first %0d descriptors", max_round_trip, round_trip_watch_after);
+    $display("workload: DMA round trips %0d to %0d cycles", min_round_trip, max_round_trip);
     $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor());
     check_rate();
+    rt_exact = 1'b0;
 
     // Each queue in turn, from the highest down, is the only one with work and lies behind the last one
     // served, so round-robin must wrap to find it.
@@ -1458,8 +1838,10 @@ module symi_de_tb;
 
   // sustained rate, one queue
   task automatic run_one_queue();
-    rt_min = 80;
-    rt_max = 80;
+    rt_exact = 1'b1;
+    rt_min = 100;
+    rt_max = 100;
+    round_trip_watch_after = 0;
     cpl_min = 30;
     cpl_max = 200;
     ctx_latency = 20;
@@ -1470,9 +1852,62 @@ module symi_de_tb;
     $display("one_queue: queue 0, ring 128, DMA round trip %0d cycles", rt_min);
     traffic(0, 1, 400, 4, 4);
     drain("one_queue", 30000);
-    $display("one_queue: at most %0d reads in flight, longest round trip %0d cycles", live_peak, max_round_trip);
+    $display("one_queue: at most %0d reads in flight, DMA round trips %0d to %0d cycles", live_peak, min_round_trip, max_round_trip);
+    $display("one_queue: DMA response port busy in %0d of %0d cycles, %0d cycles with a request waiting", response_busy, cycle,
+             request_throttled);
     $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor());
     check_rate();
+  endtask
+
+  // Rate with held slots
+  // Four queues hold two descriptors each, the eight that the engine may buffer, while 128 other queues run
+  // released traffic on resident contexts with every read answered exactly 100 cycles after its request. The
+  // released traffic has 56 slots, enough for the round trip at one descriptor every two cycles.
+  task automatic run_held_rate();
+    rt_exact = 1'b1;
+    rt_min = 100;
+    rt_max = 100;
+    cpl_min = 30;
+    cpl_max = 200;
+    ctx_latency = 20;
+    set_context_base(CONTEXT_BASE_A);
+    for (int queue = 0; queue < 132; queue++) begin
+      configure(queue, 4, queue < 4 ? 16'h0500 + 9 * queue : 16'h0400 + queue % 64);
+      enable_queue(queue);
+    end
+    flush_stream();
+
+    // Warm every context, then stage the held descriptors. Batches of four keep the reads whole.
+    for (int queue = 0; queue < 132; queue++)
+      post(queue, 4, 1'b0);
+    drain("held_rate warm-up", 5000);
+    for (int queue = 0; queue < 4; queue++)
+      post(queue, 2, 1'b1);
+    for (int queue = 0; queue < 4; queue++)
+      wait_delivered(queue, 2000);
+    wait_cycles(50);
+    if (held_buffered_total() != 8)
+      fail($sformatf("bench: %0d held descriptors buffered, expected 8", held_buffered_total()));
+    $display("held_rate: 8 held descriptors buffered on 4 queues, 128 queues on 64 resident contexts, DMA round trip %0d cycles",
+             rt_max);
+
+    beat0_times.delete();
+    min_round_trip = 1 << 30;
+    max_round_trip = 0;
+    traffic(4, 128, 16, 4, 4);
+    wait_released("held_rate", 30000);
+    $display("held_rate: DMA round trips %0d to %0d cycles, %0d held descriptors still buffered", min_round_trip, max_round_trip,
+             held_buffered_total());
+    $display("held_rate: DMA response port busy in %0d of %0d cycles, %0d cycles with a request waiting", response_busy, cycle,
+             request_throttled);
+    $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor());
+    if (held_buffered_total() != 8)
+      fail($sformatf("%0d held descriptors buffered after the released traffic, expected 8", held_buffered_total()));
+    check_rate();
+    rt_exact = 1'b0;
+    for (int queue = 0; queue < 4; queue++)
+      release_queue(queue);
+    drain("held_rate", 5000);
   endtask
 
   // doorbell to first beat for a prefetched, held queue
@@ -1521,6 +1956,9 @@ module symi_de_tb;
   // core reset alone in mid-traffic
   task automatic run_core_reset();
     int reads_at_reset;
+    int pending_at_reset;
+    int filling;
+    real phase;
     rt_min = 20;
     rt_max = 80;
     cpl_min = 10;
@@ -1538,26 +1976,65 @@ module symi_de_tb;
     flush_stream();
     while (out_since_reset < 24)
       @(posedge clk);
-    repeat (40) @(posedge host_clk);
+
+    // Core reset with all three kinds outstanding
+    // Completions of queue 0's context are held, at least sixteen reads of queues 1 to 15 are frozen, and the
+    // fill of a new context is kept in flight by a long fill latency when rst_n falls. The partners drop all of
+    // them, and nothing that was issued before the reset may come out after it.
+    wait_released("traffic before the core reset", 5000);
+    completion_hold[16'h0200] = 1'b1;
+    post(0, 4, 1'b0);
+    for (int queue = 1; queue < 16; queue++) begin
+      dma_freeze[queue] = 1'b1;
+      post(queue, 2, 1'b0);
+    end
+    for (int queue = 1; queue < 16; queue++)
+      wait_reading(queue, 500);
+    for (int queue = 1; queue < 9; queue++)
+      post(queue, 1, 1'b0);
+    for (int wait_count = 0; context_pending[16'h0200] == 0; wait_count++) begin
+      @(posedge clk);
+      if (wait_count > 2000)
+        fail("bench: no descriptor of context 0x0200 out before the reset");
+    end
+    for (int queue = 0; queue < 16; queue++)
+      while (!context_filled[sw_dest[queue]])
+        @(posedge clk);
+    ctx_latency = 5000;
+    filling = 16'h0250;
+    configure(16, 4, filling);
+    enable_queue(16);
+    post(16, 2, 1'b0);
+    for (int wait_count = 0; !(fill_busy && fill_ctx == filling); wait_count++) begin
+      @(posedge clk);
+      if (wait_count > 3000)
+        fail($sformatf("bench: fill of context 0x0250 not issued before the reset (fill of %h in flight %0b, queue 16 fetch %0d arrived %0d)",
+                       fill_ctx, fill_busy, q_fetch[16], q_arrived[16]));
+    end
+    wait_cycles(random_range(2, 30));
+    reads_at_reset = live_reads;
+    pending_at_reset = pending_total;
+    if (reads_at_reset < 16 || !fill_busy || pending_at_reset == 0)
+      fail($sformatf("bench: %0d reads, fill %0b and %0d completions outstanding at the reset", reads_at_reset, fill_busy,
+                     pending_at_reset));
 
     // reset the core at an odd phase
-    reads_at_reset = live_reads;
-    #(real'(random_range(0, 999)) / 1000.0 * clk_period);
+    #(real'(random_range(50, 950)) / 1000.0 * clk_period);
     rst_n = 1'b0;
-    $display("core_reset: rst_n low after %0d descriptors, %0d reads in flight, fill %0b", out_total, reads_at_reset, fill_busy);
-    for (int queue = 0; queue < QUEUE_SPACE; queue++)
-      sw_producer[queue] = 16'd0;
-    sw_context_base = 64'd0;
+    $display("core_reset: rst_n low after %0d descriptors, with %0d reads, a fill of context %h and %0d completions outstanding",
+             out_total, reads_at_reset, filling, pending_at_reset);
+    software_reset();
+    ctx_latency = 12;
 
     // offer the first packet while db_ready is low
     repeat (12) @(posedge host_clk);
     configure(0, 4, 16'h0300);
     repeat (28) @(posedge host_clk);
-    #(real'(random_range(0, 999)) / 1000.0);
+    #(real'(random_range(50, 950)) / 1000.0);
     rst_n = 1'b1;
     flush_stream();
     $display("core_reset: first packet after the reset taken on host edge %0d after rst_n rose", core_accept_after_rise);
-    if (core_accept_after_rise < 0 || core_accept_after_rise > 12)
+    if (core_accept_after_rise < 0 || core_accept_after_rise > 16)
       fail($sformatf("packet offered during the core reset taken %0d host edges after it ended", core_accept_after_rise));
 
     // queues come back disabled and the cache empty
@@ -1570,15 +2047,97 @@ module symi_de_tb;
     enable_queue(0);
     wait_released("queue 0 after the core reset", 3000);
 
-    // traffic on the default context base
+    // traffic on the default context base, including the contexts that were filling and waiting
     tx_ready_pct = 100;
-    for (int queue = 1; queue < 16; queue++) begin
-      configure(queue, 4, 16'h0300 + queue * 3);
+    for (int queue = 1; queue < 17; queue++) begin
+      configure(queue, 4, queue == 16 ? filling : queue == 1 ? 16'h0200 : 16'h0300 + queue * 3);
       enable_queue(queue);
     end
     flush_stream();
-    traffic(0, 16, 12, 1, 4);
+    traffic(0, 17, 12, 1, 4);
     drain("core_reset", 20000);
+
+    // Every pending index is free again: 256 descriptors wait for their completions at once.
+    for (int queue = 0; queue < 16; queue++)
+      completion_hold[sw_dest[queue]] = 1'b1;
+    for (int queue = 0; queue < 16; queue++)
+      post(queue, 16, 1'b0);
+    for (int wait_count = 0; pending_total < 256; wait_count++) begin
+      @(posedge clk);
+      if (wait_count > 5000)
+        fail($sformatf("only %0d descriptors out after the reset with their completions held, short of 256", pending_total));
+    end
+    for (int queue = 0; queue < 16; queue++)
+      completion_hold[sw_dest[queue]] = 1'b0;
+    drain("all pending indices after the reset", 5000);
+    $display("core_reset: %0d descriptors correct after the reset, 256 pending at once", out_since_reset);
+
+    // Short and unordered resets of one domain, core side
+    // rst_n is low for one core cycle, so that a single edge samples it, at four phases of the core clock.
+    // Meanwhile the scratch queues change rings and the traffic queues take doorbells. Words taken before
+    // db_ready closes are lost, and no word from before the reset may run after it.
+    tx_ready_pct = 60;
+    stream_first = 0;
+    stream_count = 16;
+    scratch_first = 224;
+    scratch_count = 32;
+    for (int queue = 0; queue < 17; queue++)
+      disable_queue(queue);
+    for (int queue = 0; queue < 16; queue++) begin
+      configure(queue, 4, 16'h0200 + queue * 3);
+      enable_queue(queue);
+    end
+    flush_stream();
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      stream_start(1);
+      for (int wait_count = 0; out_since_reset < 60 || live_reads == 0 || pending_total == 0; wait_count++) begin
+        @(posedge clk);
+        if (wait_count > 5000)
+          fail("bench: no traffic before a short core reset");
+      end
+      phase = (0.1 + 0.27 * real'(pulse)) * clk_period;
+      forever begin
+        @(posedge clk);
+        #(phase);
+        if (packet_words == 0 && (!db_valid || db_shown[64]))
+          break;
+      end
+      rst_n = 1'b0;
+      purge_stream();
+      stream_mode = 2;
+      software_reset();
+      #(clk_period);
+      rst_n = 1'b1;
+      for (int wait_count = 0; core_accept_after_rise < 0; wait_count++) begin
+        @(posedge host_clk);
+        if (wait_count > 40)
+          fail("bench: no doorbell offered after a short core reset");
+      end
+      repeat (16) @(posedge host_clk);
+      stream_stop();
+      wait_cycles(100);
+      $display("core_reset: pulse %0d at %0.2f of the core cycle, db_ready closed on host edge %0d after the fall, first word taken %0d edges after the rise",
+               pulse, phase / clk_period, db_closed_at_edge, core_accept_after_rise);
+      if (out_since_reset != 0 || live_reads != 0)
+        fail($sformatf("%0d descriptors and %0d reads after a short core reset, with no queue enabled", out_since_reset, live_reads));
+
+      // every queue gets a new ring, which an enable replayed from before the reset would refuse
+      for (int queue = 0; queue < 16; queue++) begin
+        configure(queue, 4, 16'h0200 + queue * 3);
+        enable_queue(queue);
+      end
+      for (int queue = scratch_first; queue < scratch_first + scratch_count; queue++) begin
+        configure(queue, 3, scratch_dest(queue));
+        enable_queue(queue);
+        post(queue, 2, 1'b0);
+        scratch_on[queue] = 1'b1;
+      end
+      tx_ready_pct = 100;
+      traffic(0, 16, 4, 1, 4);
+      drain("after a short core reset", 10000);
+      tx_ready_pct = 60;
+    end
+    $display("core_reset: 4 short pulses, %0d core resets in all", core_pulses);
   endtask
 
   // host reset alone in mid-traffic
@@ -1611,7 +2170,7 @@ module symi_de_tb;
     send_word(word, 1'b0);
     while (db_queue.size() > 0)
       @(posedge host_clk);
-    #(real'(random_range(0, 1999)) / 1000.0);
+    #(real'(random_range(50, 1950)) / 1000.0);
     host_rst_n = 1'b0;
     out_at_reset = out_total;
     $display("host_reset: host_rst_n low after %0d descriptors, %0d reads in flight", out_total, live_reads);
@@ -1620,14 +2179,14 @@ module symi_de_tb;
     repeat (8) @(posedge host_clk);
     post(5, 4, 1'b0);
     repeat (32) @(posedge host_clk);
-    #(real'(random_range(0, 1999)) / 1000.0);
+    #(real'(random_range(50, 1950)) / 1000.0);
     host_rst_n = 1'b1;
     if (out_total == out_at_reset)
       fail("no descriptor left during the host reset");
     flush_stream();
     $display("host_reset: %0d descriptors left during the reset; first word after it taken on host edge %0d",
              out_total - out_at_reset, host_accept_after_rise);
-    if (host_accept_after_rise < 1 || host_accept_after_rise > 4)
+    if (host_accept_after_rise < 1 || host_accept_after_rise > 16)
       fail($sformatf("word offered through the host reset taken %0d host edges after host_rst_n rose", host_accept_after_rise));
 
     // core state kept: old queues go on, new contexts fill from the same base
@@ -1639,6 +2198,52 @@ module symi_de_tb;
     flush_stream();
     traffic(0, 48, 4, 1, 4);
     drain("host_reset", 20000);
+
+    // Short and unordered resets of one domain, host side
+    // host_rst_n is low for 1.5 ns, so that a single host edge samples it, at five phases of the host clock.
+    // The scratch queues change rings and are enabled and disabled until shortly before each pulse, and
+    // doorbells alone run through it, since a doorbell that is lost is repaired by the next one. No earlier
+    // word may run again after the pulse.
+    tx_ready_pct = 40;
+    stream_first = 0;
+    stream_count = 32;
+    scratch_first = 208;
+    scratch_count = 32;
+    for (int pulse = 0; pulse < 5; pulse++) begin
+      stream_start(1);
+      wait_cycles(500);
+      stream_start(2);
+      repeat (12) @(posedge host_clk);
+      out_at_reset = out_total;
+      $display("host_reset: pulse %0d, host_rst_n low for 1.5 ns from %0.2f ns after a host edge", pulse, 0.55 + 0.3 * real'(pulse));
+      #(0.55 + 0.3 * real'(pulse));
+      host_rst_n = 1'b0;
+      #1.5;
+      host_rst_n = 1'b1;
+      repeat (24) @(posedge host_clk);
+      stream_stop();
+      $display("host_reset: pulse %0d at %0.2f ns after a host edge, first word taken %0d host edges after the rise, %0d descriptors out meanwhile",
+               pulse, 0.55 + 0.3 * real'(pulse), host_accept_after_rise, out_total - out_at_reset);
+
+      // Lost doorbells are repeated. Every scratch queue gets one more descriptor, which a disabled one must
+      // not read until it is enabled, whatever ran again.
+      for (int queue = 0; queue < 32; queue++)
+        release_queue(queue);
+      for (int queue = scratch_first; queue < scratch_first + scratch_count; queue++)
+        if (q_configured[queue])
+          post(queue, 1, 1'b0);
+      flush_stream();
+      wait_cycles(300);
+      for (int queue = scratch_first; queue < scratch_first + scratch_count; queue++)
+        if (q_configured[queue] && !scratch_on[queue]) begin
+          enable_queue(queue);
+          scratch_on[queue] = 1'b1;
+        end
+      wait_released("after a short host reset", 5000);
+    end
+    tx_ready_pct = 100;
+    drain("host_reset pulses", 10000);
+    $display("host_reset: 5 short pulses, %0d host resets in all", host_pulses);
   endtask
 
   // release, then hold, while the read is in flight
@@ -1787,6 +2392,75 @@ module symi_de_tb;
     wait_released("queue 64", 2000);
     cpl_min = 10;
     cpl_max = 60;
+
+    // Held descriptors that would pin the last free way
+    // Queues 100 to 102 hold one descriptor each for three contexts of set 9, and queue 103's released
+    // descriptors use the fourth way, for context X. Queue 104 is bound to X too and stages held
+    // descriptors, whose read must not take X's way, not even by a hit. Queue 105's released work for
+    // context Y of the same set must then leave with no release by software. The held doorbell of queue 104
+    // comes while queue 103's descriptors wait in the buffer, and again once they have completed.
+    for (int queue = 100; queue < 106; queue++) begin
+      configure(queue, 4, 16'h1009 + 32 * (queue < 104 ? queue - 100 : queue - 101));
+      enable_queue(queue);
+    end
+    flush_stream();
+    for (int trial = 0; trial < 2; trial++) begin
+      tx_ready_pct = 0;
+      for (int queue = 100; queue < 103; queue++) begin
+        post(queue, 1, 1'b1);
+        wait_delivered(queue, 2000);
+      end
+      post(103, 2, 1'b0);
+      wait_delivered(103, 2000);
+      while (!context_filled[16'h1069])
+        @(posedge clk);
+      if (trial == 0) begin
+        post(104, 2, 1'b1);
+        wait_cycles(300);
+      end
+      tx_ready_pct = 100;
+      wait_released("queue 103 on context X", 2000);
+      while (completion_list.size() > 0)
+        @(posedge clk);
+      if (trial == 1) begin
+        post(104, 2, 1'b1);
+        wait_cycles(300);
+      end
+      $display("held_starve: set 9 has three held ways and X's way, queue 104's held read of X reached index %0d", q_fetch[104]);
+      mark_done = 1'b0;
+      post(105, 1, 1'b0, 1'b1);
+      for (int wait_count = 0; !mark_done; wait_count++) begin
+        @(posedge clk);
+        if (wait_count > 2000)
+          fail("queue 105: released work for context Y of set 9 stuck behind held descriptors, which pin every way of the set");
+      end
+      $display("held_starve: queue 105's work for context Y left %0d cycles after its doorbell, with no release", latency_last);
+      for (int queue = 100; queue < 105; queue++)
+        release_queue(queue);
+      drain("held descriptors of set 9 released", 3000);
+    end
+
+    // A hold doorbell far ahead releases the first two descriptors and holds the rest, and a release
+    // doorbell followed at once by a hold doorbell does the same. No read crosses the release index.
+    configure(106, 6, 16'h10AA);
+    enable_queue(106);
+    flush_stream();
+    post(106, 17, 1'b1);
+    wait_released("queue 106 released below a hold doorbell", 2000);
+    wait_cycles(200);
+    if (q_out[106] != 16'd2 || q_fetch[106] != 16'd6)
+      fail($sformatf("queue 106 sent %0d and fetched %0d after a hold doorbell 17 ahead, expected 2 and 6", q_out[106], q_fetch[106]));
+    release_queue(106);
+    drain("queue 106 released", 2000);
+    for (int trial = 0; trial < 6; trial++) begin
+      post(106, 1 + trial % 3, 1'b0);
+      post(106, 1 + trial % 4, 1'b1);
+      wait_released("queue 106 release and hold", 2000);
+      wait_cycles(60);
+      release_queue(106);
+      drain("queue 106 released", 2000);
+    end
+    $display("held_starve: reads of queue 106 kept to one side of the release index");
 
     // stage held descriptors everywhere
     for (int queue = 0; queue < 64; queue++)
@@ -2014,15 +2688,15 @@ module symi_de_tb;
     cpl_min = 0;
     cpl_max = 20;
     for (int number = 0; number < 128; number++) begin
-      configure(256 + number, 4, 16'h1000 + number);
-      enable_queue(256 + number);
+      configure(128 + number, 4, 16'h1000 + number);
+      enable_queue(128 + number);
     end
     flush_stream();
     for (int pass = 0; pass < 6; pass++) begin
       for (int number = 0; number < 128; number++)
         if (number % 32 / 6 == pass) begin
           completion_hold[16'h1000 + number] = 1'b1;
-          post(256 + number, 10, 1'b0);
+          post(128 + number, 10, 1'b0);
         end
       wait_released("ten-deep lists", 5000);
       for (int number = 0; number < 128; number++)
@@ -2031,7 +2705,7 @@ module symi_de_tb;
     end
     for (int number = 0; number < 128; number++) begin
       completion_hold[16'h1000 + number] = 1'b1;
-      post(256 + number, 2, 1'b0);
+      post(128 + number, 2, 1'b0);
     end
     for (int wait_count = 0; pending_total < 256; wait_count++) begin
       @(posedge clk);
@@ -2137,6 +2811,8 @@ module symi_de_tb;
   logic [63:0] config_expect [160];
 
   task automatic run_config();
+    int dirty_before;
+    longint writebacks_before;
     int reads_frozen;
     int words;
     int queues;
@@ -2253,6 +2929,71 @@ module symi_de_tb;
     enable_queue(22);
     drain("queue 22 enabled again", 3000);
 
+    // Disable with staged descriptors
+    // Queue 41 has release index 10 and producer index 14, with descriptors 10 to 13 buffered, when it is
+    // disabled. All four leave, and their held slots and context references return, so that eight held
+    // descriptors of other queues are then buffered at once and four other contexts of its set take every
+    // way. A new ring and destination then start from index 0.
+    configure(41, 5, 16'h0541);
+    enable_queue(41);
+    for (int queue_number = 42; queue_number < 44; queue_number++) begin
+      configure(queue_number, 4, 16'h0500 + queue_number);
+      enable_queue(queue_number);
+    end
+    for (int queue_number = 44; queue_number < 48; queue_number++) begin
+      configure(queue_number, 3, 16'h0561 + 32 * (queue_number - 44));
+      enable_queue(queue_number);
+    end
+    flush_stream();
+    post(41, 10, 1'b0);
+    wait_released("queue 41, first ten", 2000);
+    post(41, 4, 1'b1);
+    wait_delivered(41, 2000);
+    wait_cycles(50);
+    if (q_release[41] != 16'd10 || q_producer[41] != 16'd14 || held_buffered_total() != 4)
+      fail($sformatf("bench: queue 41 at release %0d, producer %0d with %0d held buffered", q_release[41], q_producer[41],
+                     held_buffered_total()));
+    disable_queue(41);
+    wait_released("disable of queue 41 with descriptors 10 to 13 buffered", 1000);
+    drain("queue 41 disabled", 2000);
+    if (q_out[41] != 16'd14)
+      fail($sformatf("disabled queue 41 sent %0d descriptors, expected 14", q_out[41]));
+    post(42, 4, 1'b1);
+    post(43, 4, 1'b1);
+    flush_stream();
+    for (int wait_count = 0; held_buffered_total() < 8; wait_count++) begin
+      @(posedge clk);
+      if (wait_count > 2000)
+        fail($sformatf("only %0d of 8 held descriptors buffered after queue 41 was disabled, so its held slots did not return",
+                       held_buffered_total()));
+    end
+    release_queue(42);
+    release_queue(43);
+    drain("eight held descriptors", 2000);
+    for (int queue_number = 44; queue_number < 48; queue_number++) begin
+      completion_hold[sw_dest[queue_number]] = 1'b1;
+      post(queue_number, 1, 1'b0);
+    end
+    for (int wait_count = 0; !(context_pending[16'h0561] > 0 && context_pending[16'h0581] > 0 && context_pending[16'h05A1] > 0 &&
+                                context_pending[16'h05C1] > 0); wait_count++) begin
+      @(posedge clk);
+      if (wait_count > 3000)
+        fail("four contexts of set 1 never held every way at once, so context 0x0541 of the disabled queue 41 kept its way");
+    end
+    for (int queue_number = 44; queue_number < 48; queue_number++)
+      completion_hold[sw_dest[queue_number]] = 1'b0;
+    drain("every way of set 1", 2000);
+    configure(41, 5, 16'h0641);
+    post(41, 14, 1'b0);
+    flush_stream();
+    wait_cycles(100);
+    enable_queue(41);
+    wait_released("queue 41 on its new ring", 3000);
+    drain("queue 41 on its new ring", 2000);
+    if (q_out[41] != 16'd14)
+      fail($sformatf("queue 41 sent %0d descriptors from its new ring, expected 14", q_out[41]));
+    $display("config: queue 41 disabled with four held descriptors buffered, which left; eight held buffered after it; 14 from its new ring");
+
     // disable right behind a doorbell of the same queue
     configure(25, 5, 16'h0525);
     enable_queue(25);
@@ -2321,33 +3062,67 @@ module symi_de_tb;
     drain("bogus completions", 5000);
     $display("config: completions naming index %0d (not oldest) and %0d (unused) ignored", second, unused);
 
-    // new context base with contexts cached
-    for (int position = 0; position < contexts_used.size(); position++) begin
-      context_prepare(CONTEXT_BASE_A, contexts_used[position]);
-      context_memory[context_word_address(CONTEXT_BASE_B, contexts_used[position]) >> 4] =
-        context_read(context_word_address(CONTEXT_BASE_A, contexts_used[position]));
-    end
+    // Context base change with dirty contexts
+    // The contexts of the last traffic are resident and dirty under base A when it stops. Base B is set while
+    // they are cached, and traffic to the same contexts follows. Every dirty context must be written back to
+    // table A with its final sequence number before any read of table B, every fill must read table B, and
+    // nothing may be written to table B that was not read from it first. Table B starts from other sequence
+    // numbers, so a context kept from table A shows in its descriptors.
+    traffic(27, 4, 6, 1, 2);
+    post(20, 2, 1'b0);
+    post(21, 2, 1'b0);
+    drain("traffic before the base change", 5000);
+    if (dirty_total == 0)
+      fail("bench: no dirty context before the base change");
+    $display("config: %0d dirty contexts under base A", dirty_total);
+    dirty_before = dirty_total;
+    writebacks_before = writebacks_total;
+    foreach (contexts_used[position])
+      context_prepare(CONTEXT_BASE_B, contexts_used[position]);
     set_context_base(CONTEXT_BASE_B);
-    flush_stream();
     for (int queue_number = 32; queue_number < 40; queue_number++) begin
       configure(queue_number, 4, 16'h0600 + 32 * (queue_number - 32));
       enable_queue(queue_number);
     end
-    flush_stream();
-    traffic(32, 8, 4, 1, 2);
+    traffic(27, 4, 4, 1, 2);
     post(20, 2, 1'b0);
     post(21, 2, 1'b0);
     post(22, 2, 1'b0);
     post(24, 2, 1'b0);
     traffic(32, 8, 4, 1, 2);
     drain("context base B", 5000);
-    $display("config: context base moved with contexts cached, %0d writebacks in all", writebacks_total);
+    if (base_pending)
+      fail("base B never applied");
+    $display("config: base B applied after %0d writebacks of %0d dirty contexts", writebacks_total - writebacks_before, dirty_before);
+
+    // Base A again, sent while traffic runs. The engine drains, holding the doorbells behind the packet.
+    foreach (contexts_used[position])
+      context_prepare(CONTEXT_BASE_A, contexts_used[position]);
+    for (int queue_number = 27; queue_number < 31; queue_number++)
+      post(queue_number, 8, 1'b0);
+    for (int queue_number = 32; queue_number < 40; queue_number++)
+      post(queue_number, 4, 1'b0);
+    for (int wait_count = 0; live_reads == 0 || pending_total == 0; wait_count++) begin
+      @(posedge clk);
+      if (wait_count > 2000)
+        fail("bench: no traffic running when base A is set again");
+    end
+    set_context_base(CONTEXT_BASE_A);
+    for (int queue_number = 27; queue_number < 31; queue_number++)
+      post(queue_number, 4, 1'b0);
+    for (int queue_number = 32; queue_number < 40; queue_number++)
+      post(queue_number, 2, 1'b0);
+    drain("context base A while traffic ran", 5000);
+    if (base_pending)
+      fail("base A never applied");
+    $display("config: context base moved twice with contexts cached, %0d writebacks in all", writebacks_total);
   endtask
 
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
       "one_queue": run_one_queue();
+      "held_rate": run_held_rate();
       "latency": run_latency();
       "core_reset": run_core_reset();
       "host_reset": run_host_reset();
@@ -2402,7 +3177,8 @@ module symi_de_tb;
                buffered_peak, held_peak, held_set_peak);
       if (out_total != released_total)
         fail($sformatf("%0d descriptors out, %0d expected", out_total, released_total));
-      $display("BENCH PASS");
+      if (!failed)
+        $display("BENCH PASS");
     end
     $finish;
   end
