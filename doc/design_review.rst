@@ -25,8 +25,8 @@ or run that covers it. A finding whose test has not run yet says so.
      - 64 queues each stage one held descriptor and fill every slot, or four held destinations pin every way
        of one set, and released traffic then waits on software
      - serious
-     - At most four descriptors fetched beyond a queue's release index and at most 32 held slots. A held
-       fetch never takes a set's last evictable way. Lookup comes before slots are taken, and a miss with
+     - At most four descriptors fetched beyond a queue's release index and at most 8 held slots (32 until
+       case 16). A held read never takes a set's last way that is not marked held. Lookup comes before slots are taken, and a miss with
        no victim passes the queue over instead of stalling
      - bench run ``test=held_starve`` (passes), model ``ctx_port`` (passes)
    * - 3
@@ -41,7 +41,7 @@ or run that covers it. A finding whose test has not run yet says so.
      - serious
      - The interface specification states the rate for a DMA round trip of at most 100 core cycles with
        cached contexts
-     - bench runs ``test=workload`` (2.0, passes) and ``test=one_queue`` (2.5, open)
+     - bench runs ``test=workload`` and ``test=one_queue``, both at an exact 100-cycle round trip (2.0, pass)
    * - 5
      - A destination with one pending entry t. A dispatch writes t.next in the cycle in which the completion
        of t reads it from the same single-port bank, and the new entry drops out of the list
@@ -109,7 +109,7 @@ interface specification, and the last column names the test that shows it.
      - serious
      - The tags and pending indices restart from reset, so the DMA, context and transport sides are reset
        with the core and discard everything they hold before ``rst_n`` rises
-     - not run yet
+     - bench run ``test=core_reset``, with reads, a fill and completions outstanding (passes, and passed before the other fixes)
    * - 12
      - Three ways of a set are held, and the fourth serves queue A's released traffic for context X. A hold
        doorbell on queue B, also bound to X, hits and pins the last way, and queue C's released work for
@@ -117,7 +117,7 @@ interface specification, and the last column names the test that shows it.
      - serious
      - A held read never binds the last way of its set that is not marked held, by a hit or as a victim, and
        a read of released descriptors ends at the release index
-     - not run yet
+     - bench run ``test=held_starve``, and a check in every run that no read spans the release index (passes since 8c0dd24)
    * - 13
      - ``db_ready`` closes only after the core reset has crossed into ``host_clk``, so a doorbell taken in
        between is lost, and a core reset shorter than a ``host_clk`` period resets the read pointer alone
@@ -125,25 +125,25 @@ interface specification, and the last column names the test that shows it.
      - serious
      - A reset at either port clears both FIFO pointers in one latched handshake. ``db_ready`` closes
        first and opens last
-     - not run yet
+     - bench runs ``test=core_reset`` (one-cycle pulses of ``rst_n`` at four phases) and ``test=host_reset`` (passes since 8c0dd24)
    * - 14
      - A queue with descriptors 10 to 13 staged is disabled. Either unreleased work is sent, or four slots
        and a reference stay taken for good, and a later doorbell on a new ring releases the old descriptors
      - minor
      - Disabling releases everything posted, so the buffered descriptors leave and return their slots and
        references. A write-queue packet, taken only while the queue is disabled, clears the indices
-     - not run yet
+     - bench run ``test=config`` (passes, and passed before the other fixes)
    * - 15
      - Context 5 is cached and dirty under base A when the base is set to B. Later hits use the old entry,
        and its eventual writeback lands in table B
      - serious
      - A set-context-base packet drains the cache, writes dirty contexts back to the old base and
        invalidates every way before the new base applies
-     - not run yet
+     - bench run ``test=config``, with base changes after traffic and during it (passes since 8c0dd24)
    * - 16
      - Eight queues stage four descriptors each and hold 32 slots. The other 32 slots cover only 64 cycles
        at the required rate, so released traffic with a 100-cycle round trip runs at one descriptor in over
        three cycles
      - serious
      - At most 8 held descriptors in all, so 56 slots cover 112 cycles at the required rate
-     - not run yet
+     - bench run ``test=held_rate`` (2.0 cycles per descriptor at an exact 100-cycle round trip, passes since 8c0dd24)
