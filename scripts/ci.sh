@@ -39,9 +39,17 @@ step_fails() {
 }
 
 threads=${THREADS:-8}
+function_jobs=${FUNCTION_JOBS:-6}
+function_checks=lock,design,bench,mutants
+mkdir -p build/ci
 
-step "sign-off: lock, design, bench" \
-    signoff run signoff/symi_de.toml --only lock,design,bench --out build/ci/function -j "$threads"
+# Start the function checks beside the flow, since they share no files
+echo "ci: sign-off: $function_checks (beside the flow)"
+function_start=$SECONDS
+signoff run signoff/symi_de.toml --only "$function_checks" --out build/ci/function -j "$function_jobs" \
+    > build/ci/function.log 2>&1 &
+function_pid=$!
+
 step "flow: synthesis through global placement" \
     make place THREADS="$threads"
 step "sign-off: early checks on the placed database" \
@@ -50,6 +58,17 @@ step "floorplan and scan targets" \
     make check-floorplan THREADS="$threads"
 step_fails "floorplan check on a pin off its edge" \
     make check-floorplan THREADS="$threads" CHECK_SETTINGS=tests/cases/check_floorplan/wrong_edge_settings.tcl
+
+# Collect the function checks
+if wait "$function_pid"; then
+    passed=$((passed + 1))
+    echo "ci: sign-off: $function_checks passed ($((SECONDS - function_start)) s)"
+else
+    failed=$((failed + 1))
+    failures+=("sign-off: $function_checks")
+    echo "ci: sign-off: $function_checks FAILED ($((SECONDS - function_start)) s)"
+fi
+tail -n 40 build/ci/function.log
 
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"
