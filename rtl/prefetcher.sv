@@ -5,14 +5,14 @@ module prefetcher (
     input  logic         rst_n,
     input  logic         scan_en,
 
-    // pick from the send-queue table, state word the cycle after
+    // pick from the send-queue table, state word and fetch index the cycle after
     input  logic         pick_valid,
     output logic         pick_ready,
     input  logic [8:0]   pick_queue,
     input  logic [15:0]  pick_producer,
     input  logic [3:0]   pick_offset,
-    input  logic [15:0]  pick_fetch,
     input  logic [61:0]  state_word,
+    input  logic [15:0]  state_fetch,
 
     // packets seen by the send-queue table
     input  logic         touch_valid,
@@ -108,7 +108,6 @@ module prefetcher (
     logic [8:0]  queue_1;
     logic [15:0] producer_1;
     logic [3:0]  offset_1;
-    logic [15:0] fetch_1;
     logic        valid_2;
     logic        valid_3;
     logic        pick_taken;
@@ -139,7 +138,6 @@ module prefetcher (
     always_ff @(posedge stage_1_clk) begin
         queue_1 <= pick_queue;
         producer_1 <= pick_producer;
-        fetch_1 <= pick_fetch;
         offset_1 <= pick_offset;
     end
 
@@ -185,7 +183,7 @@ module prefetcher (
     always_ff @(posedge stage_2_clk) begin
         queue_2 <= queue_1;
         producer_2 <= producer_1;
-        fetch_2 <= fetch_1;
+        fetch_2 <= state_fetch;
         base_2 <= state_word[41:0];
         size_2 <= state_word[45:42];
         context_2 <= state_word[61:46];
@@ -627,7 +625,7 @@ module prefetcher (
 
     // Start taking the slots of a read only when its request can go out as
     // soon as they are all taken, so that no slot waits for the pacing below
-    assign pace_start = step != 2'd0 || request_valid || elapsed >= {1'b0, count_f[head]};
+    assign pace_start = step != 2'd0 || !request_valid && elapsed >= {1'b0, count_f[head]};
     assign alloc_valid = head_granted && !due_f[head] && candidate_valid && pace_start && (!last_step || !request_valid);
     assign pop = head_refused || alloc_valid && last_step;
 

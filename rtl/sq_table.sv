@@ -30,14 +30,14 @@ module sq_table #(
     output logic [2:0]  release_count,
     output logic [15:0] release_index,
 
-    // prefetch pick, state word the cycle after it is taken
+    // prefetch pick, state word and fetch index the cycle after it is taken
     output logic        pick_valid,
     input  logic        pick_ready,
     output logic [8:0]  pick_queue,
     output logic [15:0] pick_producer,
     output logic [3:0]  pick_offset,
-    output logic [15:0] pick_fetch,
     output logic [61:0] state_word,
+    output logic [15:0] state_fetch,
 
     // fetch index write
     input  logic        commit_valid,
@@ -59,6 +59,10 @@ module sq_table #(
     localparam int GROUP_SIZE = 16;
     localparam int NUM_GROUPS = (NUM_QUEUES + GROUP_SIZE - 1) / GROUP_SIZE;
     localparam int PADDED = NUM_GROUPS * GROUP_SIZE;
+
+    // Up to 256 queues leave the second state memory free, which then holds
+    // the fetch indices in place of a flop register per queue
+    localparam bit FETCH_IN_MEMORY = NUM_QUEUES <= 256;
 
     logic [NUM_QUEUES-1:0][15:0] producer;
     logic [NUM_QUEUES-1:0][3:0]  offset;
@@ -119,7 +123,9 @@ module sq_table #(
         for (int q = 0; q < NUM_QUEUES; q++) begin
             old_producer = old_producer | (read_select[q] ? producer[q] : 16'd0);
             old_offset = old_offset | (read_select[q] ? offset[q] : 4'd0);
-            old_fetch = old_fetch | (read_select[q] ? fetch[q] : 16'd0);
+            if (!FETCH_IN_MEMORY) begin
+                old_fetch = old_fetch | (read_select[q] ? fetch[q] : 16'd0);
+            end
             old_enabled = old_enabled | (read_select[q] && enabled[q]);
             old_in_flight = old_in_flight | (read_select[q] && in_flight[q]);
         end
@@ -251,38 +257,31 @@ module sq_table #(
     // Load per-queue indices through one clock gate per queue, so that the
     // shared write buses need no hold multiplexer in every flop.
     logic [20:0]           index_bus;
-    logic [15:0]           fetch_bus;
     logic [NUM_QUEUES-1:0] index_load;
-    logic [NUM_QUEUES-1:0] fetch_load;
     logic                  commit_taken;
+    logic                  pick_taken;
+    logic                  walking;
 
-    assign commit_ready = !(update_valid && update_write_queue);
+    // A fetch index in memory shares the memory's one port with the pick's
+    // read and the clearing walk after reset, so its write waits for them.
+    assign commit_ready = !(update_valid && update_write_queue) && !(FETCH_IN_MEMORY && (pick_taken || walking));
     assign commit_taken = commit_valid && commit_ready;
     assign index_bus = rst_n ? {new_enabled, new_producer, new_offset} : '0;
-    assign fetch_bus = rst_n && commit_taken ? commit_fetch : '0;
 
     always_comb begin
         index_load = '0;
-        fetch_load = '0;
         if (!rst_n) begin
             index_load = '1;
-            fetch_load = '1;
-        end else begin
-            if (index_write) begin
-                index_load = update_select;
-            end
-            if (commit_taken) begin
-                fetch_load = decode(commit_queue);
-            end
-            if (write_queue_accepted) begin
-                fetch_load = fetch_load | update_select;
-            end
+        end else if (index_write) begin
+            index_load = update_select;
         end
     end
 
     for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
-        logic index_clk;
-        logic fetch_clk;
+        logic        index_clk;
+        logic        enabled_q;
+        logic [15:0] producer_q;
+        logic [3:0]  offset_q;
 
         clock_gate u_index_gate (
             .clk       (clk),
@@ -291,36 +290,60 @@ module sq_table #(
             .gated_clk (index_clk)
         );
 
-        clock_gate u_fetch_gate (
-            .clk       (clk),
-            .enable    (fetch_load[q]),
-            .scan_en   (scan_en),
-            .gated_clk (fetch_clk)
-        );
-
-        logic        enabled_q;
-        logic [15:0] producer_q;
-        logic [3:0]  offset_q;
-        logic [15:0] fetch_q;
-
         always_ff @(posedge index_clk) begin
             enabled_q <= index_bus[20];
             producer_q <= index_bus[19:4];
             offset_q <= index_bus[3:0];
         end
 
-        always_ff @(posedge fetch_clk) begin
-            fetch_q <= fetch_bus;
-        end
-
         assign enabled[q] = enabled_q;
         assign producer[q] = producer_q;
         assign offset[q] = offset_q;
-        assign fetch[q] = fetch_q;
+    end
+
+    // Fetch indices in flops, for more than 256 queues
+    if (!FETCH_IN_MEMORY) begin : g_fetch_flops
+        logic [15:0]           fetch_bus;
+        logic [NUM_QUEUES-1:0] fetch_load;
+
+        assign fetch_bus = rst_n && commit_taken ? commit_fetch : '0;
+
+        always_comb begin
+            fetch_load = '0;
+            if (!rst_n) begin
+                fetch_load = '1;
+            end else begin
+                if (commit_taken) begin
+                    fetch_load = decode(commit_queue);
+                end
+                if (write_queue_accepted) begin
+                    fetch_load = fetch_load | update_select;
+                end
+            end
+        end
+
+        for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
+            logic        fetch_clk;
+            logic [15:0] fetch_q;
+
+            clock_gate u_fetch_gate (
+                .clk       (clk),
+                .enable    (fetch_load[q]),
+                .scan_en   (scan_en),
+                .gated_clk (fetch_clk)
+            );
+
+            always_ff @(posedge fetch_clk) begin
+                fetch_q <= fetch_bus;
+            end
+
+            assign fetch[q] = fetch_q;
+        end
+    end else begin : g_fetch_memory
+        assign fetch = '0;
     end
 
     // Update per-queue flags
-    logic                  pick_taken;
     logic [NUM_QUEUES-1:0] work_set;
     logic [NUM_QUEUES-1:0] work_clear;
     logic [NUM_QUEUES-1:0] flight_set;
@@ -451,7 +474,7 @@ module sq_table #(
 
     assign update_conflict = update_valid && (update_write_queue || update_queue == pick_queue_q);
     assign pick_live = pick_held && (cmd_valid || old_enabled);
-    assign pick_valid = pick_held && !cmd_valid && !update_conflict && old_enabled;
+    assign pick_valid = pick_held && !cmd_valid && !update_conflict && old_enabled && !walking;
     assign pick_taken = pick_valid && pick_ready;
 
     // Offer a queue again straight from its fetch index write when no group
@@ -498,41 +521,88 @@ module sq_table #(
 
     assign pick_queue = pick_queue_q;
     assign pick_producer = old_producer;
-    assign pick_fetch = old_fetch;
     assign pick_offset = old_offset;
 
-    // State memories: queues 0 to 255 in the first, the rest in the second
-    logic        read_upper;
+    // State memories. With the fetch indices in the second memory, the
+    // first holds the state words of every queue. Otherwise queues 0 to 255
+    // are in the first and the rest in the second.
+    logic        state_select;
+    logic [7:0]  state_address;
     logic [63:0] state_lower;
+    logic        upper_select;
+    logic        upper_write;
+    logic [7:0]  upper_address;
+    logic [63:0] upper_write_data;
     logic [63:0] state_upper;
-    logic [7:0]  ram_address;
 
-    assign ram_address = write_queue_accepted ? update_queue[7:0] : pick_queue_q[7:0];
+    if (FETCH_IN_MEMORY) begin : g_memory_fetch
+        // Clear every fetch index by a walk over the queues after reset. A
+        // pick waits for the walk, and a write-queue packet takes its cycle.
+        logic [7:0] walk_address;
+        logic       fetch_write;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                walking <= 1'b1;
+                walk_address <= '0;
+            end else if (walking && !write_queue_accepted) begin
+                walk_address <= walk_address + 8'd1;
+                walking <= walk_address != 8'd255;
+            end
+        end
+
+        assign fetch_write = commit_taken || write_queue_accepted || walking;
+
+        assign state_select = write_queue_accepted || pick_taken;
+        assign upper_select = fetch_write || pick_taken;
+        assign upper_write = fetch_write;
+        assign upper_address = commit_taken ? commit_queue[7:0]
+                             : write_queue_accepted ? update_queue[7:0]
+                             : walking ? walk_address
+                             : pick_queue_q[7:0];
+        assign upper_write_data = {48'd0, commit_taken ? commit_fetch : 16'd0};
+        assign state_word = state_lower[61:0];
+        assign state_fetch = state_upper[15:0];
+    end else begin : g_flop_fetch
+        logic        read_upper;
+        logic [15:0] fetch_picked;
+
+        assign walking = 1'b0;
+        assign state_select = write_queue_accepted && !update_queue[8] || pick_taken && !pick_queue_q[8];
+        assign upper_select = write_queue_accepted && update_queue[8] || pick_taken && pick_queue_q[8];
+        assign upper_write = write_queue_accepted;
+        assign upper_address = state_address;
+        assign upper_write_data = update_data;
+
+        always_ff @(posedge clk) begin
+            if (pick_taken) begin
+                read_upper <= pick_queue_q[8];
+                fetch_picked <= old_fetch;
+            end
+        end
+
+        assign state_word = read_upper ? state_upper[61:0] : state_lower[61:0];
+        assign state_fetch = fetch_picked;
+    end
+
+    assign state_address = write_queue_accepted ? update_queue[7:0] : pick_queue_q[7:0];
 
     sq_state_ram u_state_ram_0 (
         .clk        (clk),
-        .select     (write_queue_accepted && !update_queue[8] || pick_taken && !pick_queue_q[8]),
+        .select     (state_select),
         .write      (write_queue_accepted),
-        .address    (ram_address),
+        .address    (state_address),
         .write_data (update_data),
         .read_data  (state_lower)
     );
 
     sq_state_ram u_state_ram_1 (
         .clk        (clk),
-        .select     (write_queue_accepted && update_queue[8] || pick_taken && pick_queue_q[8]),
-        .write      (write_queue_accepted),
-        .address    (ram_address),
-        .write_data (update_data),
+        .select     (upper_select),
+        .write      (upper_write),
+        .address    (upper_address),
+        .write_data (upper_write_data),
         .read_data  (state_upper)
     );
-
-    always_ff @(posedge clk) begin
-        if (pick_taken) begin
-            read_upper <= pick_queue_q[8];
-        end
-    end
-
-    assign state_word = read_upper ? state_upper[61:0] : state_lower[61:0];
 
 endmodule

@@ -162,8 +162,8 @@ module symi_de #(
     logic [8:0]  pick_queue;
     logic [15:0] pick_producer;
     logic [3:0]  pick_offset;
-    logic [15:0] pick_fetch;
     logic [61:0] state_word;
+    logic [15:0] state_fetch;
     logic        commit_valid;
     logic        commit_ready;
     logic [8:0]  commit_queue;
@@ -205,8 +205,8 @@ module symi_de #(
         .pick_queue       (pick_queue),
         .pick_producer    (pick_producer),
         .pick_offset      (pick_offset),
-        .pick_fetch       (pick_fetch),
         .state_word       (state_word),
+        .state_fetch      (state_fetch),
         .commit_valid     (commit_valid),
         .commit_ready     (commit_ready),
         .commit_queue     (commit_queue),
@@ -260,8 +260,8 @@ module symi_de #(
         .pick_queue          (pick_queue),
         .pick_producer       (pick_producer),
         .pick_offset         (pick_offset),
-        .pick_fetch          (pick_fetch),
         .state_word          (state_word),
+        .state_fetch         (state_fetch),
         .touch_valid         (touch_valid),
         .touch_queue         (touch_queue),
         .release_valid       (release_valid),
