@@ -444,7 +444,10 @@ Reset of one domain
        ``host_clk`` edges after ``rst_n`` rises. The DMA, context and transport sides must be reset with
        the core. Each discards every request and completion that it holds before ``rst_n`` rises and
        returns nothing for them afterwards, because the engine's tags and pending indices start again from
-       reset
+       reset. Hold ``rst_n`` low for at least four ``clk`` cycles, so that the engine's ports are closed
+       before it rises. A shorter pulse still clears the engine and the FIFO, but a transfer at those ports
+       may then complete after ``rst_n`` has risen. Doorbells are taken as soon as ``db_ready`` opens, and
+       prefetching starts 256 core cycles after the core leaves reset
    * - ``host_rst_n`` alone
      - Empties the doorbell FIFO on both sides and drops a partial packet. Core state is kept, and packets
        that had fully crossed take effect. ``db_ready`` is low while the host domain is in reset and opens

@@ -95,7 +95,8 @@ Memories
      - fakeram_256x64
      - 2
      - 16.72 x 42.0
-     - One state word per queue, queues 0 to 255 in the first
+     - One state word per queue, queues 0 to 255 in the first. With ``NUM_QUEUES`` at 256 the second holds
+       each queue's fetch index instead of flops, and is cleared by a walk of 256 cycles after reset
    * - Descriptor buffer
      - fakeregfile_128x64
      - 4
@@ -206,7 +207,10 @@ One descriptor is two beats, so the descriptor banks run at their full port rate
 cycles, and every other memory has at least one free cycle in two. Held descriptors may take at most 8 of
 the 64 slots, so that 56 slots are always left for released traffic. A slot is taken when its read is issued
 and freed when its descriptor is dispatched, so at one descriptor every two cycles the 56 slots cover 112
-cycles: a DMA round trip of up to 100 cycles plus 12 cycles of the block's own stages. A read of released
+cycles: a DMA round trip of up to 100 cycles plus 12 cycles of the block's own stages. Slots are taken one a
+cycle just before the request goes out, and a read of ``n`` descriptors is issued at least ``2n`` cycles
+after the one before it, so that responses never queue at a host with a fixed latency. A released slot then
+lives about 102.5 cycles. No separate limit on reads in flight per queue is needed. A read of released
 descriptors ends at the release index, so that a read is either wholly released or wholly held. Two loops
 must close in one cycle: the reference count update for back-to-back hits on one entry (select, add or
 subtract, zero detect) and the sequence number increment.
