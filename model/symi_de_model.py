@@ -307,6 +307,13 @@ def check():
     assert queue.release == 2 and queue.may_fetch(2) and not queue.may_fetch(3), "a read never spans the release index"
     queue.fetch = 2
     assert queue.may_fetch(4) and not queue.may_fetch(1 + FETCH_AHEAD_LIMIT), "held reads stay four beyond it"
+    queue = Queue(enabled=True, size=64, producer=23, release=20, fetch=21)
+    assert queue.may_fetch(2) and not queue.may_fetch(3), "a second held read stops at the producer index"
+    queue = Queue(enabled=True, size=8, producer=29, release=21, fetch=22)
+    assert queue.may_fetch(2) and not queue.may_fetch(3), "a second held read stops at the ring end"
+    queue = Queue(enabled=True, size=32768)
+    queue.doorbell(1 << 13, 0)
+    assert queue.may_fetch(4) and queue.release == 1 << 13, "a producer index 8192 ahead gives work"
 
     engine = Engine()
     engine.accept(header(OP_DOORBELL, 3, 0, 5), False)

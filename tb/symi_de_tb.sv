@@ -313,6 +313,8 @@ module symi_de_tb;
   longint max_completion_delay = 0;
   real beat0_times [$];
   longint fill_cycles [$];
+  int writeback_contexts [$];
+  int fill_contexts [$];
 
   // completion released a set time after a marked doorbell
   int     cpl_release_delay = -1;
@@ -1140,6 +1142,7 @@ module symi_de_tb;
         context_memory[ctx_req_addr >> 4] = ctx_req_data;
         context_resident[ctx] = 1'b0;
         writebacks_total++;
+        writeback_contexts.push_back(ctx);
         if (base_pending)
           base_writebacks_old++;
         if (context_dirty[ctx]) begin
@@ -1163,6 +1166,7 @@ module symi_de_tb;
         fill_due = cycle + longint'(ctx_latency) - 1;
         fills_total++;
         fill_cycles.push_back(cycle);
+        fill_contexts.push_back(ctx);
       end
     end
 
@@ -1891,6 +1895,34 @@ module symi_de_tb;
     $display("held_rate: 8 held descriptors buffered on 4 queues, 128 queues on 64 resident contexts, DMA round trip %0d cycles",
              rt_max);
 
+    // Fill the slots beside the held descriptors
+    // Sixty-four queues post one descriptor each and their responses wait, so single reads take the slots one
+    // at a time. Exactly the 56 slots that the held descriptors leave must be in flight.
+    rt_exact = 1'b0;
+    for (int queue = 4; queue < 68; queue++) begin
+      dma_freeze[queue] = 1'b1;
+      post(queue, 1, 1'b0);
+    end
+    flush_stream();
+    for (int steady = 0, wait_count = 0, reads_seen = -1; steady < 200; wait_count++) begin
+      @(posedge clk);
+      steady = live_reads == reads_seen ? steady + 1 : 0;
+      reads_seen = live_reads;
+      if (wait_count > 5000)
+        fail("bench: reads beside the held descriptors never settled");
+    end
+    $display("held_rate: %0d single reads in flight beside %0d held descriptors", live_reads, held_buffered_total());
+    if (live_reads != BUFFER_SLOTS - HELD_SLOTS || held_buffered_total() != HELD_SLOTS)
+      fail($sformatf("%0d released reads in flight beside %0d held descriptors, expected %0d beside %0d", live_reads,
+                     held_buffered_total(), BUFFER_SLOTS - HELD_SLOTS, HELD_SLOTS));
+    for (int queue = 4; queue < 68; queue++)
+      dma_freeze[queue] = 1'b0;
+    wait_released("reads beside the held descriptors", 5000);
+    for (int queue = 4; queue < 68; queue++)
+      post(queue, 3, 1'b0);
+    wait_released("queues realigned to reads of four", 5000);
+    rt_exact = 1'b1;
+
     beat0_times.delete();
     min_round_trip = 1 << 30;
     max_round_trip = 0;
@@ -2251,6 +2283,7 @@ module symi_de_tb;
     int queue;
     int first;
     int second;
+    logic [15:0] start;
     rt_min = 30;
     rt_max = 60;
     cpl_min = 10;
@@ -2334,10 +2367,45 @@ module symi_de_tb;
     drain("random batches", 5000);
     dma_ready_pct = 100;
     $display("release_hold: 300 random batches on rings of 2 to 16");
+
+    // A second held read, first beyond the release index and then also at the ring end
+    // Queue 3 (ring 64) and queue 10 (ring 8) hold k descriptors, which are read, and then m more. The second
+    // read stops four beyond the release index, and on queue 10 it starts two slots before the ring end.
+    for (int pass = 0; pass < 2; pass++)
+      for (int ahead = 1; ahead < 4; ahead++)
+        for (int more = 1; more < 5; more++) begin
+          queue = pass == 0 ? 3 : 10;
+          if (pass == 1) begin
+            first = int'(16'(6 - ahead - int'(sw_producer[queue]))) % 8;
+            if (first > 0) begin
+              post(queue, first, 1'b0);
+              drain("queue 10 to its slot", 2000);
+            end
+          end
+          start = sw_producer[queue];
+          post(queue, ahead, 1'b1);
+          wait_delivered(queue, 500);
+          post(queue, more, 1'b1);
+          flush_stream();
+          wait_cycles(100);
+          if (q_fetch[queue] != start + 16'(ahead + more > 4 ? 4 : ahead + more))
+            fail($sformatf("queue %0d fetched %0d beyond its release index after holds of %0d and %0d, expected %0d", queue,
+                           16'(q_fetch[queue] - start), ahead, more, ahead + more > 4 ? 4 : ahead + more));
+          release_queue(queue);
+          drain("second held read", 2000);
+        end
+    $display("release_hold: second held reads 1 to 3 beyond the release index, in a ring and at its end");
   endtask
+
+  // queue of member k of set s in the held mark check
+  function automatic int mark_queue(int set, int member);
+    return 108 + 32 * member + set;
+  endfunction
 
   // 64 held queues and four held destinations in one set, then released traffic
   task automatic run_held_starve();
+    logic [15:0] fetch_seen [32];
+    int x_member;
     rt_min = 20;
     rt_max = 60;
     cpl_min = 10;
@@ -2478,6 +2546,74 @@ module symi_de_tb;
     for (int queue = 0; queue < 64; queue++)
       release_queue(queue);
     drain("held_starve", 20000);
+
+    // A released hit keeps a way marked held, in every way of every set
+    // Four contexts of a set take all its ways. Three are marked by held reads, which are released while the
+    // output is stalled, a fourth context X keeps the last way busy with a released descriptor, and released
+    // reads then hit the three marked ways. Every mark must stay, so a held read of X, the last unmarked way,
+    // is passed over. Eight sets go at a time, and X moves from the fourth context to the first, so that every
+    // way of every set takes a released hit while marked.
+    for (int set = 0; set < 32; set++)
+      for (int member = 0; member < 4; member++) begin
+        configure(mark_queue(set, member), 4, 16'h1400 + set + 32 * member);
+        enable_queue(mark_queue(set, member));
+      end
+    for (int batch = 0; batch < 4; batch++) begin
+      configure(236 + batch, 4, 16'h1500 + (8 * batch + 8) % 32);
+      enable_queue(236 + batch);
+    end
+    flush_stream();
+    for (int batch = 0; batch < 4; batch++)
+      for (int pass = 0; pass < 2; pass++) begin
+        x_member = pass == 0 ? 3 : 0;
+        tx_ready_pct = 0;
+
+        // Fill the way out with a context of another set first. A marked way whose only descriptor left
+        // the buffer would drop its mark, as its reference count returns to zero.
+        post(236 + batch, 6, 1'b0);
+        wait_delivered(236 + batch, 2000);
+        wait_cycles(20);
+
+        // mark three ways of each set, eight held descriptors at a time
+        for (int member = 0; member < 4; member++)
+          if (member != x_member) begin
+            for (int set = 8 * batch; set < 8 * batch + 8; set++)
+              post(mark_queue(set, member), 1, 1'b1);
+            for (int set = 8 * batch; set < 8 * batch + 8; set++)
+              wait_delivered(mark_queue(set, member), 2000);
+            for (int set = 8 * batch; set < 8 * batch + 8; set++)
+              release_queue(mark_queue(set, member));
+            flush_stream();
+          end
+
+        // keep X busy, then hit the marked ways with released reads
+        for (int set = 8 * batch; set < 8 * batch + 8; set++)
+          post(mark_queue(set, x_member), 1, 1'b0);
+        for (int member = 0; member < 4; member++)
+          if (member != x_member)
+            for (int set = 8 * batch; set < 8 * batch + 8; set++)
+              post(mark_queue(set, member), 1, 1'b0);
+        for (int member = 0; member < 4; member++)
+          for (int set = 8 * batch; set < 8 * batch + 8; set++)
+            wait_delivered(mark_queue(set, member), 2000);
+
+        // held reads of X wait
+        for (int set = 8 * batch; set < 8 * batch + 8; set++) begin
+          fetch_seen[set] = q_fetch[mark_queue(set, x_member)];
+          post(mark_queue(set, x_member), 1, 1'b1);
+        end
+        flush_stream();
+        wait_cycles(200);
+        for (int set = 8 * batch; set < 8 * batch + 8; set++)
+          if (q_fetch[mark_queue(set, x_member)] != fetch_seen[set])
+            fail($sformatf("held read of context %h took the last unmarked way of set %0d after released hits on its three held ways",
+                           16'h1400 + set + 32 * x_member, set));
+        tx_ready_pct = 100;
+        for (int set = 8 * batch; set < 8 * batch + 8; set++)
+          release_queue(mark_queue(set, x_member));
+        drain("held marks after released hits", 3000);
+      end
+    $display("held_starve: every way of every set kept its held mark through a released hit");
   endtask
 
   // DMA responses out of tag order, with backpressure everywhere
@@ -2683,8 +2819,9 @@ module symi_de_tb;
     drain("four ways of set 7", 2000);
     $display("cpl_b2b: 8 contexts through set 7 afterwards, %0d fills and %0d writebacks", fills_total, writebacks_total);
 
-    // Give every way of the cache a list ten deep, then hold 128 contexts, four to a set, with two descriptors
-    // each. Any way or pending index that a list kept would stop the last of them.
+    // Give every way of the cache a list ten deep, then hold 128 new contexts, four to a set, with two
+    // descriptors each. Every way must be evicted and filled again, so any way or pending index that a list or
+    // a reference count kept would stop the last of them.
     cpl_min = 0;
     cpl_max = 20;
     for (int number = 0; number < 128; number++) begin
@@ -2703,24 +2840,60 @@ module symi_de_tb;
         completion_hold[16'h1000 + number] = 1'b0;
       drain("ten-deep lists", 5000);
     end
+
+    // move the queues to new contexts
+    for (int number = 0; number < 128; number++)
+      disable_queue(128 + number);
+    flush_stream();
+    wait_cycles(WRITE_AFTER_DISABLE + 8);
     for (int number = 0; number < 128; number++) begin
-      completion_hold[16'h1000 + number] = 1'b1;
+      sw_disable_sent[128 + number] = 1'b0;
+      configure(128 + number, 4, 16'h1080 + number);
+      enable_queue(128 + number);
+    end
+    flush_stream();
+    for (int number = 0; number < 128; number++) begin
+      completion_hold[16'h1080 + number] = 1'b1;
       post(128 + number, 2, 1'b0);
     end
     for (int wait_count = 0; pending_total < 256; wait_count++) begin
       @(posedge clk);
       if (wait_count > 10000)
-        fail($sformatf("only %0d of 256 descriptors out with 128 contexts of every set held", pending_total));
+        fail($sformatf("only %0d of 256 descriptors out with 128 new contexts taking every way", pending_total));
     end
     for (int number = 0; number < 128; number++)
-      completion_hold[16'h1000 + number] = 1'b0;
+      completion_hold[16'h1080 + number] = 1'b0;
     drain("every way held", 5000);
-    $display("cpl_b2b: every way took a ten-deep list, then 128 contexts held all 256 pending indices, %0d fills", fills_total);
+    $display("cpl_b2b: every way took a ten-deep list, then 128 new contexts took every way and all 256 pending indices, %0d fills", fills_total);
   endtask
+
+  // context and queue of member k of set s in the LRU check, and the set's ways oldest first
+  int lru_member [32][4];
+  int lru_order [32][4];
+
+  function automatic int lru_context(int set, int member);
+    return 16'h0E00 + set + 32 * member;
+  endfunction
+
+  function automatic int lru_queue(int set, int member);
+    return 64 + 32 * member + set;
+  endfunction
+
+  function automatic void lru_touch(int set, int way);
+    int position;
+    position = 0;
+    while (lru_order[set][position] != way)
+      position++;
+    for (; position < 3; position++)
+      lru_order[set][position] = lru_order[set][position + 1];
+    lru_order[set][3] = way;
+  endfunction
 
   // more destinations than ways in one set, every victim dirty
   task automatic run_thrash();
     longint fills_before;
+    int other;
+    int victim;
     int posted [8];
     int remaining;
     int idle;
@@ -2804,13 +2977,98 @@ module symi_de_tb;
         fail($sformatf("set 3 trial %0d: %0d fills, expected %0d", trial, fills_total - fills_before, trial % 2 == 0 ? 1 : 2));
     end
     $display("thrash: 12 pairs of close lookups in set 3, fill latency 1, 2 and 20, %0d fills in all", fills_total);
+
+    // Least recently used victim in every set
+    // A base change empties the cache. Set s then takes contexts 0 to 3 of its own in ways 0 to 3, and hits
+    // make way 2s mod 4 the least recently used. Each set in turn then misses on its fifth context, which must
+    // write back exactly that way's context. Just before it, a hit on the newest way of another set, whose
+    // oldest way differs, must leave the order of set s alone.
+    ctx_latency = 4;
+    foreach (contexts_used[position])
+      context_prepare(CONTEXT_BASE_B, contexts_used[position]);
+    set_context_base(CONTEXT_BASE_B);
+    flush_stream();
+    for (int wait_count = 0; base_pending; wait_count++) begin
+      @(posedge clk);
+      if (wait_count > 3000)
+        fail("base B never applied before the LRU check");
+    end
+    for (int member = 0; member < 5; member++)
+      for (int set = 0; set < 32; set++) begin
+        configure(lru_queue(set, member), 3, lru_context(set, member));
+        enable_queue(lru_queue(set, member));
+      end
+    flush_stream();
+
+    // fill every way in order
+    for (int member = 0; member < 4; member++) begin
+      fills_before = fills_total;
+      for (int set = 0; set < 32; set++) begin
+        post(lru_queue(set, member), 1, 1'b0);
+        lru_member[set][member] = member;
+        lru_order[set][member] = member;
+      end
+      drain("LRU fill", 5000);
+      if (fills_total - fills_before != 32)
+        fail($sformatf("LRU: %0d fills for context %0d of each set, expected 32", fills_total - fills_before, member));
+    end
+
+    // reorder by hits
+    fills_before = fills_total;
+    for (int step = 1; step < 4; step++) begin
+      for (int set = 0; set < 32; set++) begin
+        post(lru_queue(set, (2 * set + step) % 4), 1, 1'b0);
+        lru_touch(set, (2 * set + step) % 4);
+      end
+      drain("LRU hits", 3000);
+    end
+    if (fills_total != fills_before)
+      fail($sformatf("LRU: %0d fills for hits on resident contexts", fills_total - fills_before));
+
+    // one miss per set, behind a hit in another set
+    for (int set = 0; set < 32; set++) begin
+      other = (set + 1) % 32;
+      while (lru_order[other][0] == lru_order[set][0])
+        other = (other + 1) % 32;
+      post(lru_queue(other, lru_member[other][lru_order[other][3]]), 1, 1'b0);
+      drain("LRU hit in another set", 2000);
+      writeback_contexts.delete();
+      fill_contexts.delete();
+      victim = lru_order[set][0];
+      post(lru_queue(set, 4), 1, 1'b0);
+      drain("LRU miss", 2000);
+      if (fill_contexts.size() != 1 || fill_contexts[0] != lru_context(set, 4))
+        fail($sformatf("LRU: set %0d miss on context %h made %0d fills", set, lru_context(set, 4), fill_contexts.size()));
+      if (writeback_contexts.size() != 1 || writeback_contexts[0] != lru_context(set, lru_member[set][victim]))
+        fail($sformatf("LRU: set %0d evicted %s, expected context %h of way %0d, the least recently used (ways oldest first %0d %0d %0d %0d)",
+                       set, writeback_contexts.size() == 1 ? $sformatf("context %h", writeback_contexts[0]) :
+                       $sformatf("%0d contexts", writeback_contexts.size()), lru_context(set, lru_member[set][victim]), victim,
+                       lru_order[set][0], lru_order[set][1], lru_order[set][2], lru_order[set][3]));
+      lru_member[set][victim] = 4;
+      lru_touch(set, victim);
+    end
+    $display("thrash: every set evicted its least recently used way, with a hit in another set just before");
   endtask
 
   // configuration edge cases
   logic [67:0] config_words [CONFIG_WORDS];
   logic [63:0] config_expect [160];
 
+  localparam int RING_PRELOAD = 96;
+
+  // every fetched descriptor has left and been completed
+  function automatic bit fetched_all_out();
+    if (live_reads != 0 || old_fetched != 0 || completion_list.size() != 0 || pending_total != 0 || tx_second)
+      return 1'b0;
+    for (int queue = 0; queue < QUEUE_SPACE; queue++)
+      if (q_out[queue] != q_fetch[queue])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic run_config();
+    int most = 0;
+    int longest_wait = 0;
     int dirty_before;
     longint writebacks_before;
     int reads_frozen;
@@ -3116,6 +3374,61 @@ module symi_de_tb;
     if (base_pending)
       fail("base A never applied");
     $display("config: context base moved twice with contexts cached, %0d writebacks in all", writebacks_total);
+
+    // Producer indices far ahead of the fetch index
+    // Every queue is rewritten with a ring of 32,768, given one doorbell at 2 to the power b, with b from 8 to 14
+    // rotated by queue and round, and enabled. Each queue must be read, since a producer bit that the engine lost
+    // would leave it idle, and it is disabled once read, 32 queues behind. The next write-queue packet drops
+    // the descriptors that were not fetched.
+    for (int queue = 0; queue < NUM_QUEUES; queue++)
+      disable_queue(queue);
+    flush_stream();
+    wait_cycles(WRITE_AFTER_DISABLE + 8);
+    for (int round = 0; round < 7; round++) begin
+      for (int queue = 0; queue < NUM_QUEUES + 32; queue++) begin
+        if (queue < NUM_QUEUES) begin
+          sw_disable_sent[queue] = 1'b0;
+          configure(queue, 15, 16'h0C00 + queue % 64);
+          for (int slot = 0; slot < RING_PRELOAD; slot++)
+            host_memory[(sw_base[queue] >> 6) + slot] = descriptor_bytes(queue, 16'(slot), sw_epoch[queue]);
+          sw_producer[queue] = 16'd1 << (8 + (queue + round) % 7);
+          send_word(header(OP_DOORBELL, queue, 1'b0, sw_producer[queue]), 1'b1);
+          enable_queue(queue);
+        end
+        if (queue >= 32) begin
+          for (int wait_count = 0; q_fetch[queue - 32] == 16'd0; wait_count++) begin
+            @(posedge clk);
+            if (wait_count > longest_wait)
+              longest_wait = wait_count;
+            if (wait_count > 1000)
+              fail($sformatf("queue %0d with producer index %0d on a ring of 32768 not read 1000 cycles after 32 later queues were set up",
+                             queue - 32, sw_producer[queue - 32]));
+          end
+          if (int'(q_fetch[queue - 32]) > most)
+            most = int'(q_fetch[queue - 32]);
+          disable_queue(queue - 32);
+        end
+      end
+    end
+    flush_stream();
+    for (int wait_count = 0; !fetched_all_out(); wait_count++) begin
+      @(posedge clk);
+      if (wait_count > 20000)
+        fail($sformatf("fetched descriptors not out after the disable;%s", lagging_queues()));
+    end
+    $display("config: every queue read in 7 rounds with its producer index 256 to 16384 ahead, at most %0d fetched at its disable, waits up to %0d cycles",
+             most, longest_wait);
+    if (most > RING_PRELOAD / 2)
+      fail($sformatf("bench: a queue fetched %0d descriptors before its disable, too close to the %0d written", most, RING_PRELOAD));
+    host_memory.delete();
+
+    // leave every queue empty on a small ring
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      sw_disable_sent[queue] = 1'b0;
+      configure(queue, 4, 16'h0C00 + queue % 64);
+    end
+    flush_stream();
+    drain("queues rewritten", 3000);
   endtask
 
   task automatic run_test();
