@@ -40,7 +40,7 @@ step_fails() {
 
 threads=${THREADS:-8}
 function_jobs=${FUNCTION_JOBS:-6}
-function_checks=lock,design,bench,mutants
+function_checks=lock,design,bench,coverage,mutants
 mkdir -p build/ci
 
 # Start the function checks beside the flow, since they share no files
