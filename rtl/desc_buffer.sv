@@ -268,13 +268,15 @@ module desc_buffer (
 
     // Choose between pairs in a tree, the upper one first. Each node carries
     // the fields of its choice, so no wide select follows the search.
-    logic [6:0][63:0]       node_any;
-    logic [6:0][63:0][22:0] node_fields;
-    logic [6:0][63:0]       node_pick;
+    logic [63:0]       node_any [7];
+    logic [63:0][22:0] node_fields [7];
+    logic [63:0]       node_pick [7];
 
     always_comb begin
-        node_any = '0;
-        node_fields = '0;
+        for (int level = 0; level <= 6; level++) begin
+            node_any[level] = '0;
+            node_fields[level] = '0;
+        end
         for (int k = 0; k < 64; k++) begin
             node_any[0][k] = eligible[k];
             node_fields[0][k] = {error[k], entry[k], queue[k], slot[k]};
@@ -290,7 +292,9 @@ module desc_buffer (
 
     // Walk back down for the one-hot position
     always_comb begin
-        node_pick = '0;
+        for (int level = 0; level <= 6; level++) begin
+            node_pick[level] = '0;
+        end
         node_pick[6][0] = node_any[6][0];
         for (int level = 6; level >= 1; level--) begin
             for (int n = 0; n < (64 >> level); n++) begin

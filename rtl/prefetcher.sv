@@ -556,14 +556,18 @@ module prefetcher (
     assign open_after = open_now & ~candidate_mask;
 
     // Find the lowest open slot of each with a tree of two-way choices
-    logic [1:0][6:0][63:0]      low_any;
-    logic [1:0][6:0][63:0][5:0] low_index;
-    logic [1:0][6:0][63:0]      low_pick;
+    logic [63:0]      low_any [2][7];
+    logic [63:0][5:0] low_index [2][7];
+    logic [63:0]      low_pick [2][7];
 
     always_comb begin
-        low_any = '0;
-        low_index = '0;
-        low_pick = '0;
+        for (int c = 0; c < 2; c++) begin
+            for (int level = 0; level <= 6; level++) begin
+                low_any[c][level] = '0;
+                low_index[c][level] = '0;
+                low_pick[c][level] = '0;
+            end
+        end
         for (int s = 0; s < 64; s++) begin
             low_any[0][0][s] = open_now[s];
             low_any[1][0][s] = open_after[s];

@@ -14,11 +14,11 @@ module round_robin #(
 
     // Search the requests above the last grant and all requests side by
     // side, and choose between the two results at the end
-    logic [1:0][WIDTH-1:0]      search;
-    logic [1:0][WIDTH-1:0]      lower_set;
-    logic [1:0][WIDTH-1:0]      lowest;
-    logic [1:0][INDEX_BITS-1:0] lowest_index;
-    logic                       wrap;
+    logic [WIDTH-1:0]      search [2];
+    logic [WIDTH-1:0]      lower_set [2];
+    logic [WIDTH-1:0]      lowest [2];
+    logic [INDEX_BITS-1:0] lowest_index [2];
+    logic                  wrap;
 
     assign search[0] = request & above_last;
     assign search[1] = request;
