@@ -139,7 +139,9 @@ A set-context-base packet pauses prefetching and waits until no read is in fligh
 buffered or pending. The engine then writes every cached context whose sequence number has moved since its
 fill back to the old base, invalidates every way, and applies the new base. The doorbell stream is held
 meanwhile, so completions for every dispatched descriptor must return before later packets take effect. You
-need not disable the queues first.
+need not disable the queues first. Held descriptors are an exception, because the doorbell that would
+release them waits behind the packet. Release them, or disable their queues, before you send the packet,
+since otherwise the drain never ends and only a core reset clears it.
 
 Queue packets
 ~~~~~~~~~~~~~
