@@ -4,49 +4,133 @@ THREADS ?= 6
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/flow
 CLK_PERIOD ?=
+SETUP_REPAIR ?= 1
+TIMING_DRIVEN ?= 1
+HOLD_REPAIR ?= 1
+ROUTE_ITERATIONS ?=
+SIGNOFF_CONFIG ?= signoff/symi_de.toml
+SIGNOFF_OUT ?= build/signoff/symi_de
 
-export THREADS DESIGN_JSON BUILD_DIR CLK_PERIOD
+export THREADS DESIGN_JSON BUILD_DIR CLK_PERIOD SETUP_REPAIR HOLD_REPAIR ROUTE_ITERATIONS TIMING_DRIVEN
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+KLAYOUT := klayout
 STAMP := python3 flow/stamp.py
 
+# Each stage adds its run time to this file
+TIMES := $(BUILD_DIR)/reports/times.txt
+TIMED = @mkdir -p $(BUILD_DIR)/reports && start=$$(date +%s) && echo "$(1)" && $(1) && \
+	echo "$(notdir $@) $$(( $$(date +%s) - start )) s $$(date -u +%H:%M)" >> $(TIMES)
+
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan place check-floorplan FORCE
+.PHONY: synth floorplan scan global_place stitch place clock_tree cts global_route route final gds views flow check-floorplan FORCE
 
 # Flow stages
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
+global_place: $(BUILD_DIR)/global_place.odb
+stitch: $(BUILD_DIR)/stitch.odb
 place: $(BUILD_DIR)/place.odb
+clock_tree: $(BUILD_DIR)/clock_tree.odb
+cts: $(BUILD_DIR)/cts.odb
+global_route: $(BUILD_DIR)/global_route.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+views: $(BUILD_DIR)/views/views.stamp
+flow: gds views
 
 # Each stage reruns when the content of its inputs changes. Its stamp holds
 # their hashes and is rewritten only when one of them differs.
+SHARED := flow/common.tcl flow/settings.tcl constraints/flow.sdc constraints/common.sdc
+
 $(BUILD_DIR)/synth.stamp: FORCE
 	@$(STAMP) $@ flow/synth.tcl flow/settings.tcl --design $(DESIGN_JSON) --var CLK_PERIOD=$(CLK_PERIOD)
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
-	$(YOSYS) -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
+	$(call TIMED,$(YOSYS) -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl)
 
 $(BUILD_DIR)/floorplan.stamp: FORCE | $(BUILD_DIR)/synth.v
-	@$(STAMP) $@ $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/common.tcl flow/settings.tcl constraints/flow.sdc constraints/common.sdc
+	@$(STAMP) $@ $(BUILD_DIR)/synth.v flow/floorplan.tcl $(SHARED)
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp
-	$(OPENROAD) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl
+	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl)
 
 $(BUILD_DIR)/scan.stamp: FORCE | $(BUILD_DIR)/floorplan.odb
 	@$(STAMP) $@ $(BUILD_DIR)/floorplan.odb flow/scan.tcl flow/common.tcl flow/settings.tcl
 
 $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.stamp
-	$(OPENROAD) -log $(BUILD_DIR)/scan.log flow/scan.tcl
+	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/scan.log flow/scan.tcl)
 
-$(BUILD_DIR)/place.stamp: FORCE | $(BUILD_DIR)/scan.odb
-	@$(STAMP) $@ $(BUILD_DIR)/scan.odb flow/place.tcl flow/common.tcl flow/settings.tcl constraints/flow.sdc constraints/common.sdc --var CLK_PERIOD=$(CLK_PERIOD)
+$(BUILD_DIR)/global_place.stamp: FORCE | $(BUILD_DIR)/scan.odb
+	@$(STAMP) $@ $(BUILD_DIR)/scan.odb flow/global_place.tcl $(SHARED) --var CLK_PERIOD=$(CLK_PERIOD) --var TIMING_DRIVEN=$(TIMING_DRIVEN)
+
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.stamp
+	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/global_place.log flow/global_place.tcl)
+
+# Scan chains by location, stitched on the globally placed design
+$(BUILD_DIR)/stitch.stamp: FORCE | $(BUILD_DIR)/global_place.odb
+	@$(STAMP) $@ $(BUILD_DIR)/global_place.odb flow/stitch.tcl flow/common.tcl flow/settings.tcl
+
+$(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/stitch.stamp
+	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/stitch.log flow/stitch.tcl)
+
+$(BUILD_DIR)/place.stamp: FORCE | $(BUILD_DIR)/stitch.odb
+	@$(STAMP) $@ $(BUILD_DIR)/stitch.odb flow/place.tcl $(SHARED) --var CLK_PERIOD=$(CLK_PERIOD)
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
-	$(OPENROAD) -log $(BUILD_DIR)/place.log flow/place.tcl
+	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/place.log flow/place.tcl)
+
+$(BUILD_DIR)/clock_tree.stamp: FORCE | $(BUILD_DIR)/place.odb
+	@$(STAMP) $@ $(BUILD_DIR)/place.odb flow/clock_tree.tcl $(SHARED) --var CLK_PERIOD=$(CLK_PERIOD)
+
+$(BUILD_DIR)/clock_tree.odb: $(BUILD_DIR)/clock_tree.stamp
+	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/clock_tree.log flow/clock_tree.tcl)
+
+# Timing repair after the tree
+$(BUILD_DIR)/cts.stamp: FORCE | $(BUILD_DIR)/clock_tree.odb
+	@$(STAMP) $@ $(BUILD_DIR)/clock_tree.odb flow/cts.tcl $(SHARED) --var CLK_PERIOD=$(CLK_PERIOD) --var SETUP_REPAIR=$(SETUP_REPAIR) --var HOLD_REPAIR=$(HOLD_REPAIR)
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
+	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
+
+$(BUILD_DIR)/global_route.stamp: FORCE | $(BUILD_DIR)/cts.odb
+	@$(STAMP) $@ $(BUILD_DIR)/cts.odb flow/global_route.tcl $(SHARED) --var CLK_PERIOD=$(CLK_PERIOD)
+
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.stamp
+	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl)
+
+$(BUILD_DIR)/route.stamp: FORCE | $(BUILD_DIR)/global_route.odb
+	@$(STAMP) $@ $(BUILD_DIR)/global_route.odb flow/route.tcl flow/common.tcl flow/settings.tcl --var ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
+	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/route.log flow/route.tcl)
+
+$(BUILD_DIR)/final.stamp: FORCE | $(BUILD_DIR)/route.odb
+	@$(STAMP) $@ $(BUILD_DIR)/route.odb flow/final.tcl $(SHARED) constraints/func.sdc
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
+	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/final.log flow/final.tcl)
+
+# GDS from the final DEF and the kit's cell layouts, with a technology file
+# made at run time, since KLayout finds the LEFs relative to the DEF
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.tcl flow/settings.tcl
+	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/gds.log flow/gds.tcl)
+
+# Views for the level above, each corner in a session of its own
+CORNERS := slow typical fast
+
+$(BUILD_DIR)/views/views.stamp: $(BUILD_DIR)/final.odb flow/views.tcl flow/common.tcl flow/settings.tcl constraints/func.sdc constraints/common.sdc
+	@mkdir -p $(BUILD_DIR)/views
+	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/views.log flow/views.tcl)
+	for corner in $(CORNERS); do \
+		VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	@touch $@
 
 # Floorplan and scan targets on the placed design
 CHECK_DB ?= $(BUILD_DIR)/place.odb
@@ -54,6 +138,16 @@ CHECK_SETTINGS ?= flow/settings.tcl
 
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=$(CHECK_SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The whole flow to GDS and views, then the project's sign-off and its own checks
+-include scripts/checks.mk
+
+.PHONY: signoff
+signoff: flow
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
+ifneq ($(wildcard scripts/checks.mk),)
+	$(MAKE) checks
+endif
 
 # Checks that run on every landing
 .PHONY: ci model-tool

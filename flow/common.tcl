@@ -5,28 +5,25 @@ set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $build/reports
 
-# Read the slow and fast Liberty of every flavor, and the macros' typical view into both
-proc read_corners {} {
+# Read the Liberty of every flavor at each corner, and the macros' typical view into all
+proc read_corners {{corners {slow SS fast FF}}} {
   global flavors platform_dir
   source $platform_dir/liberty_suppressions.tcl
-  define_corners slow fast
-  foreach flavor $flavors {
-    foreach lib [liberty_files SS $flavor] {
-      read_liberty -corner slow $lib
+  define_corners {*}[dict keys $corners]
+  dict for {corner process} $corners {
+    foreach flavor $flavors {
+      foreach lib [liberty_files $process $flavor] {
+        read_liberty -corner $corner $lib
+      }
     }
-    foreach lib [liberty_files FF $flavor] {
-      read_liberty -corner fast $lib
+    foreach lib [macro_liberty_files] {
+      read_liberty -corner $corner $lib
     }
-  }
-  foreach lib [macro_liberty_files] {
-    read_liberty -corner slow $lib
-    read_liberty -corner fast $lib
   }
 }
 
 # Read the SDC, and stop on any name in it that matches nothing
-proc read_constraints {} {
-  set sdc constraints/flow.sdc
+proc read_constraints {{sdc constraints/flow.sdc}} {
   utl::teeStringBegin
   read_sdc $sdc
   set said [utl::teeStringEnd]
@@ -139,4 +136,82 @@ proc check_supplies {placed} {
       check_power_grid -net $net -floorplanning
     }
   }
+}
+
+# Open a stage's database with its corners, constraints, wire models and layers
+proc open_stage {odb} {
+  global platform_dir signal_layers clock_layers dont_use fast_dont_use
+  read_db $odb
+  read_corners
+  read_constraints
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_dont_use [concat $dont_use $fast_dont_use]
+}
+
+# Count cells, area and the SLVT share, and write them with the timing at each period
+proc report_stage {stage parasitics} {
+  global build report_periods clk_period
+  set block [ord::get_db_block]
+  set cells 0
+  set fast_cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr fast_cells
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set summary [open $build/reports/${stage}_summary.txt w]
+  puts $summary [format "core           %.2f x %.2f um" [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
+  puts $summary [format "cells          %d (taps and fill not counted)" $cells]
+  puts $summary [format "cell area      %.1f um2 (taps counted)" $cell_area]
+  puts $summary [format "macro area     %.1f um2" $macro_area]
+  puts $summary [format "utilization    %.1f%%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  puts $summary [format "SLVT share     %.1f%%" [expr {100.0 * $fast_cells / max($cells, 1)}]]
+
+  # Timing at the slow corner for each period, the flow's own last, then
+  # hold at both corners. Each read of the constraints after the tree
+  # measures every register's clock arrival, which takes minutes.
+  set kept $clk_period
+  set periods [concat [lsearch -all -inline -not $report_periods $kept] $kept]
+  foreach period $periods {
+    set clk_period $period
+    read_constraints
+    if {$parasitics ne "extracted"} {
+      estimate_parasitics $parasitics
+    }
+    set worst [sta::worst_slack_cmd max]
+    set total [sta::total_negative_slack_cmd max]
+    puts $summary [format "clk %4d ps    WNS %8.1f ps  TNS %10.1f ps" $period [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+    set timing $build/reports/${stage}_timing_$period.txt
+    report_worst_slack -max -digits 1 > $timing
+    report_tns -digits 1 >> $timing
+    report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $timing
+  }
+  foreach corner {slow fast} {
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $corner min]]
+    puts $summary [format "hold %-5s      WNS %8.1f ps" $corner $worst]
+  }
+  report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $build/reports/${stage}_hold.txt
+  close $summary
+  set channel [open $build/reports/${stage}_summary.txt]
+  puts [read $channel]
+  close $channel
 }

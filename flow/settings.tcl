@@ -49,6 +49,11 @@ proc macro_liberty_files {} {
   return [lmap master $macro_masters { file join $lib_dir $master.lib }]
 }
 
+proc gds_files {} {
+  global platform_dir flavors
+  return [lmap flavor $flavors { file join $platform_dir gds asap7sc7p5t_28_${flavor}_220121a.gds }]
+}
+
 proc lef_files {} {
   global platform_dir tech_lef flavors macro_masters
   set files [list $tech_lef]
@@ -138,7 +143,8 @@ set clock_layers {M4 M7}
 set supply_pin_layer M8
 set tap_distance 25
 
-# Scan: twin of each flop, chains per clock
+# Scan: twin of each flop, chains per clock, and the synchronizer first
+# stages, which never end a chain
 set scan_twins {
   DFFHQNx1 SDFHx1
   DFFHQNx2 SDFHx2
@@ -148,6 +154,35 @@ set scan_twins {
   DFFLQNx3 SDFLx3
 }
 set scan_chains {clk 15 host_clk 1}
+set sync_first_stages {*sync.stage_1*}
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+# The platform's clock wire model is 51 ohm/um, against 19 on M5 where the
+# tree is routed.
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set macro_clock_pins {clk rclk wclk}
+set unregistered_ports {clk host_clk rst_n host_rst_n scan_en test_mode}
+
+# Timing repair after the tree: margins in ps, and the share of failing
+# endpoints that setup repair works on, worst first, in percent. At about
+# 120,000 cells a setup move takes 5 to 10 s.
+set setup_margin 40
+set hold_margin 6
+set setup_repair_share 100
+
+# Routing
+# Global routing keeps back 5% of each layer. At the platform's 25% the
+# send-queue table's rows overflowed M4 and M6 (15,494 edges after five
+# extra passes), and the router asked for 6% at most.
+set routing_adjustment 0.05
+
+# Fill, widest first
+set fill_cells {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}

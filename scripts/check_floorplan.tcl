@@ -162,9 +162,25 @@ foreach {name ring} $rings {
     }
   }
 }
+# Cells are held to the keep-outs once they stand on rows. Global placement
+# leaves them anywhere, and legalization clears the rings.
+set row_bottoms [dict create]
+foreach row [$block getRows] {
+  dict set row_bottoms [lindex [$row getOrigin] 1] 1
+}
+set legalized 1
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![dict exists $row_bottoms [lindex [$inst getOrigin] 1]]} {
+    set legalized 0
+    break
+  }
+}
+if {!$legalized} {
+  puts "  cells are not on rows yet, so only rows are held to the keep-outs"
+}
 set intruders 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || !$legalized} {
     continue
   }
   set box [$inst getBBox]
@@ -341,6 +357,15 @@ proc next_in_chain {net depth} {
   return ""
 }
 
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set stitched 0
 foreach inst $flops {
   if {[[$inst findITerm SI] getNet] ne "NULL"} {
@@ -357,8 +382,10 @@ if {$stitched == 0} {
     set step [next_in_chain [$port getNet] 0]
     set clocks {}
     set length 0
+    set last ""
     while {[lindex $step 0] eq "flop"} {
       set flop [lindex $step 1]
+      set last [$flop getName]
       lappend clocks [source_port [$flop findITerm CLK]]
       incr length
       set step [next_in_chain [[$flop findITerm QN] getNet] 0]
@@ -371,6 +398,8 @@ if {$stitched == 0} {
       fail "scan chain $chain: does not reach a scan_out after $length flops"
     } elseif {[llength $clocks] != 1} {
       fail "scan chain $chain: $length flops on clocks {$clocks}"
+    } elseif {[matches_any $last $sync_first_stages]} {
+      fail "scan chain $chain: ends on the synchronizer first stage $last"
     } else {
       dict incr per_clock [lindex $clocks 0]
       incr chained $length

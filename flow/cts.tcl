@@ -1,0 +1,44 @@
+# Symi-DE timing repair after the clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Port budgets follow the tree, so the constraints are read with it built
+set ::clock_tree_built 1
+open_stage $build/clock_tree.odb
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# Report the tree as built, unless this tree was reported already
+set tree_summary $build/reports/clock_tree_summary.txt
+if {![file exists $tree_summary] || [file mtime $tree_summary] < [file mtime $build/clock_tree.odb]} {
+  report_stage clock_tree -placement
+}
+
+# Setup repair, with SLVT allowed. SETUP_REPAIR=0 and HOLD_REPAIR=0 leave
+# the repairs out, for a quick trial of the later stages.
+if {![info exists ::env(SETUP_REPAIR)] || $::env(SETUP_REPAIR)} {
+  unset_dont_use $fast_dont_use
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_share -verbose
+  set_dont_use $fast_dont_use
+} else {
+  utl::warn FLW 43 "setup repair left out (SETUP_REPAIR=0)"
+}
+
+# Hold repair with LVT buffers
+if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+} else {
+  utl::warn FLW 44 "hold repair left out (HOLD_REPAIR=0)"
+}
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies 1
+write_db $build/cts.odb
+
+report_stage cts -placement
+report_clock_skew -digits 1 > $build/reports/cts_skew.txt
+

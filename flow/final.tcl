@@ -1,0 +1,44 @@
+# Symi-DE final database
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/route.odb
+set block [ord::get_db_block]
+global_connect
+check_supplies 1
+check_placement -verbose
+
+# Write the database and DEF ahead of extraction, which drops the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_$base_flavor] $build/final.v
+
+# Count the router's remaining markers
+set markers 0
+if {[file exists $build/reports/route_drc.rpt]} {
+  set channel [open $build/reports/route_drc.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $channel
+}
+
+# Timing on extracted wires, one SPEF read into each corner
+read_corners
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+report_stage final extracted
+set summary [open $build/reports/final_summary.txt a]
+puts $summary "router markers $markers"
+close $summary
+puts "final: $markers router markers"

@@ -1,0 +1,23 @@
+# Symi-DE detailed routing
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/global_route.odb
+read_corners
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Fill the rows now, since decap cells added after routing can break spacing to wires
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ROUTE_ITERATIONS caps the router's passes for a quick trial; the
+# markers left then stand in the report.
+set passes {}
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+  set passes [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+}
+detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$passes
+
+write_db $build/route.odb
