@@ -50,14 +50,24 @@ signoff run signoff/symi_de.toml --only "$function_checks" --out build/ci/functi
     > build/ci/function.log 2>&1 &
 function_pid=$!
 
-step "flow: synthesis through global placement" \
-    make place THREADS="$threads"
+# Place without the timing-driven passes, and stitch the chains so that the
+# floorplan check judges them
+step "flow: synthesis through global placement and scan stitching" \
+    make stitch THREADS="$threads" TIMING_DRIVEN=0
 step "sign-off: early checks on the placed database" \
-    signoff run signoff/symi_de.toml --early build/flow/place.odb --out build/ci/early -j "$threads"
+    signoff run signoff/symi_de.toml --early build/flow/stitch.odb --out build/ci/early -j "$threads"
 step "floorplan and scan targets" \
-    make check-floorplan THREADS="$threads"
+    make check-floorplan THREADS="$threads" CHECK_DB=build/flow/stitch.odb
 step_fails "floorplan check on a pin off its edge" \
-    make check-floorplan THREADS="$threads" CHECK_SETTINGS=tests/cases/check_floorplan/wrong_edge_settings.tcl
+    make check-floorplan THREADS="$threads" CHECK_DB=build/flow/stitch.odb \
+    CHECK_SETTINGS=tests/cases/check_floorplan/wrong_edge_settings.tcl
+
+step "starting utilization" \
+    make check-utilization THREADS="$threads"
+step "four-state reset" \
+    make check-reset-x
+step "own checks refuse their bad inputs" \
+    make case-utilization case-reset-x THREADS="$threads"
 
 # Collect the function checks
 if wait "$function_pid"; then
