@@ -117,6 +117,7 @@ module ctx_cache (
     logic         d2_valid;
     logic [6:0]   d2_entry;
     logic         fill_write;
+    logic         sequence_store;
     logic [2:0]   base_state;
     logic         flushing;
     logic         flush_start;
@@ -161,11 +162,16 @@ module ctx_cache (
         end
     end
 
+    // Keep the set also one-hot, so that the set's state is selected without a
+    // wide decoder in front of the selection
+    logic [31:0] l1_set_select;
+
     always_ff @(posedge clk) begin
         if (lookup_take) begin
             l1_context <= lookup_context;
             l1_count <= lookup_count;
             l1_held <= lookup_held;
+            l1_set_select <= 32'd1 << lookup_context[4:0];
         end
     end
 
@@ -184,26 +190,61 @@ module ctx_cache (
 
     assign l1_set = l1_context[4:0];
     assign l1_tag = l1_context[15:5];
-    assign set_age = age[l1_set];
+
+    // Select the set's age bits
+    logic [5:0][31:0] age_bits;
+
+    for (genvar set = 0; set < 32; set++) begin : g_age_bits
+        for (genvar b = 0; b < 6; b++) begin : g_bit
+            assign age_bits[b][set] = age[set][b];
+        end
+    end
+
+    for (genvar b = 0; b < 6; b++) begin : g_set_age
+        assign set_age[b] = |(l1_set_select & age_bits[b]);
+    end
 
     for (genvar w = 0; w < 4; w++) begin : g_way
-        logic [6:0] entry;
-        logic       zero;
-        logic       dispatched;
+        logic [6:0]       entry;
+        logic [31:0]      set_present;
+        logic [31:0]      set_filled;
+        logic [31:0]      set_dirty;
+        logic [31:0]      set_held;
+        logic [31:0]      set_empty;
+        logic [6:0][31:0] set_refs;
+        logic [6:0]       refs_read;
+        logic             zero;
+        logic             dispatched;
+
+        // Gather this way of every set
+        for (genvar set = 0; set < 32; set++) begin : g_set
+            assign set_present[set] = present[4*set+w];
+            assign set_filled[set] = filled[4*set+w];
+            assign set_dirty[set] = dirty[4*set+w];
+            assign set_held[set] = held[4*set+w];
+            assign set_empty[set] = list_empty[4*set+w];
+            for (genvar b = 0; b < 7; b++) begin : g_bit
+                assign set_refs[b][set] = refs[4*set+w][b];
+            end
+        end
+
+        for (genvar b = 0; b < 7; b++) begin : g_refs
+            assign refs_read[b] = |(l1_set_select & set_refs[b]);
+        end
 
         assign entry = {l1_set, 2'(w)};
         assign way_tag[w] = tag_read[11*w +: 11];
-        assign way_present[w] = present[entry];
-        assign way_filled[w] = filled[entry];
-        assign way_dirty[w] = dirty[entry];
-        assign way_held[w] = held[entry];
-        assign zero = refs[entry] == 7'd0;
-        assign way_evictable[w] = !way_present[w] || way_filled[w] && zero && list_empty[entry];
+        assign way_present[w] = |(l1_set_select & set_present);
+        assign way_filled[w] = |(l1_set_select & set_filled);
+        assign way_dirty[w] = |(l1_set_select & set_dirty);
+        assign way_held[w] = |(l1_set_select & set_held);
+        assign zero = refs_read == 7'd0;
+        assign way_evictable[w] = !way_present[w] || way_filled[w] && zero && |(l1_set_select & set_empty);
         assign way_hit[w] = way_present[w] && way_tag[w] == l1_tag;
 
         // Add the lookup's count and take off a dispatch of this cycle
         assign dispatched = d2_valid && d2_entry == entry;
-        assign way_sum[w] = refs[entry] + {4'd0, l1_count} - {6'd0, dispatched};
+        assign way_sum[w] = refs_read + {4'd0, l1_count} - {6'd0, dispatched};
     end
 
     // Choose a hit, else a free way, else the least recently used evictable way
@@ -253,7 +294,7 @@ module ctx_cache (
     always_ff @(posedge clk) begin
         lookup_granted <= grant;
         lookup_entry <= grant_entry;
-        lookup_filled <= grant_hit && (way_filled[target_way] || fill_write && track_entry == grant_entry);
+        lookup_filled <= grant_hit && (way_filled[target_way] || sequence_store && track_entry == grant_entry);
     end
 
     // Write the victim's new tag in L2
@@ -390,7 +431,7 @@ module ctx_cache (
 
         assign granted = l2_grant && l2_entry == 7'(e);
         assign released = d2_valid && d2_select[e];
-        assign stored = fill_write && track_entry == 7'(e);
+        assign stored = sequence_store && track_entry == 7'(e);
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -430,12 +471,13 @@ module ctx_cache (
     end
 
     // Load a sequence number at the fill and advance it at every dispatch. The
-    // fill's number is stored in the cycle after the fill write, which never
-    // carries a D2, so that both writers share one bus. The entry is dispatched
-    // two cycles after the fill write at the earliest.
+    // fill's number is stored, and the entry marked filled and announced, in the
+    // cycle after the fill write. That cycle never carries a D2, so that both
+    // writers share one bus, and the late fill write drives only the memory and
+    // the tracker. The entry is dispatched three cycles after the fill write at
+    // the earliest.
     logic [127:0][23:0] sequence_number;
     logic [23:0]        sequence_write;
-    logic               sequence_store;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -447,16 +489,27 @@ module ctx_cache (
 
     // Select the count, mark and number of the D2 entry, or the sequence number
     // of the tracker's entry for a writeback, which never meets a D2
-    always_comb begin
-        d2_refs = '0;
-        d2_held = 1'b0;
-        sequence_read = '0;
-        for (int e = 0; e < 128; e++) begin
-            d2_refs = d2_refs | (d2_select[e] ? refs[e] : 7'd0);
-            d2_held = d2_held | d2_select[e] && held[e];
-            sequence_read = sequence_read | (d2_select[e] ? sequence_number[e] : 24'd0);
+    logic [6:0][127:0]  refs_bits;
+    logic [23:0][127:0] number_bits;
+
+    for (genvar e = 0; e < 128; e++) begin : g_bits
+        for (genvar b = 0; b < 7; b++) begin : g_refs
+            assign refs_bits[b][e] = refs[e][b];
+        end
+        for (genvar b = 0; b < 24; b++) begin : g_number
+            assign number_bits[b][e] = sequence_number[e][b];
         end
     end
+
+    for (genvar b = 0; b < 7; b++) begin : g_refs_read
+        assign d2_refs[b] = |(d2_select & refs_bits[b]);
+    end
+
+    for (genvar b = 0; b < 24; b++) begin : g_number_read
+        assign sequence_read[b] = |(d2_select & number_bits[b]);
+    end
+
+    assign d2_held = |(d2_select & held);
 
     assign dispatch_sequence = sequence_read;
     assign sequence_write = sequence_store ? fill_data[23:0] : sequence_read + 24'd1;
@@ -485,7 +538,7 @@ module ctx_cache (
     // Wake blocked queues after a way may have become usable
     logic freed_next;
 
-    assign freed_next = fill_write || held_cleared || |(list_empty & ~empty_before) || base_apply;
+    assign freed_next = sequence_store || held_cleared || |(list_empty & ~empty_before) || base_apply;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -530,7 +583,7 @@ module ctx_cache (
     assign dispatch_fields = data_read[127:24];
     assign dispatch_context = data_read[15:0];
 
-    assign fill_done = fill_write;
+    assign fill_done = sequence_store;
     assign fill_entry = track_entry;
 
     // Serve one miss at a time and write a dirty victim back before the fill

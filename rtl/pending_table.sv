@@ -216,63 +216,76 @@ module pending_table (
 
     // Match the named index against every head before the bank word arrives
     logic [127:0] head_match;
-    logic         matched;
-    logic [6:0]   matched_entry;
 
     for (genvar w = 0; w < 128; w++) begin : g_match
         assign head_match[w] = listed[w] && head[w] == c1_index;
     end
 
-    always_comb begin
-        matched_entry = '0;
-        for (int w = 0; w < 128; w++) begin
-            matched_entry = matched_entry | (head_match[w] ? 7'(w) : 7'd0);
-        end
-    end
-
-    assign matched = |head_match;
-
-    // Retire only the head of its own list, taking a link written now as its next pointer
-    logic [27:0] c1_word;
-    logic [6:0]  c1_entry;
-    logic [7:0]  c1_next;
-    logic        retire;
+    // Retire only the head of its own list, taking a link written now as its next
+    // pointer. An index heads at most one list, so each list checks its own match.
+    logic [27:0]  c1_word;
+    logic [6:0]   c1_entry;
+    logic [7:0]   c1_next;
+    logic         c1_taken;
+    logic [127:0] remove;
+    logic         retire;
 
     assign c1_word = bank_read[c1_index[1:0]];
     assign c1_entry = c1_bypass ? c1_bypass_entry : c1_word[14:8];
     assign c1_next = d2_links && d2_tail == c1_index ? d2_index
                    : c1_bypass ? c1_bypass_next
                    : c1_word[7:0];
-    assign retire = c1_valid && !free[c1_index] && matched && matched_entry == c1_entry;
+    assign c1_taken = c1_valid && !free[c1_index];
 
-    // Take an index in D1 and return one in C1
+    for (genvar w = 0; w < 128; w++) begin : g_remove
+        assign remove[w] = c1_taken && head_match[w] && c1_entry == 7'(w);
+    end
+
+    assign retire = |remove;
+
+    // Take an index in D2 and return one in the cycle after C1, so that neither
+    // the dispatch nor the retire decision drives every free bit. No index is
+    // offered in D2, and a retired index is not in use, so both delays are safe.
+    logic       return_valid;
+    logic [7:0] return_index;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            return_valid <= 1'b0;
+        end else begin
+            return_valid <= retire;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        return_index <= c1_index;
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             free <= '1;
         end else begin
-            free <= (free & ~(alloc_valid ? 256'd1 << alloc_index : 256'd0))
-                  | (retire ? 256'd1 << c1_index : 256'd0);
+            free <= (free & ~(d2_valid ? 256'd1 << d2_index : 256'd0))
+                  | (return_valid ? 256'd1 << return_index : 256'd0);
         end
     end
 
     // Update every list for a dispatch and a completion together
     for (genvar w = 0; w < 128; w++) begin : g_list
         logic append;
-        logic remove;
 
         assign append = d2_valid && d2_entry == 7'(w);
-        assign remove = retire && matched_entry == 7'(w);
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 count[w] <= '0;
-            end else if (append != remove) begin
+            end else if (append != remove[w]) begin
                 count[w] <= append ? count[w] + 9'd1 : count[w] - 9'd1;
             end
         end
 
         always_ff @(posedge clk) begin
-            if (remove) begin
+            if (remove[w]) begin
                 head[w] <= c1_next;
             end else if (append && !listed[w]) begin
                 head[w] <= d2_index;
