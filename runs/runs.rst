@@ -85,7 +85,72 @@ typical-only views and are estimates.
      - none
      - 20,500
      - 105,967
+   * - ``synth-4``
+     - 021c48d, ``NUM_QUEUES`` 256, fetch indices in the second state memory
+     - synthesis
+     - 1,149 ps
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 16,567
+     - 86,242
+   * - ``place-4``
+     - between 8c0dd24 and 021c48d, ``NUM_QUEUES`` 256
+     - detailed placement
+     - 1,149 ps
+     - -2,818
+     - not recorded
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - 93,791
+   * - ``place-5``
+     - between 8c0dd24 and 835ff3a (context cache before the one-cycle fill mark), ``NUM_QUEUES`` 256
+     - detailed placement
+     - 1,149 ps (1,111 ps)
+     - -65.7 (-103.7)
+     - -8,547 (-38,607)
+     - -14.5 (fast, ideal clocks)
+     - not routed
+     - not routed
+     - 17,610
+     - 102,916
+   * - ``flow-1``
+     - RTL of f3410a4 with the flow of 3e792ab, ``NUM_QUEUES`` 384
+     - global route
+     - 1,149 ps (1,111 ps)
+     - -175.2 (-213.2)
+     - -419,304 (-692,530)
+     - -123.6 (slow), -104.1 (fast)
+     - not recorded
+     - not routed
+     - 22,437
+     - 122,814
+   * - ``ci-1``
+     - a18bc93, flow without the timing-driven passes
+     - scan stitching after global placement
+     - 1,149 ps
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - 86,229 placed
 
-Records: ``place-1.rst``, ``place-2.rst``. Run ``place-3`` was the flow of ``.ci/run`` on a clean clone of
-091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on ``ctx_req_addr`` (-743 to -591 ps). The
-flow took 85 minutes, and the early sign-off on its placed database passed.
+Records: ``place-1.rst``, ``place-2.rst``, ``place-5.rst``, ``flow-1.rst``. Run ``place-3`` was the flow of
+``.ci/run`` on a clean clone of 091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on
+``ctx_req_addr`` (-743 to -591 ps). The flow took 85 minutes, and the early sign-off on its placed database
+passed.
+
+Run ``place-4`` placed an intermediate context cache in which an operator-precedence fault made the
+way-release wake-up a chain of 128 gates, which set its worst path. The fault was corrected before
+835ff3a and the run decided nothing else.
+
+Run ``ci-1`` was ``.ci/run`` on a clean clone of a18bc93's flow and CI scripts with the RTL of a24c591,
+with an empty ``HOME``. Global placement without the timing-driven passes took 153 s at three threads in
+an earlier trial, against 2,984 s with them at six. The whole CI run took 15.5 minutes and passed its 8
+steps, with the early sign-off, the floorplan check and its bad input on the stitched database.
