@@ -32,7 +32,7 @@ to learn their run times and first figures. It decided the stage split that CI n
      - 13.3, -14.1
      - 118,409
    * - clock tree
-     - 275
+     - 119
      - -118.4
      - -156.4
      - -96.9, -83.5
