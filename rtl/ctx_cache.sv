@@ -29,7 +29,9 @@ module ctx_cache (
     output logic         ways_freed,
 
     // dispatch of one descriptor: context read, sequence advance, reference release
+    input  logic         dispatch_offered,
     input  logic         dispatch_valid,
+    output logic         dispatch_ready,
     input  logic [6:0]   dispatch_entry,
     output logic [103:0] dispatch_fields,
     output logic [15:0]  dispatch_context,
@@ -117,6 +119,7 @@ module ctx_cache (
     logic         d2_valid;
     logic [6:0]   d2_entry;
     logic         fill_write;
+    logic         data_claim;
     logic         sequence_store;
     logic [2:0]   base_state;
     logic         flushing;
@@ -396,14 +399,13 @@ module ctx_cache (
     end
 
     always_ff @(posedge clk) begin
-        if (dispatch_valid) begin
-            d2_entry <= dispatch_entry;
-        end
+        d2_entry <= dispatch_entry;
     end
 
-    // Keep the entry of D2, or else the tracker's, also one-hot. It selects
-    // the reference count and sequence number to update without a wide
-    // decoder in front of the selection.
+    // Keep the entry of D2, or the tracker's after its read, also one-hot. It
+    // selects the reference count and sequence number to update without a
+    // wide decoder in front of the selection. The read cycle carries no
+    // dispatch, so the choice needs only the tracker's state.
     logic [127:0] d2_select;
     logic [6:0]   d2_refs;
     logic         d2_held;
@@ -411,7 +413,7 @@ module ctx_cache (
 
     for (genvar e = 0; e < 128; e++) begin : g_select
         always_ff @(posedge clk) begin
-            d2_select[e] <= dispatch_valid ? dispatch_entry == 7'(e) : track_entry == 7'(e);
+            d2_select[e] <= track_state == TRACK_READ ? track_entry == 7'(e) : dispatch_entry == 7'(e);
         end
     end
 
@@ -550,15 +552,23 @@ module ctx_cache (
         end
     end
 
-    // Give the data memory to a dispatch read, then the fill write, then the writeback read
+    // Share the data memory between dispatch reads and the tracker
+    // The tracker claims the memory a cycle ahead from its own registers and
+    // holds off the dispatcher in the claimed cycle, so that the take of a
+    // pick never reaches the tracker. Each writeback read and fill write
+    // costs at most one dispatch cycle. Outside a claim the memory reads the
+    // entry of every offered pick, taken or not, so that the take does not
+    // drive the memory either. The read word is used only in the cycle after
+    // a take or after a tracker read.
     logic [127:0] data_read;
     logic         data_select;
     logic [6:0]   data_address;
     logic [127:0] data_write;
 
-    assign fill_write = track_state == TRACK_STORE && !dispatch_valid;
-    assign data_select = dispatch_valid || track_state == TRACK_READ || track_state == TRACK_STORE;
-    assign data_address = dispatch_valid ? dispatch_entry : track_entry;
+    assign dispatch_ready = !data_claim;
+    assign fill_write = track_state == TRACK_STORE;
+    assign data_select = dispatch_offered || data_claim;
+    assign data_address = data_claim ? track_entry : dispatch_entry;
     assign data_write = {fill_data[127:24], 8'd0, track_context};
 
     ctx_data_ram u_data_ram_0 (
@@ -647,23 +657,27 @@ module ctx_cache (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             track_state <= TRACK_IDLE;
+            data_claim <= 1'b0;
             ctx_req_valid <= 1'b0;
             ctx_req_write <= 1'b0;
             ctx_rsp_ready <= 1'b0;
         end else begin
+            // Claim the data memory for the cycle of READ and of STORE
+            data_claim <= 1'b0;
+
             case (track_state)
                 TRACK_IDLE: begin
                     if (l2_miss) begin
                         track_state <= l2_writeback ? TRACK_READ : TRACK_FILL;
+                        data_claim <= l2_writeback;
                         ctx_rsp_ready <= !l2_writeback;
                     end else if (flush_start) begin
                         track_state <= TRACK_READ;
+                        data_claim <= 1'b1;
                     end
                 end
                 TRACK_READ: begin
-                    if (!dispatch_valid) begin
-                        track_state <= TRACK_LOAD;
-                    end
+                    track_state <= TRACK_LOAD;
                 end
                 TRACK_LOAD: begin
                     track_state <= flushing ? TRACK_FLUSH : TRACK_WRITEBACK;
@@ -680,13 +694,12 @@ module ctx_cache (
                 TRACK_FILL: begin
                     if (ctx_rsp_ready && ctx_rsp_valid) begin
                         track_state <= TRACK_STORE;
+                        data_claim <= 1'b1;
                         ctx_rsp_ready <= 1'b0;
                     end
                 end
                 default: begin
-                    if (!dispatch_valid) begin
-                        track_state <= TRACK_IDLE;
-                    end
+                    track_state <= TRACK_IDLE;
                 end
             endcase
 

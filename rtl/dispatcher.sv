@@ -16,6 +16,7 @@ module dispatcher (
 
     // context read, sequence advance and reference release
     output logic         dispatch_valid,
+    input  logic         dispatch_ready,
     output logic [6:0]   dispatch_entry,
     input  logic [103:0] dispatch_fields,
     input  logic [15:0]  dispatch_context,
@@ -50,7 +51,7 @@ module dispatcher (
     logic [2:0] owned;
     logic       pop;
 
-    assign pick_take = pick_valid && alloc_ready && owned <= 3'd2;
+    assign pick_take = pick_valid && alloc_ready && dispatch_ready && owned <= 3'd2;
 
     assign dispatch_valid = pick_take;
     assign dispatch_entry = pick_entry;
@@ -82,12 +83,12 @@ module dispatcher (
         end
     end
 
+    // Load the fields of the pick in every cycle. They are used only in the
+    // cycle after a take, so the take need not drive their enables.
     always_ff @(posedge clk) begin
-        if (pick_take) begin
-            taken_index <= alloc_index;
-            taken_queue <= pick_queue;
-            taken_error <= pick_error;
-        end
+        taken_index <= alloc_index;
+        taken_queue <= pick_queue;
+        taken_error <= pick_error;
     end
 
     // Stamp beat 0

@@ -119,12 +119,11 @@ module pending_table (
         end
     end
 
+    // Load the D2 fields in every cycle, because every use of them waits for d2_valid
     always_ff @(posedge clk) begin
-        if (alloc_valid) begin
-            d2_entry <= alloc_entry;
-            d2_index <= alloc_index;
-            d2_tail <= alloc_tail;
-        end
+        d2_entry <= alloc_entry;
+        d2_index <= alloc_index;
+        d2_tail <= alloc_tail;
     end
 
     // Link the new entry behind the old tail in D2

@@ -364,6 +364,7 @@ module symi_de #(
 
     // Context cache
     logic         dispatch_valid;
+    logic         dispatch_ready;
     logic [6:0]   dispatch_entry;
     logic [103:0] dispatch_fields;
     logic [15:0]  dispatch_context;
@@ -391,7 +392,9 @@ module symi_de #(
         .fill_done         (fill_done),
         .fill_entry        (fill_entry),
         .ways_freed        (ways_freed),
+        .dispatch_offered  (slot_pick_valid),
         .dispatch_valid    (dispatch_valid),
+        .dispatch_ready    (dispatch_ready),
         .dispatch_entry    (dispatch_entry),
         .dispatch_fields   (dispatch_fields),
         .dispatch_context  (dispatch_context),
@@ -443,6 +446,7 @@ module symi_de #(
         .pick_take         (slot_take),
         .beat_data         (beat_data),
         .dispatch_valid    (dispatch_valid),
+        .dispatch_ready    (dispatch_ready),
         .dispatch_entry    (dispatch_entry),
         .dispatch_fields   (dispatch_fields),
         .dispatch_context  (dispatch_context),
