@@ -2616,9 +2616,30 @@ module symi_de_tb;
     $display("held_starve: every way of every set kept its held mark through a released hit");
   endtask
 
+  // post one descriptor and wait for its read, holding back the response if asked
+  task automatic post_single_read(int queue, bit freeze);
+    longint deadline;
+    dma_freeze[queue] = freeze;
+    post(queue, 1, 1'b0);
+    deadline = cycle + 1000;
+    while (q_fetch[queue] != sw_producer[queue]) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        fail($sformatf("queue %0d: no read of index %0d within 1000 cycles (%0d reads in flight)", queue, q_fetch[queue], live_reads));
+    end
+    if (freeze) begin
+      freeze_reads(queue);
+      dma_freeze[queue] = 1'b0;
+    end
+  endtask
+
   // DMA responses out of tag order, with backpressure everywhere
   task automatic run_reorder();
     int size_code;
+    int gap;
+    longint out_before;
+    longint first_fetched [QUEUE_SPACE];
+    bit gap_seen [BUFFER_SLOTS];
     rt_min = 10;
     rt_max = 120;
     reorder_mode = 1;
@@ -2703,6 +2724,42 @@ module symi_de_tb;
       fail($sformatf("queue %0d left first, but queue 49 was fetched first and both waited for one fill", last_out_queue));
     drain("one fill for two queues", 3000);
     ctx_latency = 10;
+
+    // Each queue's second read must follow its first whatever was fetched between them. The first reads
+    // stay unanswered and the second ones are issued newest queue first, so the gaps run 0, 2, 4 and so on,
+    // and a filler read in the second pass gives the odd gaps. No descriptor may leave before the thaw.
+    for (int queue = 56; queue < 88; queue++) begin
+      configure(queue, 3, 16'h0A40);
+      enable_queue(queue);
+    end
+    flush_stream();
+    for (int number = 0; number < BUFFER_SLOTS; number++)
+      gap_seen[number] = 1'b0;
+    for (int pass = 0; pass < 2; pass++) begin
+      out_before = out_total;
+      for (int queue = 56; queue < 88 - pass; queue++) begin
+        post_single_read(queue, 1'b1);
+        first_fetched[queue] = fetched_total;
+      end
+      if (pass == 1)
+        post_single_read(87, 1'b1);
+      for (int queue = 87 - pass; queue >= 56; queue--) begin
+        gap = int'(fetched_total - first_fetched[queue]);
+        gap_seen[gap] = 1'b1;
+        post_single_read(queue, 1'b0);
+      end
+      while (live_reads > 32)
+        @(posedge clk);
+      wait_cycles(30);
+      if (out_total != out_before)
+        fail($sformatf("%0d descriptors left while the first read of each of their queues was unanswered", out_total - out_before));
+      $display("reorder: %0d second reads wait behind unanswered first reads, pass %0d", 32 - pass, pass);
+      thaw_reads();
+      drain("second reads behind first reads", 3000);
+    end
+    for (int number = 0; number < BUFFER_SLOTS - 1; number++)
+      if (!gap_seen[number])
+        fail($sformatf("bench: no second read followed its queue's first read after %0d other descriptors", number));
     $display("reorder: %0d reads answered while an older read of their queue was in flight", same_queue_reorders);
     if (same_queue_reorders < 20)
       fail($sformatf("bench: only %0d reads overtook an older read of their own queue", same_queue_reorders));
