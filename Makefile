@@ -142,12 +142,13 @@ check-floorplan:
 # The whole flow to GDS and views, then the project's sign-off and its own checks
 -include scripts/checks.mk
 
+# The project's checks run even when the sign-off fails, and either failing fails the target.
 .PHONY: signoff
 signoff: flow
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
-ifneq ($(wildcard scripts/checks.mk),)
-	$(MAKE) checks
-endif
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(if $(wildcard scripts/checks.mk),$(MAKE) checks || status=1;) \
+	exit $$status
 
 # Checks that run on every landing
 .PHONY: ci model-tool
