@@ -140,8 +140,19 @@ typical-only views and are estimates.
      - not routed
      - not recorded
      - 86,229 placed
+   * - ``place-6``
+     - 835ff3a with the flow of a18bc93, ``NUM_QUEUES`` 256
+     - detailed placement
+     - 1,149 ps (1,111 ps)
+     - -82.4 (-120.4)
+     - -7,536 (-18,573)
+     - -14.4 (fast, ideal clocks)
+     - not routed
+     - not routed
+     - 15,517
+     - 94,684
 
-Records: ``place-1.rst``, ``place-2.rst``, ``place-5.rst``, ``flow-1.rst``. Run ``place-3`` was the flow of
+Records: ``place-1.rst``, ``place-2.rst``, ``place-5.rst``, ``place-6.rst``, ``flow-1.rst``. Run ``place-3`` was the flow of
 ``.ci/run`` on a clean clone of 091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on
 ``ctx_req_addr`` (-743 to -591 ps). The flow took 85 minutes, and the early sign-off on its placed database
 passed.

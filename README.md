@@ -7,16 +7,17 @@ destination, and sends it to the transport engine in order per destination at on
 cycles. The block is one flat ASAP7 level, `symi_de`, with 13 SRAM macros. Revision A is to close at
 870 MHz, and revision B is to reach 900 MHz by ECO rounds on revision A's routed database.
 
-![Placement of run place-1](doc/place.png)
+![Placement of run place-6](doc/place.png)
 
-Placement of run `place-1` (`NUM_QUEUES` 384, 411 x 103 um core): context data memories at the west end,
+Placement of run `place-6` (`NUM_QUEUES` 256, 374 x 95 um core): context data memories at the west end,
 descriptor banks along the north edge, pending banks along the south edge, send-queue state memories at the
 east end.
 
-Status: trial netlist, placed and near timing closure but not at the freeze gate. The block is not signed
-off, and the RTL is not frozen. The bench passes every run, with coverage and mutants in CI. The flow has
-every stage through GDS and views as a script, and has been run through global routing on older RTL. No
-full sign-off run has been made yet. The cell count is above the specification's ceiling of 100,000.
+Status: trial netlist, placed but not yet at the freeze gate. The block is not signed off, and the RTL is
+not frozen. The bench passes every run, with coverage and mutants in CI. The flow has every stage through
+GDS and views as a script, and has been run through global routing on older RTL. No full sign-off run has
+been made yet. Commit 12478aa takes the dispatcher's pick out of the worst placed path and has not been
+placed.
 
 ## Targets
 
@@ -31,11 +32,11 @@ involve the macros rest on their typical-only views and are estimates.
 | Doorbell to first beat (core cycles) | at most 10 | 9 | 835ff3a, bench `test=latency` | met |
 | Line and branch coverage | at least 90% each | 100%, 99.0% | 835ff3a, `signoff --only coverage` | met |
 | Mutants caught, all and control logic | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 835ff3a, `signoff --only mutants` | met |
-| Placed setup slack at 1,149 ps | at least 0 | -65.7 ps | RTL before 835ff3a, run `place-5` | open |
-| Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -103.7 ps | RTL before 835ff3a, run `place-5` | open |
-| Cells as placed | about 50,000, at most 100,000 | 102,916 (`NUM_QUEUES` 256) | RTL before 835ff3a, run `place-5` | open |
+| Placed setup slack at 1,149 ps | at least 0 | -82.4 ps | 835ff3a, run `place-6` | open |
+| Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -120.4 ps (TNS -18.6 ns) | 835ff3a, run `place-6` | open |
+| Cells as placed | about 50,000, at most 100,000 | 94,684 (`NUM_QUEUES` 256) | 835ff3a, run `place-6` | under the ceiling, far above the plan |
 | Starting utilization | 52% | 52.0% | a18bc93, run `ci-1` | met |
-| SLVT share | at most 32%, aim 28% | 0% | run `place-5` | met |
+| SLVT share | at most 32%, aim 28% | 0% | 835ff3a, run `place-6` | met |
 | Port registers from the mean clock arrival | within 45 ps | 38.4 ps slow, 27.4 ps fast | RTL of f3410a4, run `flow-1` | met on old RTL |
 | Scan shift through every chain | 16 chains | 16 of 16, 30,386 flops | RTL of f3410a4, run `flow-1` | met on old RTL |
 | Control outputs known after reset (four-state) | all | 8 of 8 | a24c591, `make check-reset-x` | met |
