@@ -165,3 +165,7 @@ Run ``ci-1`` was ``.ci/run`` on a clean clone of a18bc93's flow and CI scripts w
 with an empty ``HOME``. Global placement without the timing-driven passes took 153 s at three threads in
 an earlier trial, against 2,984 s with them at six. The whole CI run took 15.5 minutes and passed its 8
 steps, with the early sign-off, the floorplan check and its bad input on the stitched database.
+
+The same CI on a clean clone of eb058b8, at its default thread counts and with an empty ``HOME``, passed
+all 8 steps in 13.5 minutes: the flow through scan stitching in 620 s and the function checks (bench,
+coverage, mutants) beside it in 806 s.
