@@ -8,10 +8,14 @@ SETUP_REPAIR ?= 1
 TIMING_DRIVEN ?= 1
 HOLD_REPAIR ?= 1
 ROUTE_ITERATIONS ?=
+ECO_SETUP_MARGIN ?=
+ECO_HOLD_MARGIN ?=
+ECO_REPAIR ?= 1
 SIGNOFF_CONFIG ?= signoff/symi_de.toml
 SIGNOFF_OUT ?= build/signoff/symi_de
 
 export THREADS DESIGN_JSON BUILD_DIR CLK_PERIOD SETUP_REPAIR HOLD_REPAIR ROUTE_ITERATIONS TIMING_DRIVEN
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
@@ -26,7 +30,7 @@ TIMED = @mkdir -p $(BUILD_DIR)/reports && start=$$(date +%s) && echo "$(1)" && $
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s $$(date -u +%H:%M)" >> $(TIMES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan global_place stitch place clock_tree cts global_route route final gds views flow check-floorplan FORCE
+.PHONY: synth floorplan scan global_place stitch place clock_tree cts global_route route eco final gds views flow check-floorplan FORCE
 
 # Flow stages
 synth: $(BUILD_DIR)/synth.v
@@ -39,6 +43,7 @@ clock_tree: $(BUILD_DIR)/clock_tree.odb
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views/views.stamp
@@ -110,8 +115,16 @@ $(BUILD_DIR)/route.stamp: FORCE | $(BUILD_DIR)/global_route.odb
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/route.log flow/route.tcl)
 
-$(BUILD_DIR)/final.stamp: FORCE | $(BUILD_DIR)/route.odb
-	@$(STAMP) $@ $(BUILD_DIR)/route.odb flow/final.tcl $(SHARED) constraints/func.sdc
+# Timing repair on the routed wires: SLVT twins for setup and buffers for
+# hold, with only the nets of new or moved cells routed again
+$(BUILD_DIR)/eco.stamp: FORCE | $(BUILD_DIR)/route.odb
+	@$(STAMP) $@ $(BUILD_DIR)/route.odb flow/eco.tcl flow/swap.tcl flow/extract.tcl $(SHARED) --var ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) --var ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) --var ECO_REPAIR=$(ECO_REPAIR)
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
+	$(call TIMED,EXTRACT_DB=$(BUILD_DIR)/route.odb EXTRACT_SPEF=$(BUILD_DIR)/route.spef $(OPENROAD) -log $(BUILD_DIR)/extract_route.log flow/extract.tcl && $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl)
+
+$(BUILD_DIR)/final.stamp: FORCE | $(BUILD_DIR)/eco.odb
+	@$(STAMP) $@ $(BUILD_DIR)/eco.odb flow/final.tcl $(SHARED) constraints/func.sdc
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/final.log flow/final.tcl)

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 global_connect
 check_supplies 1

@@ -23,7 +23,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
   puts "views: wrote $views/${top}_$corner.lib"
-  return
+  exit
 }
 
 # Abstract, netlist, parasitics and constraints

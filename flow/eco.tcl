@@ -1,0 +1,129 @@
+# Symi-DE timing repair on the routed database (ECO)
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] swap.tcl]
+
+# Port budgets follow the tree, so the constraints are read with it built
+set ::clock_tree_built 1
+open_stage $build/route.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Margins in ps: setup paths under the margin take SLVT twins, and hold
+# repair aims at the flow's hold margin. ECO_SETUP_MARGIN and
+# ECO_HOLD_MARGIN override them for a round aimed at another period.
+set eco_setup_margin 10
+set eco_hold_margin $hold_margin
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# Parasitics of the routed wires (extract.tcl), one SPEF read into each
+# corner. Nets that the repair makes or changes are estimated from placement.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
+
+proc eco_slack {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slow [sta::time_sta_ui [sta::worst_slack_scene slow min]]
+  set hold_fast [sta::time_sta_ui [sta::worst_slack_scene fast min]]
+  puts [format "eco: %s, setup WNS %.1f ps, hold WNS %.1f ps slow, %.1f ps fast" $label $setup $hold_slow $hold_fast]
+  return [list $setup [expr {min($hold_slow, $hold_fast)}]]
+}
+
+lassign [eco_slack "routed"] setup hold
+set report [open $build/reports/eco.txt w]
+puts $report [format "routed        setup WNS %8.1f ps  hold WNS %8.1f ps" $setup $hold]
+
+# Nothing to repair, or the repair left out (ECO_REPAIR=0, for a routed
+# database whose router markers would make the ECO's routing pass as long
+# as the first): the routed database passes on
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+if {!$repair || ($setup >= $eco_setup_margin && $hold >= 0)} {
+  if {$repair} {
+    puts $report "no repair needed"
+  } else {
+    utl::warn FLW 45 "repair on the routed wires left out (ECO_REPAIR=0)"
+    puts $report "repair left out (ECO_REPAIR=0)"
+  }
+  close $report
+  file copy -force $build/route.odb $build/eco.odb
+  exit
+}
+
+# Where every cell stands and what it is, to find the nets that the repair
+# touches. Cells that were there before stay locked while the new ones are
+# legalized, so that only new cells move.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getOrigin] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Setup first: SLVT twins, under the share's aim
+lassign [count_cells] cells fast_cells
+set swapped [swap_failing_paths [expr {int($slvt_aim * $cells) - $fast_cells}] $eco_setup_margin eco]
+puts $report "setup         $swapped cells to SLVT"
+
+# Hold: buffers from the flow's list, with the routed wires' parasitics
+set buffers_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+puts $report "hold          [expr {[llength [$block getInsts]] - $buffers_before}] cells added"
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net with a new, moved or resized cell on it. A
+# swapped twin keeps its pins, so its nets keep their wires.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] origin master
+    if {$origin eq [$inst getOrigin] && ($master eq [[$inst getMaster] getName] || [string map {_SL _L} [[$inst getMaster] getName]] eq $master)} {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report "rerouted      [dict size $touched] nets"
+puts "eco: [dict size $touched] nets to reroute"
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Fill again, as in routing
+set fill_masters [concat {*}[lmap flavor $flavors {string map [list _L _$flavor] $fill_cells}]]
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+write_db $build/eco.odb
+puts $report "timing after the repair: see the final stage's report"
+close $report
