@@ -7,6 +7,7 @@ CLK_PERIOD ?=
 SETUP_REPAIR ?= 1
 TIMING_DRIVEN ?= 1
 HOLD_REPAIR ?= 1
+GR_REPAIR ?= 1
 ROUTE_ITERATIONS ?=
 ECO_SETUP_MARGIN ?=
 ECO_HOLD_MARGIN ?=
@@ -14,7 +15,7 @@ ECO_REPAIR ?= 1
 SIGNOFF_CONFIG ?= signoff/symi_de.toml
 SIGNOFF_OUT ?= build/signoff/symi_de
 
-export THREADS DESIGN_JSON BUILD_DIR CLK_PERIOD SETUP_REPAIR HOLD_REPAIR ROUTE_ITERATIONS TIMING_DRIVEN
+export THREADS DESIGN_JSON BUILD_DIR CLK_PERIOD SETUP_REPAIR HOLD_REPAIR GR_REPAIR ROUTE_ITERATIONS TIMING_DRIVEN
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
@@ -98,13 +99,13 @@ $(BUILD_DIR)/clock_tree.odb: $(BUILD_DIR)/clock_tree.stamp
 
 # Timing repair after the tree
 $(BUILD_DIR)/cts.stamp: FORCE | $(BUILD_DIR)/clock_tree.odb
-	@$(STAMP) $@ $(BUILD_DIR)/clock_tree.odb flow/cts.tcl $(SHARED) --var CLK_PERIOD=$(CLK_PERIOD) --var SETUP_REPAIR=$(SETUP_REPAIR) --var HOLD_REPAIR=$(HOLD_REPAIR)
+	@$(STAMP) $@ $(BUILD_DIR)/clock_tree.odb flow/cts.tcl flow/swap.tcl $(SHARED) --var CLK_PERIOD=$(CLK_PERIOD) --var SETUP_REPAIR=$(SETUP_REPAIR) --var HOLD_REPAIR=$(HOLD_REPAIR)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
 
 $(BUILD_DIR)/global_route.stamp: FORCE | $(BUILD_DIR)/cts.odb
-	@$(STAMP) $@ $(BUILD_DIR)/cts.odb flow/global_route.tcl $(SHARED) --var CLK_PERIOD=$(CLK_PERIOD)
+	@$(STAMP) $@ $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/swap.tcl $(SHARED) --var CLK_PERIOD=$(CLK_PERIOD) --var GR_REPAIR=$(GR_REPAIR)
 
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.stamp
 	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl)

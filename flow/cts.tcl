@@ -23,60 +23,20 @@ if {![file exists $tree_summary] || [file mtime $tree_summary] < [file mtime $bu
 # margin covers the routed wires, which cost flow-1 about 57 ps.
 # SETUP_REPAIR=0 and HOLD_REPAIR=0 leave the repairs out, for a quick trial
 # of the later stages.
-set setup_swap_endpoints 5000
+source [file join [file dirname [info script]] swap.tcl]
 set setup_swap_margin 50
-set slvt_aim 0.28
-
-proc swap_failing_paths {budget} {
-  global setup_swap_endpoints setup_swap_margin
-  set swapped 0
-  for {set round 1} {$round <= 4 && $swapped < $budget} {incr round} {
-    set chosen [dict create]
-    foreach end [find_timing_paths -path_delay max -group_path_count $setup_swap_endpoints -endpoint_path_count 1 -slack_max $setup_swap_margin -sort_by_slack] {
-      foreach pin [[$end path] pins] {
-        set inst [$pin instance]
-        if {$inst eq "NULL" || [dict exists $chosen $inst]} {
-          continue
-        }
-        set master [get_property $inst ref_name]
-        if {![regexp {^(.*)_ASAP7_75t_L$} $master -> stem] || [regexp {^(SDF|DFF|ICG|TAP)} $stem]} {
-          continue
-        }
-        if {[[ord::get_db] findMaster ${stem}_ASAP7_75t_SL] ne "NULL"} {
-          dict set chosen $inst ${stem}_ASAP7_75t_SL
-        }
-      }
-    }
-    if {[dict size $chosen] == 0} {
-      break
-    }
-    dict for {inst twin} $chosen {
-      if {$swapped >= $budget} {
-        break
-      }
-      replace_cell [get_full_name $inst] $twin
-      incr swapped
-    }
-    puts [format "cts: swap round %d, %d cells to SLVT in all, WNS %.1f ps" $round $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  }
-  return $swapped
-}
 
 if {![info exists ::env(SETUP_REPAIR)] || $::env(SETUP_REPAIR)} {
-  set cells 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE"} {
-      incr cells
-    }
-  }
-  swap_failing_paths [expr {int($slvt_aim * $cells)}]
+  lassign [count_cells] cells fast_cells
+  swap_failing_paths [expr {int($slvt_aim * $cells) - $fast_cells}] $setup_swap_margin cts
   estimate_parasitics -placement
 } else {
   utl::warn FLW 43 "setup repair left out (SETUP_REPAIR=0)"
 }
 
-# Hold repair with LVT buffers
+# Hold repair with LVT buffers and delay cells
 if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
+  unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $hold_margin -verbose
 } else {
   utl::warn FLW 44 "hold repair left out (HOLD_REPAIR=0)"

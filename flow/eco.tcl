@@ -72,8 +72,9 @@ lassign [count_cells] cells fast_cells
 set swapped [swap_failing_paths [expr {int($slvt_aim * $cells) - $fast_cells}] $eco_setup_margin eco]
 puts $report "setup         $swapped cells to SLVT"
 
-# Hold: buffers from the flow's list, with the routed wires' parasitics
+# Hold: buffers and delay cells, with the routed wires' parasitics
 set buffers_before [llength [$block getInsts]]
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 puts $report "hold          [expr {[llength [$block getInsts]] - $buffers_before}] cells added"
 

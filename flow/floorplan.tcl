@@ -27,10 +27,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# Size the core for the starting utilization, in whole row pairs and sites
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# The outline is fixed at RTL freeze, in rows and sites. Without it the core
+# is sized for the starting utilization, in whole row pairs and sites.
+if {[info exists core_rows] && [info exists core_sites]} {
+  set core_height [expr {$core_rows * $row_height}]
+  set core_width [expr {$core_sites * $site_width}]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+  set core_height [expr {ceil(sqrt($core_area / $core_aspect) / (2 * $row_height)) * 2 * $row_height}]
+  set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+}
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$core_margin + $core_width}]
@@ -242,9 +248,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 
-# Macro grid: M5 straps across the macros' M4 supply pins, tied to the core's M6
+# Macro grid: M5 straps across the macros' M4 supply pins, tied to the core's
+# M6. At a pitch of 5.4 um, sign-off's static drop on flow-3 reached 31.6 mV
+# (4.5%) at the pending banks, 6 um tall, and 25 mV at the tag memory, with
+# under 3.5 mV anywhere in the logic: the few vias from the M4 pins up to M6
+# carried each macro's whole current. The straps now stand five times as
+# dense.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 pdngen

@@ -6,6 +6,13 @@ open_stage $build/stitch.odb
 set block [ord::get_db_block]
 check_constrained
 
+# A tie cell for each load, beside it. Synthesis makes one tie cell of each
+# kind, and on flow-3 the one that held the 26 constant outputs reached
+# them all with slews of 1.2 to 1.8 ns (sign-off's electrical check).
+foreach tie [list $tie_low $tie_high] {
+  repair_tie_fanout -separation 1.0 [join $tie /]
+}
+
 # Electrical repair, with a buffer at every port
 estimate_parasitics -placement
 buffer_ports

@@ -98,6 +98,11 @@ set pass_buffer {BUFx2_ASAP7_75t_L A Y}
 # Floorplan
 set start_utilization 0.52
 set core_aspect 4.0
+# Outline fixed at RTL freeze: the core that the frozen netlist (the RTL of
+# 09fec73, synthesized with every register kept) gave at 52% starting
+# utilization, 377.136 x 94.50 um, inside a die of 381.456 x 98.82 um
+set core_rows 350
+set core_sites 6984
 set core_margin 2.16
 set row_height 0.27
 set site_width 0.054
@@ -163,13 +168,21 @@ set place_density 0.62
 # The platform's clock wire model is 51 ohm/um, against 19 on M5 where the
 # tree is routed.
 set clock_wire_layer M5
+# The tree builder heads every gated net's tree with the root buffer too.
+# With BUFx24 there, flow-3's trees held 1,604 BUFx24, 633 of them in the
+# 60 x 30 um of the send-queue table's per-queue clock gates (85% of that
+# area taken), where detailed routing left 95% of its markers.
 set clock_buffers {BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
 set macro_clock_pins {clk rclk wclk}
 set unregistered_ports {clk host_clk rst_n host_rst_n scan_en test_mode}
 
-# Hold repair after the tree: margin in ps
+# Hold repair after the tree: margin in ps, and the delay cells that it may
+# use beside the buffers, which the *xp* pattern above bars elsewhere. On
+# the repaired tree of flow-3 they took hold repair from 6,341 cells to
+# 2,887, for 27 ps of setup slack at 1,149 ps.
 set hold_margin 6
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
 # Global routing keeps back half of M2 and 30% of M3 for pin access, and 5%

@@ -201,6 +201,16 @@ foreach {clock count} $scan_chains {
         dict lappend gated $gate $member
       }
     }
+    # The chain's scan_in register is a free-branch flop, the one nearest
+    # the east edge, since a port register may not sit behind a clock gate
+    # (design review, port-register skew). Its one shift step into a gated
+    # flop may take a hold buffer.
+    set head {}
+    set single [lsearch -all -inline -index 2 -regexp $free {^\S+$}]
+    if {[llength $single] > 0} {
+      set head [lindex [lsort -integer -index 0 $single] end]
+      set free [lsearch -all -inline -exact -not $free $head]
+    }
     set groups {}
     dict for {gate group} $gated {
       set x 0
@@ -212,7 +222,7 @@ foreach {clock count} $scan_chains {
       set size [llength $group]
       lappend groups [list [expr {$x / $size}] [expr {$y / $size}] [snake $group]]
     }
-    lappend chains $clock [concat [snake $groups] [snake $free]]
+    lappend chains $clock [concat [lindex $head 2] [snake $groups] [snake $free]]
   }
 }
 

@@ -1,4 +1,4 @@
-# Symi-DE setup repair by threshold voltage, for the repair after routing
+# Symi-DE setup repair by threshold voltage, after the tree and after routing
 
 # Swap the cells of paths under the margin to their SLVT twins, worst paths
 # first, until the paths pass or the budget of cells is spent. A twin keeps
