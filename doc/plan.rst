@@ -242,8 +242,8 @@ Floorplan
 
 The block is a strip about four times as long as it is tall, with the host DMA block to the north and the
 transport engine to the south. At 52% starting utilization the planned 50,000 cells, of roughly 10,000 um2,
-and the 3,665 um2 of macros give a core of about 324 x 81 um. The outline is recomputed from the trial
-synthesis by the floorplan script and fixed at RTL freeze.
+and the 3,665 um2 of macros give a core of about 324 x 81 um. The outline was recomputed from each trial
+synthesis by the floorplan script until RTL freeze, which fixed it (see RTL freeze below).
 
 .. code-block:: text
 
@@ -268,6 +268,33 @@ Rails are on M1 and M2, straps on M5 and M6 over the core and on M5 over the mac
 and M8 straps carry the supply to the block's pins on M8. Signals use M1 to M7. The clock enters at the east
 edge and runs west on a balanced trunk with taps along the strip. The memories' clock pins hang on the
 register tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at the sources of commit 09fec73 (``rtl/`` and ``design.json``, unchanged since). Its
+netlist is the synthesis of those sources by ``flow/synth.tcl`` with every register kept as written:
+89,290 cells, 21,518 flops and 460 clock gates, with 13,150 um2 of cells (14,860 um2 once the flops take
+their scan twins). Synthesis repeats it exactly (SHA-256 of ``build/flow/synth.v`` begins 9029fef9). At 52%
+starting utilization that netlist and the 3,670 um2 of macros give the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Core
+     - 377.136 x 94.50 um (6,984 sites by 350 rows), 35,639 um2
+   * - Die
+     - 381.456 x 98.82 um, with 2.16 um from the core to each die edge
+   * - Starting utilization
+     - 52.0%
+
+``flow/settings.tcl`` holds the outline in rows and sites, so the floorplan no longer follows the netlist.
+Later RTL changes need a reason from a report, a review finding or a failing test, and are recorded in
+``runs/``. The freeze gate was met by this RTL with the earlier synthesis (run ``place-9``: -26.7 ps at
+1,111 ps). Sign-off's comparison of the netlist with the RTL, run on the netlist after scan insertion,
+passed with the registers kept, and failed without it (``runs/flow-3.rst``).
 
 Power
 -----
