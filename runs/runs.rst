@@ -196,19 +196,31 @@ typical-only views and are estimates.
      - 15,685
      - 94,950
    * - ``flow-3``
-     - 09fec73 with the flow of this run's commit
-     - global route
+     - 09fec73 with the flow of 41f63b9
+     - detailed routing with two passes, final, GDS, views and a full sign-off run
      - 1,149 ps (1,111 ps)
-     - 60.4 (22.4) after repair
-     - 0 (0) after repair
-     - 9.5 (slow), 3.2 (fast) after repair
+     - 60.4 (22.4) after repair; -220.7 (-258.7) routed and extracted
+     - 0 (0) after repair; -71,745 (-130,892) routed
+     - 9.5 (slow), 3.2 (fast) after repair; -61.6 (slow), -87.8 (fast) routed
      - none
-     - not routed
+     - 34,170 routing violations, 2,438 DRC markers, 874 shorts
      - 17,115
      - 103,983
+   * - ``flow-4``
+     - frozen netlist (09fec73, registers kept, 094c451) with the flow of 2bc5891, macro grid aside
+     - global route and its repair
+     - 1,149 ps (1,111 ps)
+     - 31.5 (-6.5) after the tree; -23.8 on global-route wires after their repair
+     - 0 (-16) after the tree
+     - 13.2 (slow), 2.5 (fast) after the tree; 14.0, 5.5 after the repair on global-route wires
+     - none
+     - not routed
+     - 16,713 after the tree
+     - 102,176
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-5.rst``, ``place-6.rst``, ``flow-1.rst``, ``flow-2.rst``,
-``place-7.rst`` (for ``place-7`` and ``place-8``), ``place-9.rst``, ``flow-3.rst``. Run ``place-3`` was the flow of
+``place-7.rst`` (for ``place-7`` and ``place-8``), ``place-9.rst``, ``flow-3.rst``, ``flow-4.rst``. ``signoff.csv`` holds the figures of the
+sign-off run on ``flow-3``, written by ``signoff run --record``. Run ``place-3`` was the flow of
 ``.ci/run`` on a clean clone of 091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on
 ``ctx_req_addr`` (-743 to -591 ps). The flow took 85 minutes, and the early sign-off on its placed database
 passed.

@@ -7,51 +7,61 @@ destination, and sends it to the transport engine in order per destination at on
 cycles. The block is one flat ASAP7 level, `symi_de`, with 13 SRAM macros. Revision A is to close at
 870 MHz, and revision B is to reach 900 MHz by ECO rounds on revision A's routed database.
 
-![Placement of run place-9](doc/place.png)
+![Routed block of run flow-3](doc/layout.png)
 
-Placement of run `place-9` (`NUM_QUEUES` 256, 375.5 x 94.0 um core): context data memories at the west end,
-descriptor banks along the north edge, pending banks along the south edge, send-queue state memories at the
-east end.
+Routed block of run `flow-3` (`NUM_QUEUES` 256, 375.5 x 94.0 um core, two passes of detailed routing):
+context data memories at the west end, descriptor banks along the north edge, pending banks along the south
+edge, send-queue state memories at the east end. `doc/place.png` is the placement of run `place-9`.
 
-Status: trial netlist at the freeze gate, RTL not yet frozen, block not signed off. Commit 09fec73 places at
--26.7 ps for 1,111 ps (run `place-9`), inside the gate of about -55 ps. The bench passes every run, with
-coverage and mutants in CI. The previous RTL, 12478aa, went through the clock tree, the repair after it and
-global routing without overflow (run `flow-2`). Its detailed routing did not converge (77,574 router markers after
-two passes) and was stopped, so there is no routed database, GDS, views or full sign-off run yet. Global
-routing now keeps half of M2 and 30% of M3 back for pin access. With that, 09fec73 went through the clock
-tree, repair (+60.4 ps at 1,149 ps, hold +9.5 and +3.2 ps) and global routing without overflow (run
-`flow-3`), and has not been routed in detail. RTL freeze waits for a routed sign-off run of 09fec73.
+Status: RTL frozen, block not signed off. The RTL is frozen at the sources of 09fec73, and the outline at a
+core of 377.136 x 94.50 um in a die of 381.456 x 98.82 um (52% starting utilization of the frozen netlist; the
+implementation plan's section RTL freeze). Run `flow-3` took 09fec73's first netlist through detailed routing,
+GDS and views, and the first full sign-off ran on that database: SIGNOFF FAIL, with 20 checks passed and rtl,
+routing, drc, lvs, slack, clocks, electrical and ir failed. Each miss stands in `signoff/pending` with its
+figure, its cause and the change made for it. Detailed routing did not converge (8,461 markers after nine
+passes, 95% of them in one 60 x 30 um window over the send-queue table's per-queue clock gates), so the
+database that sign-off ran on was routed with two passes only. The flow now keeps every register in synthesis
+(sign-off's RTL comparison passed on that netlist after scan insertion), heads every clock tree with BUFx12,
+puts a tie cell beside each load, repairs slew, setup and hold on the global-route wires, uses delay cells for
+hold, starts each scan chain on a free-branch flop and draws the macro grid five times as dense. Run `flow-4`
+took the frozen netlist with those changes, the macro grid aside, through global routing and its repair: -23.8
+ps of setup at 1,149 ps and +5.5 ps of hold on the global-route wires, 102,176 cells. None of these changes
+has been through detailed routing or sign-off yet.
 
 ## Targets
 
-Slack figures are at the slow corner, before the clock tree unless the row says otherwise. Figures that
-involve the macros rest on their typical-only views and are estimates. The bench, coverage and mutant
-figures of 09fec73 were measured on the same sources just before the commit.
+Slack figures are at the slow corner. Figures that involve the macros rest on their typical-only views and
+are estimates. Run `flow-3` is the RTL of 09fec73 through the flow of 41f63b9, signed off by the
+configuration of 41f63b9 (`build/signoff/flow3`); its detailed routing had two passes only. Run `flow-4` is
+the frozen netlist through the flow of this commit, up to global routing.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Sustained rate, all queues (cycles per descriptor) | at most 2.0 | 2.0 at an exact 100-cycle DMA round trip | 09fec73, bench `test=workload` | met |
-| Sustained rate, one queue (cycles per descriptor) | at most 2.0 | 2.0 | 09fec73, bench `test=one_queue` | met |
-| Sustained rate with 8 held descriptors | at most 2.0 | 2.0 | 09fec73, bench `test=held_rate` | met |
-| Doorbell to first beat (core cycles) | at most 10 | 9 | 09fec73, bench `test=latency` | met |
-| Line and branch coverage | at least 90% each | 100%, 99.0% | 09fec73, `signoff --only coverage` | met |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 09fec73, `signoff --only mutants` | met |
+| Sustained rate, all queues (cycles per descriptor) | at most 2.0 | 2.0 at an exact 100-cycle DMA round trip | 09fec73, sign-off of `flow-3` (`test=workload`) | met |
+| Sustained rate, one queue and with 8 held descriptors | at most 2.0 | 2.0, 2.0 | 09fec73, sign-off of `flow-3` | met |
+| Doorbell to first beat (core cycles) | at most 10 | 9 | 09fec73, sign-off of `flow-3` (`test=latency`) | met |
+| Line and branch coverage | at least 90% each | 100%, 99.0% | 09fec73, sign-off of `flow-3`, and in CI | met |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 09fec73, sign-off of `flow-3`, and in CI | met |
+| Bench on the synthesized and routed netlists | every run passes | 24 of 24 | sign-off of `flow-3` | met |
+| Netlist against the RTL (sign-off rtl) | pass | fail on `flow-3` (6,569 registers); pass on the frozen netlist after scan | 094c451 | open until routed |
 | Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -26.7 ps (TNS -0.67 ns) | 09fec73, run `place-9` | met |
-| Placed setup slack at 1,149 ps | at least 0 | +11.3 ps | 09fec73, run `place-9` | met before the tree |
-| Setup slack at 1,149 ps after the tree and repair | at least 0 | +44.1 ps (+10.5 ps at 1,111 ps) | 12478aa, run `flow-2` | met before routing |
-| Setup slack at 1,149 ps on global-route wires | at least 0 | -21.2 ps | 12478aa, run `flow-2` | open |
-| Hold after repair, slow and fast corners | at least 0 | +8.4 ps, -1.5 ps (-13.7, -28.9 on global-route wires) | 12478aa, run `flow-2` | open |
-| Global routing overflow | none | none (M2 55%, M3 45%, M4 50%) | 09fec73, run `flow-3` | met |
-| Setup and hold after the tree and repair, 09fec73 | at least 0 | +60.4 ps at 1,149 ps (+22.4 at 1,111), hold +9.5 ps slow, +3.2 ps fast | 09fec73, run `flow-3` | met before routing |
-| Cells as placed | about 50,000, at most 100,000 | 94,950 before the tree, 103,983 after repair | 09fec73, run `flow-3` | over the ceiling after repair, far above the plan |
-| Starting utilization | 52% | 52.0% | 12478aa, `make check-utilization` on `flow-2` | met |
-| SLVT share | at most 32%, aim 28% | 2.5% | 09fec73, run `flow-3` | met |
-| Port registers from the mean clock arrival | within 45 ps | 34.3 ps slow, 17.7 ps fast | 12478aa, `make check-skew` on `flow-2` | met |
-| Flop insertion delay, slow corner | | 426.8 to 504.4 ps (mean 462.4) | 12478aa, `make check-skew` on `flow-2` | measured |
-| Scan shift through every chain | 16 chains | 16 of 16, 30,386 flops | RTL of f3410a4, run `flow-1` | met on old RTL |
-| Control outputs known after reset (four-state) | all | 8 of 8 | 12478aa, `make check-reset-x` | met |
-| Structure and crossings of the netlist | no unlisted item | pass, with 26 constant and 56 unread port bits and 5 crossings listed | 09fec73, `signoff --only structure,crossings` on the stitched database of `flow-3` | met before routing |
-| Detailed routing, DRC, LVS, routed timing, IR drop, power | specification's limits | not reached | | open |
+| Setup and hold after the tree and repair | at least 0 | +60.4 ps (+22.4 at 1,111 ps), hold +9.5 ps slow, +3.2 ps fast | 09fec73, run `flow-3` | met before routing |
+| Setup and hold on global-route wires | at least 0 | `flow-3`, no repair: -128.7 ps at 1,111 ps; `flow-4` after its repair: -23.8 ps at 1,149 ps, hold +14.0 ps slow, +5.5 ps fast | runs `flow-3`, `flow-4` (2bc5891) | open |
+| Setup and hold, routed and extracted, both modes | at least 0 | setup -220.7 ps (1,272 endpoints), hold -61.6 ps slow, -87.8 ps fast | sign-off of `flow-3` | missed |
+| Global routing overflow | none | none (M2 55%, M3 45%, M4 50%) | run `flow-3` | met |
+| Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | 34,170 routing violations, 2,438 DRC markers in 76 of 380 windows, 874 shorts | sign-off of `flow-3` | missed (two passes only) |
+| Static IR drop per rail | at most 3% | 4.5% VDD, 3.7% VSS, at the macros | sign-off of `flow-3` | missed |
+| Power on the workload run (estimate) | reported | 103.0 mW, 73.2 mW of it in the macros | sign-off of `flow-3` | measured |
+| Clock-pin slew at the typical corner | at most 60 ps | 189.3 ps, 405 pins | sign-off of `flow-3` | missed |
+| Port registers from the mean clock arrival (sign-off) | 57.5 ps at 1,149 ps | 68.8 ps slow, 47.4 typical, 33.7 fast | sign-off of `flow-3` | missed at the slow corner |
+| Port registers from the mean clock arrival (own check) | within 45 ps | 51.9 ps slow, 22.1 ps fast | `make check-skew` on `flow-3` | missed at the slow corner |
+| Flop insertion delay, slow corner | | 490.8 to 586.1 ps (mean 531.3) | `make check-skew` on `flow-3` | measured |
+| Cells as placed | about 50,000, at most 100,000 | 94,950 before the tree, 103,983 after repair (`flow-3`); 96,748 and 102,176 (`flow-4`) | runs `flow-3`, `flow-4` | over the ceiling |
+| Starting utilization | 52% | 52.0% | `make check-utilization` on `flow-3` | met |
+| SLVT share | at most 32%, aim 28% | 2.5% | `make check-slvt` on `flow-3` | met |
+| Scan shift through every chain | 16 chains | 16 of 16, 21,490 flops | `make check-scan-flush` on `flow-3` | met |
+| Control outputs known after reset (four-state) | all | 8 of 8 | 09fec73, `make check-reset-x` | met |
+| Structure, crossings, equivalence, constraints, exceptions, power grid, macros, placement | pass | pass | sign-off of `flow-3` | met |
 
 The runs are recorded in `runs/`. What is still open stands in `signoff/pending`.
 
@@ -60,7 +70,7 @@ The runs are recorded in `runs/`. What is still open stands in `signoff/pending`
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants beside the flow through scan stitching (without the timing-driven placement passes), early sign-off and the floorplan and scan check on the stitched database, and the starting-utilization and four-state reset checks with their bad inputs |
-| `make synth`, `floorplan`, `scan`, `global_place`, `stitch`, `place`, `clock_tree`, `cts`, `global_route`, `route`, `final`, `gds`, `views` | Flow stages, each saving its database under `build/flow/` and rerun only when the content of its inputs changes |
+| `make synth`, `floorplan`, `scan`, `global_place`, `stitch`, `place`, `clock_tree`, `cts`, `global_route`, `route`, `eco`, `final`, `gds`, `views` | Flow stages, each saving its database under `build/flow/` and rerun only when the content of its inputs changes. `eco` is the repair on the routed wires. `SETUP_REPAIR=0`, `HOLD_REPAIR=0`, `GR_REPAIR=0` and `ECO_REPAIR=0` leave repairs out and `ROUTE_ITERATIONS=N` caps detailed routing, for trials |
 | `make signoff` | The whole flow to GDS and views, then `signoff run signoff/symi_de.toml` and the project's own checks. It takes hours and runs outside CI |
 | `make checks`, `make check-cases` | The project's own checks (SLVT share, starting utilization, skew and insertion delay, scan flush, four-state reset), and the bad inputs that each must refuse |
 | `make check-floorplan` | Holds the placed design and the flow settings to the floorplan and scan targets |
