@@ -294,7 +294,7 @@ starting utilization that netlist and the 3,670 um2 of macros give the frozen ou
 Later RTL changes need a reason from a report, a review finding or a failing test, and are recorded in
 ``runs/``. The freeze gate was met by this RTL with the earlier synthesis (run ``place-9``: -26.7 ps at
 1,111 ps). Sign-off's comparison of the netlist with the RTL, run on the netlist after scan insertion,
-passed with the registers kept, and failed without it (``runs/flow-3.rst``).
+passed with the registers kept, and failed without it (the record of run ``flow-3``).
 
 Power
 -----
