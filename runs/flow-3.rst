@@ -120,6 +120,12 @@ first attempt at ten threads, in 55 minutes with pin access. The repair stage re
 1,111 ps on the global-route wires. The stage's repair path itself (swaps, hold buffers, routing the
 touched nets again) has not run yet.
 
+The final stage took 573 s and the GDS 27 s (195 MB, the macros empty as the kit ships them). The views
+stage wrote the abstract LEF, netlist, SPEF and SDC, and a Liberty view for each of the slow, typical and
+fast corners, each in a session of its own from the functional SDC without its driving cells. Its first
+attempt stopped after the slow corner's Liberty, since each corner's session ended with a ``return`` at the
+top level (fixed in 41f63b9).
+
 Sign-off
 --------
 
