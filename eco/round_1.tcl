@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow swap.tcl]
+source [file join [file dirname [info script]] .. flow reroute.tcl]
 set round [file rootname [file tail [info script]]]
 
 # Open the previous round's database
@@ -147,8 +148,10 @@ check_placement -verbose
 # the change count and a second try at routing need not wait for the repair
 write_db [file rootname $::env(ROUND_DB)]_placed.odb
 
-# Take the wires off every net of a new, moved or resized cell
-set touched [dict create]
+# Take the wires off every net of a new, moved or resized cell, and of the
+# cells that abut them in their row (reroute.tcl). An SLVT twin keeps its
+# outline and pins, so its nets keep their wires.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -158,30 +161,28 @@ foreach inst [$block getInsts] {
       continue
     }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
+  lappend changed $inst
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+set cells [reroute_cells $block $changed]
+set touched [dict create]
+dict for {name inst} $cells {
+  reroute_touch touched $inst
 }
-puts $report "rerouted     [dict size $touched] nets"
+reroute_unroute $touched
+puts $report "rerouted     [dict size $touched] nets of [llength $changed] changed cells and [expr {[dict size $cells] - [llength $changed]}] neighbours"
 puts "$round: [dict size $touched] nets to reroute"
 
-# Route the touched nets, with ROUTE_ITERATIONS capping the router's passes for a trial
-global_route -end_incremental
+# Route the touched nets, with ROUTE_ITERATIONS capping the router's passes
+# for a trial. The incremental global route may end with congestion, which
+# the detailed router resolves (flow-5's ECO stage), and the router gets a
+# new attempt after each stop on DRT-1231.
+global_route -end_incremental -allow_congestion
 set passes {}
 if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
   set passes [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
 }
 set started [clock seconds]
-detailed_route -output_drc $build/reports/${round}_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$passes
+reroute_detailed $block $build/reports/${round}_drc.rpt $build/reports/${round}_markers.txt $report $passes
 puts $report "routing      [expr {[clock seconds] - $started}] s"
 
 # Fill again, as in routing

@@ -38,7 +38,7 @@ $(REV_B_DIR)/round_%.spef: $(REV_B_DIR)/round_%.odb flow/extract.tcl
 # Round N reads round N-1's database and parasitics and writes its own
 define eco_round
 $(REV_B_DIR)/round_$(2).stamp: FORCE | $(REV_B_DIR)/round_$(1).odb $(REV_B_DIR)/round_$(1).spef
-	@$$(STAMP) $$@ $(REV_B_DIR)/round_$(1).odb eco/round_$(2).tcl flow/swap.tcl flow/extract.tcl $$(SHARED) --var CLK_PERIOD=$(REV_B_PERIOD) --var ROUTE_ITERATIONS=$$(ROUTE_ITERATIONS)
+	@$$(STAMP) $$@ $(REV_B_DIR)/round_$(1).odb eco/round_$(2).tcl flow/swap.tcl flow/reroute.tcl flow/extract.tcl $$(SHARED) --var CLK_PERIOD=$(REV_B_PERIOD) --var ROUTE_ITERATIONS=$$(ROUTE_ITERATIONS)
 
 $(REV_B_DIR)/round_$(2).odb: $(REV_B_DIR)/round_$(2).stamp
 	$$(call TIMED,ROUND_START=$(REV_B_DIR)/round_$(1).odb ROUND_SPEF=$(REV_B_DIR)/round_$(1).spef ROUND_DB=$$@ $$(OPENROAD) -log $(REV_B_DIR)/round_$(2).log eco/round_$(2).tcl)
@@ -50,13 +50,13 @@ eco-count: $(REV_B_DIR)/round_$(LAST_ROUND).odb
 	ECO_START=$(REV_A_DB) ECO_END=$< $(OPENROAD) scripts/eco_count.tcl
 
 # The last round passes on as the final stage's eco.odb once the count
-# passes, with its router report standing in for the routing stage's
+# passes, with its router's marker count standing in for the ECO stage's
 $(REV_B_DIR)/count.stamp: FORCE | $(REV_B_DIR)/round_$(LAST_ROUND).odb
 	@$(STAMP) $@ $(REV_A_DB) $(REV_B_DIR)/round_$(LAST_ROUND).odb scripts/eco_count.tcl
 
 $(REV_B_DIR)/eco.odb: $(REV_B_DIR)/count.stamp
 	$(call TIMED,ECO_START=$(REV_A_DB) ECO_END=$(REV_B_DIR)/round_$(LAST_ROUND).odb $(OPENROAD) -log $(REV_B_DIR)/reports/eco_count.log scripts/eco_count.tcl)
-	cp $(REV_B_DIR)/reports/round_$(LAST_ROUND)_drc.rpt $(REV_B_DIR)/reports/route_drc.rpt
+	cp $(REV_B_DIR)/reports/round_$(LAST_ROUND)_markers.txt $(REV_B_DIR)/reports/eco_markers.txt
 	cp $(REV_B_DIR)/round_$(LAST_ROUND).odb $@
 
 # Final database, GDS and views by the Makefile's own stages

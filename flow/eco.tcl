@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] swap.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 
 # Port budgets follow the tree, so the constraints are read with it built
 set ::clock_tree_built 1
@@ -47,6 +48,7 @@ proc eco_slack {label} {
   return [list $setup [expr {min($hold_slow, $hold_fast)}]]
 }
 
+file delete -force $build/reports/eco_markers.txt
 lassign [eco_slack "routed"] setup hold
 set report [open $build/reports/eco.txt w]
 puts $report [format "routed        setup WNS %8.1f ps  hold WNS %8.1f ps" $setup $hold]
@@ -62,6 +64,11 @@ if {!$repair || ($setup >= $eco_setup_margin && $hold >= 0)} {
     utl::warn FLW 45 "repair on the routed wires left out (ECO_REPAIR=0)"
     puts $report "repair left out (ECO_REPAIR=0)"
   }
+  # The routing stage's markers stand for this stage's
+  set channel [open $build/route.log]
+  set markers [reroute_markers [read $channel] $build/reports/eco_markers.txt]
+  close $channel
+  puts $report "routing       $markers router markers, from the routing stage"
   close $report
   file copy -force $build/route.odb $build/eco.odb
   exit
@@ -144,63 +151,14 @@ foreach inst [$block getInsts] {
   lappend changed $inst
 }
 
-# Add the cells that abut a changed cell in its row. On flow-5 the router
-# stopped with DRT-1231 (a pin without access point) on untouched flops
-# beside the new cells, whose wires had kept their old access.
-set bin_width [ord::microns_to_dbu 5.0]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
-    dict lappend bins [list [$box yMin] $bin] $inst
-  }
-}
-set reach [ord::microns_to_dbu 0.5]
-set cells [dict create]
-foreach inst $changed {
-  dict set cells [$inst getName] $inst
-  set box [$inst getBBox]
-  set left [expr {[$box xMin] - $reach}]
-  set right [expr {[$box xMax] + $reach}]
-  for {set bin [expr {$left / $bin_width}]} {$bin <= $right / $bin_width} {incr bin} {
-    if {![dict exists $bins [list [$box yMin] $bin]]} {
-      continue
-    }
-    foreach other [dict get $bins [list [$box yMin] $bin]] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] >= $left && [$other_box xMin] <= $right} {
-        dict set cells [$other getName] $other
-      }
-    }
-  }
-}
-
+# Take the wires off the nets of the changed cells and of the cells that
+# abut them in their row (reroute.tcl)
+set cells [reroute_cells $block $changed]
 set touched [dict create]
-proc touch_nets {inst} {
-  global touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
 dict for {name inst} $cells {
-  touch_nets $inst
+  reroute_touch touched $inst
 }
-proc unroute {} {
-  global touched
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-unroute
+reroute_unroute $touched
 puts $report "rerouted      [dict size $touched] nets of [llength $changed] changed cells and [expr {[dict size $cells] - [llength $changed]}] neighbours"
 puts "eco: [dict size $touched] nets to reroute"
 
@@ -210,35 +168,8 @@ puts "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental -allow_congestion
 write_db $build/eco_placed.odb
 
-# Route, and take the wires off the nets of any pin that the router finds
-# without access (DRT-1231), then route again, at most three times. On
-# flow-5 the router stopped so on two flops whose nets were untouched and
-# kept their wires. The router's own messages name the pins.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} "$output\n$message"]
-  if {![string match *DRT-1231* "$output\n$message"] || $attempt == 3 || [llength $pins] == 0} {
-    error $message
-  }
-  set found {}
-  foreach {line pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no instance for pin $pin"
-    }
-    touch_nets $inst
-    lappend found $pin
-  }
-  puts $report "routing       attempt $attempt stopped on DRT-1231 at [join $found {, }]"
-  flush $report
-  utl::warn FLW 61 "detailed routing stopped on DRT-1231 at [llength $found] pins; routing again with their cells' nets unrouted"
-  unroute
-}
+# Route, with a new attempt after each stop on DRT-1231 (reroute.tcl)
+reroute_detailed $block $build/reports/eco_drc.rpt $build/reports/eco_markers.txt $report
 
 # Fill again, as in routing
 set fill_masters [concat {*}[lmap flavor $flavors {string map [list _L _$flavor] $fill_cells}]]

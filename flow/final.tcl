@@ -20,16 +20,14 @@ save_image -width 4000 -display_option {Nets/Power false} -display_option {Nets/
 exec convert $picture -resize 1000x $build/reports/final.png
 file delete $picture
 
-# Count the router's remaining markers
-set markers 0
-if {[file exists $build/reports/route_drc.rpt]} {
-  set channel [open $build/reports/route_drc.rpt]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $channel
+# The router's markers at the end of its last pass, as the ECO stage wrote
+# them (the routing stage's, or the ECO's own routing's); a missing file
+# stops the stage
+set channel [open $build/reports/eco_markers.txt]
+set line [string trim [read $channel]]
+close $channel
+if {![regexp {^router markers (\d+)$} $line -> markers]} {
+  error "final: unreadable marker count '$line' in $build/reports/eco_markers.txt"
 }
 
 # Timing on extracted wires, one SPEF read into each corner
