@@ -53,22 +53,35 @@ lassign [eco_slack "routed"] setup hold
 set report [open $build/reports/eco.txt w]
 puts $report [format "routed        setup WNS %8.1f ps  hold WNS %8.1f ps" $setup $hold]
 
+# The routing stage's markers, from its own lines; the nets that its last
+# report names are routed again below with the touched ones
+set channel [open $build/route.log]
+set route_markers [reroute_count [read $channel]]
+close $channel
+set marker_nets [dict create]
+if {$route_markers > 0} {
+  set marker_nets [reroute_marker_nets $block $build/reports/route_drc.rpt]
+}
+puts $report "routing       $route_markers router markers on [dict size $marker_nets] signal nets after the routing stage"
+
+# Slew, capacitance and fanout misses on the routed wires
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts $report "electrical    $electrical slew, capacitance and fanout misses"
+
 # Nothing to repair, or the repair left out (ECO_REPAIR=0, for a routed
 # database whose router markers would make the ECO's routing pass as long
 # as the first): the routed database passes on
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
-if {!$repair || ($setup >= $eco_setup_margin && $hold >= 0)} {
+if {!$repair || ($setup >= $eco_setup_margin && $hold >= 0 && $electrical == 0 && $route_markers == 0)} {
   if {$repair} {
     puts $report "no repair needed"
   } else {
     utl::warn FLW 45 "repair on the routed wires left out (ECO_REPAIR=0)"
     puts $report "repair left out (ECO_REPAIR=0)"
   }
-  # The routing stage's markers stand for this stage's
-  set channel [open $build/route.log]
-  set markers [reroute_markers [read $channel] $build/reports/eco_markers.txt]
+  set channel [open $build/reports/eco_markers.txt w]
+  puts $channel "router markers $route_markers"
   close $channel
-  puts $report "routing       $markers router markers, from the routing stage"
   close $report
   file copy -force $build/route.odb $build/eco.odb
   exit
@@ -154,12 +167,12 @@ foreach inst [$block getInsts] {
 # Take the wires off the nets of the changed cells and of the cells that
 # abut them in their row (reroute.tcl)
 set cells [reroute_cells $block $changed]
-set touched [dict create]
+set touched $marker_nets
 dict for {name inst} $cells {
   reroute_touch touched $inst
 }
 reroute_unroute $touched
-puts $report "rerouted      [dict size $touched] nets of [llength $changed] changed cells and [expr {[dict size $cells] - [llength $changed]}] neighbours"
+puts $report "rerouted      [dict size $touched] nets of [llength $changed] changed cells, [expr {[dict size $cells] - [llength $changed]}] neighbours and [dict size $marker_nets] marker nets"
 puts "eco: [dict size $touched] nets to reroute"
 
 # On flow-5 the incremental global route of the 484 touched nets ended with

@@ -66,16 +66,37 @@ proc reroute_unroute {touched} {
 # The router's markers at the end of its last pass, from its own lines
 # (DRT-0199), written to a file of one line for the final stage. A run
 # without such a line is an error, never zero markers.
-proc reroute_markers {text file} {
+proc reroute_count {text} {
   set counts [regexp -all -inline {Number of violations = (\d+)} $text]
   if {[llength $counts] == 0} {
     error "reroute: no marker count (DRT-0199) in the router's output"
   }
-  set markers [lindex $counts end]
+  return [lindex $counts end]
+}
+proc reroute_markers {text file} {
+  set markers [reroute_count $text]
   set channel [open $file w]
   puts $channel "router markers $markers"
   close $channel
   return $markers
+}
+
+# The signal nets named by a router marker report ("srcs: net:NAME ...")
+proc reroute_marker_nets {block drc_report} {
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "reroute: marker net $name of $drc_report is not in the database"
+    }
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set nets $name $net
+    }
+  }
+  return $nets
 }
 
 # Route the unrouted nets. Where the router stops on a pin without access
