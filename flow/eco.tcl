@@ -64,9 +64,12 @@ if {$route_markers > 0} {
 }
 puts $report "routing       $route_markers router markers on [dict size $marker_nets] signal nets after the routing stage"
 
-# Slew, capacitance and fanout misses on the routed wires
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts $report "electrical    $electrical slew, capacitance and fanout misses"
+# Slew and capacitance misses on the routed wires. The fanout count is left
+# out: sta::max_fanout_violation_count crashed OpenROAD here (a segmentation
+# fault in CheckFanouts::check on flow-7's routed database). repair_design
+# below still repairs fanout, and sign-off's electrical check judges it.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts $report "electrical    $electrical slew and capacitance misses"
 
 # Nothing to repair, or the repair left out (ECO_REPAIR=0, for a routed
 # database whose router markers would make the ECO's routing pass as long

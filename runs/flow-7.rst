@@ -99,6 +99,49 @@ repair flow-7 reads +55.1 ps at 1,149 ps and +22.2 ps at 1,111 ps, against flow-
 Insertion and port registers come from the project's skew check on ``cts.odb`` (placement estimates). The
 bins are cell area over bin area on ``global_route.odb``.
 
-Detailed routing was started and stopped during its pin access, because it could not end before the
-session's end and it took cores from flow-6's routing. Flow-7's ``global_route.odb`` is the next start
-point for detailed routing.
+Detailed routing
+----------------
+
+Detailed routing was first started and stopped during its pin access, so as not to slow flow-6's. It ran
+again from flow-7's ``global_route.odb`` in the next session, at twelve threads with no cap on its passes
+(``make route THREADS=12``, main's flow at 9475311, whose routing inputs equal fa4d87d's). Pin access took
+11 minutes, and the whole stage 7,463 s (2 hours 4 minutes; flow-5: 2 hours 37 minutes at eight threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers at its end
+     - Time (min)
+   * - 0
+     - 65,401
+     - 27
+   * - 1
+     - 21,694
+     - 25
+   * - 2
+     - 21,346
+     - 22
+   * - 3
+     - 2,743
+     - 13
+   * - 4 to 7
+     - 853, 369, 152, 86
+     - 10
+   * - 8 to 10 (guides tiles)
+     - 42, 7, 7
+     - 3
+   * - 11 to 20
+     - 1 each
+     - 10
+   * - 21 (stubborn tiles)
+     - 0
+     - 1
+
+The markers that stood longest were M3 spacing and shorts between signal wires and the M3 landing pads
+of the power vias from the M2 rails up to the M5 straps. ``route_drc.rpt-10.rpt`` lists seven, each
+against a VDD or VSS pad: five in the send-queue table's flop rows (x 278 to 322 um) and two at x 148 and
+159 um. ``route_drc.rpt-15.rpt`` holds the last one, on a gated leaf net of
+``u_sq_table.g_queue[156].index_clk`` at (315.705, 23.743). flow-6's router was held for nine passes by two markers of the same kind (at x 278.0
+and 288.7 um, VDD and VSS pads on M3 beside ``producer_q`` flops). The ECO stage now routes again the
+signal nets that the routing stage's last marker report names.
