@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow swap.tcl]
 source [file join [file dirname [info script]] .. flow reroute.tcl]
+source [file join [file dirname [info script]] .. flow names.tcl]
 set round [file rootname [file tail [info script]]]
 
 # Open the previous round's database
@@ -11,6 +12,8 @@ set ::clock_tree_built 1
 open_stage $::env(ROUND_START)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+# The same net names as the extracted SPEF (names.tcl)
+rename_clashing_nets $block
 
 # Set the targets in ps and this round's share of the change budget
 # Revision B may touch 5% of the cells and add 1%. This round takes 3% and

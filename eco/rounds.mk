@@ -32,13 +32,13 @@ $(REV_B_DIR)/round_0.odb: $(REV_B_DIR)/round_0.stamp
 	cp $(REV_A_DB) $@
 
 # Parasitics of each round's database, for the next round
-$(REV_B_DIR)/round_%.spef: $(REV_B_DIR)/round_%.odb flow/extract.tcl
+$(REV_B_DIR)/round_%.spef: $(REV_B_DIR)/round_%.odb flow/extract.tcl flow/names.tcl
 	$(call TIMED,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(REV_B_DIR)/round_$*_extract.log flow/extract.tcl)
 
 # Round N reads round N-1's database and parasitics and writes its own
 define eco_round
 $(REV_B_DIR)/round_$(2).stamp: FORCE | $(REV_B_DIR)/round_$(1).odb $(REV_B_DIR)/round_$(1).spef
-	@$$(STAMP) $$@ $(REV_B_DIR)/round_$(1).odb eco/round_$(2).tcl flow/swap.tcl flow/reroute.tcl flow/extract.tcl $$(SHARED) --var CLK_PERIOD=$(REV_B_PERIOD) --var ROUTE_ITERATIONS=$$(ROUTE_ITERATIONS)
+	@$$(STAMP) $$@ $(REV_B_DIR)/round_$(1).odb eco/round_$(2).tcl flow/swap.tcl flow/reroute.tcl flow/names.tcl flow/extract.tcl $$(SHARED) --var CLK_PERIOD=$(REV_B_PERIOD) --var ROUTE_ITERATIONS=$$(ROUTE_ITERATIONS)
 
 $(REV_B_DIR)/round_$(2).odb: $(REV_B_DIR)/round_$(2).stamp
 	$$(call TIMED,ROUND_START=$(REV_B_DIR)/round_$(1).odb ROUND_SPEF=$(REV_B_DIR)/round_$(1).spef ROUND_DB=$$@ $$(OPENROAD) -log $(REV_B_DIR)/round_$(2).log eco/round_$(2).tcl)

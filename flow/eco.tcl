@@ -3,12 +3,27 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] swap.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] names.tcl]
 
 # Port budgets follow the tree, so the constraints are read with it built
 set ::clock_tree_built 1
 open_stage $build/route.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# The routing stage's markers, from its own lines; the nets that its last
+# report names are routed again below with the touched ones. They are found
+# by the router's names, ahead of the rename.
+set channel [open $build/route.log]
+set route_markers [reroute_count [read $channel]]
+close $channel
+set marker_nets [dict create]
+if {$route_markers > 0} {
+  set marker_nets [reroute_marker_nets $block $build/reports/route_drc.rpt]
+}
+
+# The same net names as the extracted SPEF (names.tcl)
+rename_clashing_nets $block
 
 # Nets that the repair makes or changes are estimated with the wire models
 # that open_stage sets (run wires-1)
@@ -53,15 +68,6 @@ lassign [eco_slack "routed"] setup hold
 set report [open $build/reports/eco.txt w]
 puts $report [format "routed        setup WNS %8.1f ps  hold WNS %8.1f ps" $setup $hold]
 
-# The routing stage's markers, from its own lines; the nets that its last
-# report names are routed again below with the touched ones
-set channel [open $build/route.log]
-set route_markers [reroute_count [read $channel]]
-close $channel
-set marker_nets [dict create]
-if {$route_markers > 0} {
-  set marker_nets [reroute_marker_nets $block $build/reports/route_drc.rpt]
-}
 puts $report "routing       $route_markers router markers on [dict size $marker_nets] signal nets after the routing stage"
 
 # Slew and capacitance misses on the routed wires. The fanout count is left

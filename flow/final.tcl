@@ -2,30 +2,13 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] swap.tcl]
+source [file join [file dirname [info script]] names.tcl]
 
 read_db $build/eco.odb
 set block [ord::get_db_block]
 
-# Verilog keeps nets and instances in one name space. The tree stage names
-# its trunk and pad buffers after the nets that they drive (clk_trunk_*,
-# clk_pad_*), and sign-off's netlist reader refused flow-7's routed database
-# for it, so each such net takes a suffix. Names only change: no wire or pin.
-set renamed 0
-foreach inst [$block getInsts] {
-  set net [$block findNet [$inst getName]]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set name "[$net getName]_net"
-  while {[$block findNet $name] ne "NULL"} {
-    append name _
-  }
-  if {![$net rename $name]} {
-    error "final: net [$net getName] could not be renamed $name"
-  }
-  incr renamed
-}
-puts "final: $renamed nets renamed apart from the instances of the same name"
+# Nets named like an instance take a suffix (names.tcl)
+rename_clashing_nets $block
 global_connect
 check_supplies 1
 check_placement -verbose
