@@ -190,14 +190,8 @@ puts "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental -allow_congestion
 write_db $build/eco_placed.odb
 
-# Route, with a new attempt after each stop on DRT-1231 (reroute.tcl)
-reroute_detailed $block $build/reports/eco_drc.rpt $build/reports/eco_markers.txt $report
-
-# Fill again, as in routing
-set fill_masters [concat {*}[lmap flavor $flavors {string map [list _L _$flavor] $fill_cells}]]
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-write_db $build/eco.odb
-puts $report "timing after the repair: see the final stage's report"
 close $report
+
+# Detailed routing follows in sessions of its own (eco_route.tcl). On
+# flow-7 the router stopped on DRT-1231 at three untouched flops, and
+# stopped there again in the same session after their nets were unrouted.
