@@ -142,6 +142,227 @@ The markers that stood longest were M3 spacing and shorts between signal wires a
 of the power vias from the M2 rails up to the M5 straps. ``route_drc.rpt-10.rpt`` lists seven, each
 against a VDD or VSS pad: five in the send-queue table's flop rows (x 278 to 322 um) and two at x 148 and
 159 um. ``route_drc.rpt-15.rpt`` holds the last one, on a gated leaf net of
-``u_sq_table.g_queue[156].index_clk`` at (315.705, 23.743). flow-6's router was held for nine passes by two markers of the same kind (at x 278.0
-and 288.7 um, VDD and VSS pads on M3 beside ``producer_q`` flops). The ECO stage now routes again the
-signal nets that the routing stage's last marker report names.
+``u_sq_table.g_queue[156].index_clk`` at (315.705, 23.743). flow-6's router was held for nine passes by
+two markers of the same kind (at x 278.0 and 288.7 um, VDD and VSS pads on M3 beside ``producer_q``
+flops). The ECO stage now routes again the signal nets that the routing stage's last marker report
+names.
+
+Routed timing and the ECO stage
+-------------------------------
+
+Sign-off's slack, electrical, clocks and ir checks were started on ``route.odb`` before the ECO stage, through
+a scratch configuration that pointed [files] at it (``signoff run --only``, its own ``--out``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on ``route.odb``
+   * - slack
+     - setup -41.54 ps at 1,149 ps on 30 of 44,199 endpoints (TNS -0.379 ns), worst
+       ``u_ctx_cache.d2_select[121]_reg`` to ``u_ctx_cache.g_way[3].set_refs[112]_reg``; hold -1.8 ps (SS),
+       -7.5 ps (TT), -16.0 ps (FF), on scan shift steps and a ``pred_slot_q`` step in the descriptor buffer
+   * - electrical
+     - 33 pins over 0.32 ns at SS, worst 0.336 ns at ``u_ctx_cache.g_sequence[*].number[5]_reg/D``; the
+       clock gates' SE pins of flow-5 no longer miss
+   * - ir
+     - error: sign-off's netlist reader refused the written netlist
+   * - clocks
+     - stopped unfinished, see below
+
+The ir error reads:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\clk_pad_0' because a signal with the same name was already created
+
+The tree stage (``flow/clock_tree.tcl``) names 25 trunk and pad buffers after the nets that they drive
+(``clk_trunk_root``, ``clk_trunk_spine_1``, ``clk_pad_0``, ...), and Verilog keeps wires and instances in one
+name space. The same clash made OpenSTA's SPEF reader take those nets' nodes (``clk_pad_0:12``) for pins of
+the buffers and drop them (9,009 STA-1652 warnings in sign-off's timing logs, 409 in the ECO stage's), so
+the slack above was timed with the trunk's wires missing: on the worst path every trunk buffer drives
+1.16 fF, its input pin alone. The clocks check was stopped for that reason. The final stage, the extraction
+and every stage that reads its SPEF now rename such nets (``flow/names.tcl``, suffix ``_net``; names only,
+no wire or pin). The tree stage itself still makes the clash, and will name the nets apart at the next
+change of its script, which reruns the flow from the tree.
+
+With the names apart, the ECO stage's own timing on the extracted routed wires read:
+
+.. code-block:: text
+
+   eco: routed, setup WNS -41.9 ps, hold WNS 6.8 ps slow, -14.0 ps fast
+
+Setup lost 97 ps between the global-route wires (+55.1 ps) and the extracted routed wires; flow-5 lost
+121 ps. The worst paths run through placement buffers with many loads (``place12276``, a BUFx3 with 29
+loads and 35.8 fF, 186 ps).
+
+The ECO stage's first run (flow of 3d3b8fa) repaired on those wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Change
+     - Figure
+   * - counts before the repair
+     - 46 slew and capacitance misses
+     -
+   * - repair_design
+     - 4 buffers
+     -
+   * - repair_timing -setup
+     - 5 cells resized (2 larger, 3 to SLVT)
+     - setup +11.5 ps, changed nets on placement estimates
+   * - repair_timing -hold
+     - 165 buffers for 164 endpoints
+     -
+   * - rerouting
+     - 1,328 nets of 171 changed cells and 303 neighbours
+     -
+
+Its detailed route then stopped at the start of pass 0 on DRT-1231 at three flops, none of them changed
+and each pin with one stored access point and its net still routed:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ctx_cache.g_sequence\[34\].number\[13\]_reg/SE does not have access point
+   [ERROR DRT-1231] Pin u_sq_table.g_queue\[218\].producer_q\[8\]_reg/D does not have access point
+   [ERROR DRT-1231] Pin u_sq_table.g_queue\[9\].producer_q\[5\]_reg/SE does not have access point
+
+The three nets are placement buffers' nets of 48 to 58 loads (``net18141``, ``net12846``, ``net17646``).
+The stage's retry took the wires off every net of those three cells and routed again in the same
+session, twice, and the router stopped at the same three pins each time. Its routing now runs in
+sessions of its own (``flow/eco_route.tcl`` through ``flow/eco_route.sh``, e6d6494): after a stop on
+DRT-1231 it writes ``eco_placed.odb`` with the named cells' nets unrouted and starts a new session.
+
+Final database without the repair (ECO_REPAIR=0)
+-------------------------------------------------
+
+So that sign-off could judge flow-7's routed block within the session whatever the ECO's routing did, a
+copy of flow-7's build ran ``make final gds views THREADS=8 ECO_REPAIR=0`` (flow of 3d3b8fa), which passes
+``route.odb`` on as ``eco.odb`` unchanged. Its final stage, on extracted wires with one SPEF in each corner:
+
+.. code-block:: text
+
+   cells          103145 (taps and fill not counted)
+   utilization    57.1%
+   SLVT share     5.1%
+   clk 1111 ps    WNS    -79.9 ps  TNS    -3248.0 ps
+   clk 1149 ps    WNS    -41.9 ps  TNS     -217.1 ps
+   hold slow       WNS      6.8 ps
+   hold fast       WNS    -14.0 ps
+   router markers 0
+   at 1111 ps     175 failing endpoints, 921 instances on their paths (0.90% of 102753)
+
+The worst path at 1,149 ps, ``u_ctx_cache.d2_select[121]_reg`` to ``u_ctx_cache.g_way[3].set_refs[112]_reg``,
+launches at 528.5 ps of clock latency and captures at 442.6 ps, so 86 ps of skew (21 ps of it given back as
+common path) stand against it, besides a BUFx3 that drives 29 loads in 186 ps.
+
+The project's own checks on this final database (``make checks THREADS=1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - starting utilization
+     - pass, 52.0%
+   * - SLVT share
+     - pass, 5.1%
+   * - port registers from the mean arrival (routed SPEF)
+     - pass, -33.8 ps slow, -25.1 ps fast (window 45 ps); flow-5's routed wires: -46.5 ps slow
+   * - flop insertion, slow corner (routed SPEF)
+     - 461.7 to 658.6 ps, mean 529.8 ps, spread 196.8 ps (placement estimates on ``cts.odb``: 440.1 to 542.4 ps)
+   * - flop insertion, fast corner (routed SPEF)
+     - 286.3 to 446.8 ps, mean 335.5 ps, spread 160.5 ps
+   * - host_clk flop insertion, slow corner
+     - 148.6 to 169.0 ps
+
+The late registers are the send-queue table's gated trees on BUFx6f. Of the 2,000 flops with the latest
+clock at the slow corner on the routed wires (a timing session of its own on ``final.odb`` and ``final.spef``, slow corner only, scratch script not kept), 1,937 hang on a BUFx6f leaf driver, and of
+the 2,000 earliest, 1,952 on a BUFx12. The latest, ``u_sq_table.g_queue[232].producer_q[0]_reg`` at
+658.6 ps, sits behind ``clkbuf_1_1__f_u_sq_table.g_queue[232].index_clk_leaf_1`` (BUFx6f). flow-7 gave the
+split leaf groups BUFx6f instead of flow-6's BUFx12 to lower their clock-pin slew (run ``trunk-1``); on
+placement estimates that cost little, but on the routed wires those trees arrive up to 129 ps after the
+mean of 529.8 ps. The next tree change goes back to BUFx12 for the split groups, or sizes each group's buffer to
+the routed length of its leaf net.
+
+Sign-off of the final database without the repair
+--------------------------------------------------
+
+``signoff run signoff/symi_de.toml --record -j 8`` on that final database and GDS (configuration of 3d3b8fa,
+started 19:31, 4,416 s for its longest check, clocks). Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL symi_de (not signed off): 19 passed; failed: rtl, routing, ir, drc, lvs; open: slack, clocks, electrical
+
+rtl, routing, ir, drc and lvs failed only on their rows in ``signoff/pending``, which were written for
+flow-3 and flow-5 ("nothing fails under the pending row ...: remove the row"); every other item of theirs
+passed, and the rows are removed. The figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - routing
+     - pass apart from the row
+     - zero router markers
+   * - drc
+     - pass apart from the row
+     - 78 of the die's 390 windows; 74,858 markers in 15 rules that stock blocks break too, not judged
+   * - lvs
+     - pass apart from the row
+     - the GDS's metal and vias traced to the cells' pins; the kit has no device deck
+   * - rtl
+     - pass apart from the row
+     - 74 of 66,256 compare points on 20,000 random cycles, scan_en = 0
+   * - ir
+     - pass apart from the row
+     - VDD 1.86% (13.0 mV) at ``u_pending.u_bank_1.u_macro``, VSS 0.93% (6.5 mV); flow-5: 3.15% on VDD
+   * - gatesim
+     - pass
+     - 24 of 24 bench runs on the routed netlist
+   * - slack
+     - open
+     - setup -41.937 ps on 18 of 44,199 endpoints (TNS -0.217 ns); hold -0.04 ps TT (1 endpoint) and
+       -14.0 ps FF (8 endpoints), ``u_sq_table.update_producer[8]_reg`` to
+       ``u_sq_table.g_queue[163].producer_q[8]_reg/D``
+   * - clocks
+     - open
+     - clock-pin slew 68.8 ps against 60 ps at TT on 9 of 21,518 pins, worst
+       ``u_sq_table.g_queue[249].producer_q[10]_reg/CLK`` behind the BUFx6f
+       ``clkbuf_1_0__f_u_sq_table.g_queue[249].index_clk_leaf_1``; port skew 30.4, 25.7 and 22.9 ps at SS,
+       TT and FF against 57.45 ps
+   * - electrical
+     - open
+     - 33 pins over 0.32 ns at SS, 26 at TT, 43 at FF, worst 0.336 ns (SS) at
+       ``u_ctx_cache.g_sequence[48].number[5]_reg/D``
+   * - power
+     - pass
+     - 102.0 mW on the workload run (estimate: typical-only macro views)
+
+The IR figure rests on the macros' typical-only views and sign-off's added macro powers, so it is an
+estimate. The grid is revision A's; at 1,111 ps the power, and with it the drop, would rise by about the
+ratio of the periods (3.4%), which revision B's sign-off is to measure.
+
+At 1,111 ps the final stage counts 175 failing endpoints at the slow corner (WNS -79.9 ps, TNS -3.25 ns),
+with 921 instances on their paths, 0.90% of 102,753, against revision B's budget of 5% touched and 1%
+added.
+
+The ECO stage's new sessions
+----------------------------
+
+The ECO stage ran again with its routing in sessions of its own (flow of e6d6494, ``THREADS=6``). Its repair
+gave the same changes as the first run. The first routing session stopped at the same three pins; the
+second, with those three cells' 15 nets unrouted, routed past them and stopped at another flop:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ctx_cache.g_sequence\[127\].number\[0\]_reg/D does not have access point
+
+The third session was still running at this record's commit. Each session takes about 20 minutes at six
+threads, most of it pin access. The cause of the missing access points is not known: the flops named have
+no new neighbours in their rows, their nets kept their wires, and each pin had one stored access point.

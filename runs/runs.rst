@@ -295,21 +295,22 @@ typical-only views and are estimates.
      -
      -
    * - ``flow-7``
-     - frozen netlist with the flow of fa4d87d
-     - global route; detailed routing stopped in its pin access
+     - frozen netlist with the flow of fa4d87d; final stage, GDS and views by the flow of 3d3b8fa with the
+       ECO repair left out; full sign-off by the configuration of 3d3b8fa
+     - sign-off (SIGNOFF FAIL: 19 passed; slack, clocks, electrical open; five stale pending rows)
      - 1,149 ps (1,111 ps)
-     - 11.3 (-26.7) after the tree and its repair; 55.1 (22.2) on global-route wires after their repair
-     - 0 (-263.3) after the tree; 0 (0) after the repair on global-route wires
-     - 15.4, 4.6 after the tree; 14.5, 3.6 after the repair on global-route wires
+     - 55.1 (22.2) on global-route wires after their repair; -41.9 (-79.9) routed and extracted
+     - -217.1 (-3,248.0) routed and extracted
+     - 6.8, -14.0 routed and extracted (sign-off: -0.04 TT, -14.0 FF)
      - none
-     - not routed
-     - 16,674 after the repair on global-route wires
+     - 0 router markers after pass 21 (65,401 after pass 0); sign-off routing, drc, lvs pass
+     - 16,560 (sign-off)
      - 103,145
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-5.rst``, ``place-6.rst``, ``flow-1.rst``, ``flow-2.rst``,
 ``place-7.rst`` (for ``place-7`` and ``place-8``), ``place-9.rst``, ``flow-3.rst``, ``flow-4.rst``, ``stitch-1.rst``,
 ``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst``. ``signoff.csv`` holds the figures of the
-sign-off run on ``flow-3``, written by ``signoff run --record``. Run ``place-3`` was the flow of
+sign-off run on ``flow-7``, written by ``signoff run --record``. Run ``place-3`` was the flow of
 ``.ci/run`` on a clean clone of 091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on
 ``ctx_req_addr`` (-743 to -591 ps). The flow took 85 minutes, and the early sign-off on its placed database
 passed.
