@@ -363,6 +363,7 @@ second, with those three cells' 15 nets unrouted, routed past them and stopped a
 
    [ERROR DRT-1231] Pin u_ctx_cache.g_sequence\[127\].number\[0\]_reg/D does not have access point
 
-The third session was still running at this record's commit. Each session takes about 20 minutes at six
-threads, most of it pin access. The cause of the missing access points is not known: the flops named have
+The third session, with that cell's nets unrouted too, routed past every stop: its pass 0 ended with
+11,812 markers, and it was in its later passes at this record's commit, with no ECO'd database written
+yet. Each session takes about 20 minutes at six threads up to the first pass, most of it pin access. The cause of the missing access points is not known: the flops named have
 no new neighbours in their rows, their nets kept their wires, and each pin had one stored access point.
