@@ -35,8 +35,9 @@ removes. Three misses stay open, each in `signoff/pending` with its attempts:
 
 The ECO stage repaired those wires on estimates (+11.5 ps with 5 cells resized, 4 slew buffers and 165 hold
 buffers), but its detailed routing stopped on DRT-1231 (a pin without access point) at untouched flops,
-three times in one session and again in new sessions, each time at other pins. That repaired database has
-no sign-off yet. Flow-7's detailed routing took 2 hours 4 minutes at twelve threads and ended at zero
+three times at the same pins in one session. Routing now runs in a new session after each such stop; the
+third session passed every stop and was still routing at this commit, so the repaired database has no
+sign-off yet. Flow-7's detailed routing took 2 hours 4 minutes at twelve threads and ended at zero
 markers after 22 passes.
 
 Revision B's machinery is in place but has not run on a routed database of the frozen netlist: its
