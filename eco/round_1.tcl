@@ -147,10 +147,6 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Write the legalized round ahead of routing, which moves no cell, so that
-# the change count and a second try at routing need not wait for the repair
-write_db [file rootname $::env(ROUND_DB)]_placed.odb
-
 # Take the wires off every net of a new, moved or resized cell, and of the
 # cells that abut them in their row (reroute.tcl). An SLVT twin keeps its
 # outline and pins, so its nets keep their wires.
@@ -175,23 +171,12 @@ reroute_unroute $touched
 puts $report "rerouted     [dict size $touched] nets of [llength $changed] changed cells and [expr {[dict size $cells] - [llength $changed]}] neighbours"
 puts "$round: [dict size $touched] nets to reroute"
 
-# Route the touched nets, with ROUTE_ITERATIONS capping the router's passes
-# for a trial. The incremental global route may end with congestion, which
-# the detailed router resolves (flow-5's ECO stage), and the router gets a
-# new attempt after each stop on DRT-1231.
+# Write the round with the touched nets unrouted and their new guides. The
+# incremental global route may end with congestion, which the detailed
+# router resolves (flow-5's ECO stage). Detailed routing follows in sessions
+# of its own (flow/eco_route.tcl, by eco/rounds.mk), since on flow-7's ECO
+# the router stopped on DRT-1231 at untouched pins, again in the same
+# session, and passed in the third new session.
 global_route -end_incremental -allow_congestion
-set passes {}
-if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
-  set passes [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
-}
-set started [clock seconds]
-reroute_detailed $block $build/reports/${round}_drc.rpt $build/reports/${round}_markers.txt $report $passes
-puts $report "routing      [expr {[clock seconds] - $started}] s"
-
-# Fill again, as in routing
-set fill_masters [concat {*}[lmap flavor $flavors {string map [list _L _$flavor] $fill_cells}]]
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-write_db $::env(ROUND_DB)
+write_db [file rootname $::env(ROUND_DB)]_placed.odb
 close $report

@@ -38,10 +38,13 @@ $(REV_B_DIR)/round_%.spef: $(REV_B_DIR)/round_%.odb flow/extract.tcl flow/names.
 # Round N reads round N-1's database and parasitics and writes its own
 define eco_round
 $(REV_B_DIR)/round_$(2).stamp: FORCE | $(REV_B_DIR)/round_$(1).odb $(REV_B_DIR)/round_$(1).spef
-	@$$(STAMP) $$@ $(REV_B_DIR)/round_$(1).odb eco/round_$(2).tcl flow/swap.tcl flow/reroute.tcl flow/names.tcl flow/extract.tcl $$(SHARED) --var CLK_PERIOD=$(REV_B_PERIOD) --var ROUTE_ITERATIONS=$$(ROUTE_ITERATIONS)
+	@$$(STAMP) $$@ $(REV_B_DIR)/round_$(1).odb eco/round_$(2).tcl flow/swap.tcl flow/reroute.tcl flow/names.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_route.sh $$(SHARED) --var CLK_PERIOD=$(REV_B_PERIOD) --var ROUTE_ITERATIONS=$$(ROUTE_ITERATIONS)
 
+# The round's script leaves its touched nets unrouted in round_N_placed.odb;
+# eco_route.sh routes them in new sessions, as in the ECO stage
 $(REV_B_DIR)/round_$(2).odb: $(REV_B_DIR)/round_$(2).stamp
-	$$(call TIMED,ROUND_START=$(REV_B_DIR)/round_$(1).odb ROUND_SPEF=$(REV_B_DIR)/round_$(1).spef ROUND_DB=$$@ $$(OPENROAD) -log $(REV_B_DIR)/round_$(2).log eco/round_$(2).tcl)
+	$$(call TIMED,ROUND_START=$(REV_B_DIR)/round_$(1).odb ROUND_SPEF=$(REV_B_DIR)/round_$(1).spef ROUND_DB=$$@ $$(OPENROAD) -log $(REV_B_DIR)/round_$(2).log eco/round_$(2).tcl && \
+	  ROUTE_LABEL=round_$(2) ROUTE_PLACED=$(REV_B_DIR)/round_$(2)_placed.odb ROUTE_DB=$$@ flow/eco_route.sh $(REV_B_DIR) $$(OPENROAD))
 endef
 $(foreach pair,$(ROUND_PAIRS),$(eval $(call eco_round,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
 
