@@ -38,10 +38,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_
 # Each now drives only the builder's root buffers beside it, which the half
 # buffers can drive as well.
 set tap_roots {}
-foreach net_name $tap_nets {
-  set tap_net [$block findNet $net_name]
-  set name [regsub {_net$} $net_name {}]
+foreach name $tap_nets {
   set tap [$block findInst $name]
+  set tap_net [$block findNet $name]
   set half_net [[$tap findITerm A] getNet]
   foreach iterm [$tap_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -365,7 +364,7 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     set pad [odb::dbInst_create $block [$root getMaster] clk_pad_$pads]
-    set net [odb::dbNet_create $block clk_pad_${pads}_net]
+    set net [odb::dbNet_create $block clk_pad_$pads]
     $net setSigType CLOCK
     [$pad findITerm A] connect [[$root findITerm A] getNet]
     [$pad findITerm Y] connect $net

@@ -6,14 +6,12 @@ set core [$block getCoreArea]
 set trunk_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 
-# Add a trunk buffer that drives the given pins on a net of its name with
-# the suffix _net, since the sign-off netlist reader refuses a net named
-# like an instance (names.tcl)
+# Add a trunk buffer that drives the given pins on a net of its own name
 proc add_trunk_buffer {name input pins x y} {
   global trunk_master
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $trunk_master $name]
-  set net [odb::dbNet_create $block ${name}_net]
+  set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
