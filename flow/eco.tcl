@@ -77,11 +77,41 @@ puts $report "routing       $route_markers router markers on [dict size $marker_
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report "electrical    $electrical slew and capacitance misses"
 
+# Clock-pin slew: the leaf buffers behind the slowest clock pins
+# On flow-7's routed wires 9 clock pins of the send-queue table read 61 to
+# 69 ps at TT against the limit of 60 ps. Each sits behind a BUFx6f leaf
+# buffer whose input arrives with 150 to 300 ps of slew over the long first
+# net of its gated tree (run clock-2). On the same wires, BUFx12 in place of
+# those five leaf buffers brought every clock pin under 60 ps at TT (worst
+# 59.2 ps). This stage reads SS and FF, where the same pins read 70 to
+# 86 ps, and a pin at 55 ps at TT reads about 70 ps at SS: a clock pin over
+# 68 ps at SS gets its leaf buffer sized up to BUFx12.
+set clock_pin_slew_limit 68.0
+set clock_leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set slow_clock_pins 0
+set clock_leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $clock_pin_slew_limit} {
+    continue
+  }
+  incr slow_clock_pins
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    utl::error FLW 62 "no single driver of the clock pin [get_full_name $pin]"
+  }
+  set leaf [sta::sta_to_db_inst [$driver instance]]
+  if {[regexp {^BUFx(2|3|4|4f|5|6f|8|10)_ASAP7} [[$leaf getMaster] getName]]} {
+    dict set clock_leaves [$leaf getName] $leaf
+  }
+}
+puts $report "clock pins    $slow_clock_pins over $clock_pin_slew_limit ps at SS, behind [dict size $clock_leaves] leaf buffers smaller than BUFx12"
+
 # Nothing to repair, or the repair left out (ECO_REPAIR=0, for a routed
 # database whose router markers would make the ECO's routing pass as long
 # as the first): the routed database passes on
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
-if {!$repair || ($setup >= $eco_setup_margin && $hold >= 0 && $electrical == 0 && $route_markers == 0)} {
+if {!$repair || ($setup >= $eco_setup_margin && $hold >= 0 && $electrical == 0 && $route_markers == 0 && [dict size $clock_leaves] == 0)} {
   if {$repair} {
     puts $report "no repair needed"
   } else {
@@ -106,10 +136,21 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Size up the leaf buffers found above, and read the parasitics again, as
+# after any swap
+if {[dict size $clock_leaves] > 0} {
+  dict for {name leaf} $clock_leaves {
+    $leaf swapMaster $clock_leaf_master
+  }
+  read_parasitics
+}
+puts $report "clock leaves  [dict size $clock_leaves] leaf buffers sized up to BUFx12"
+
 # Slew, capacitance and fanout on the routed wires
 set before_design [llength [$block getInsts]]
 repair_design -verbose
 puts $report "design        [expr {[llength [$block getInsts]] - $before_design}] cells added"
+puts $report "electrical    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance misses left on estimates"
 
 # Setup: on flow-5 the worst routed paths ran through weak LVT gates on long
 # routed wires (a NAND2x1 at 200 ps into 13.7 fF) and a 78-load buffer, which
