@@ -29,10 +29,13 @@ rename_clashing_nets $block
 # that open_stage sets (run wires-1)
 
 # Margins in ps: setup paths under the margin take SLVT twins, and hold
-# repair aims at the flow's hold margin. ECO_SETUP_MARGIN and
-# ECO_HOLD_MARGIN override them for a round aimed at another period.
-set eco_setup_margin 10
-set eco_hold_margin $hold_margin
+# repair aims at the hold margin. On flow-7 this stage reached +11.5 ps of
+# setup and +6 ps of hold on its estimates with margins of 10 and 6 ps,
+# and the final stage read -24.5 ps and +0.1 ps once the touched nets were
+# routed and extracted, so the margins cover that loss. ECO_SETUP_MARGIN
+# and ECO_HOLD_MARGIN override them for a round aimed at another period.
+set eco_setup_margin 40
+set eco_hold_margin [expr {$hold_margin + 6}]
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 }
