@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow swap.tcl]
 source [file join [file dirname [info script]] .. flow reroute.tcl]
 source [file join [file dirname [info script]] .. flow names.tcl]
+source [file join [file dirname [info script]] .. flow electrical.tcl]
 set round [file rootname [file tail [info script]]]
 
 # Open the previous round's database
@@ -18,8 +19,12 @@ rename_clashing_nets $block
 # Set the targets in ps and this round's share of the change budget
 # Revision B may touch 5% of the cells and add 1%. This round takes 3% and
 # 0.6%, and leaves the rest to later rounds.
-set setup_margin 10
-set eco_hold_margin $hold_margin
+# On flow-7's ECO (run eco-1) the routed and extracted wires read 36 ps of
+# setup and 6 ps of hold below the estimates that the repair ended on, so
+# the round aims 40 ps and 9 ps above the targets; hold repair stays within
+# the round's budget of added cells.
+set setup_margin 40
+set eco_hold_margin [expr {$hold_margin + 3}]
 lassign [count_cells] cells fast_cells
 set touch_budget [expr {int(0.03 * $cells)}]
 set add_budget [expr {int(0.006 * $cells)}]
@@ -95,6 +100,15 @@ proc read_parasitics {} {
 }
 read_parasitics
 round_slack "start"
+
+# Slew: size up, in place, the buffers of nets with a load over 290 ps at
+# SS (limit 320 ps; electrical.tcl). The held tree and registers keep their
+# cells.
+set slow_drivers [size_slow_net_drivers 290.0 BUFx24_ASAP7_75t_L]
+puts $report "slew         $slow_drivers buffers of slow nets sized up to BUFx24"
+if {$slow_drivers > 0} {
+  read_parasitics
+}
 
 # Size up the gates of failing paths, LVT only
 repair_timing -setup -setup_margin $setup_margin -sequence sizeup -skip_pin_swap -skip_gate_cloning \

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] swap.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] names.tcl]
+source [file join [file dirname [info script]] electrical.tcl]
 
 # Port budgets follow the tree, so the constraints are read with it built
 set ::clock_tree_built 1
@@ -139,15 +140,18 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Size up the leaf buffers found above, and read the parasitics again, as
-# after any swap
-if {[dict size $clock_leaves] > 0} {
-  dict for {name leaf} $clock_leaves {
-    $leaf swapMaster $clock_leaf_master
-  }
-  read_parasitics
+# Size up the leaf buffers found above, and the buffers that drive nets
+# with a load over 290 ps at SS (limit 320 ps), in place (electrical.tcl),
+# then read the parasitics again, as after any swap
+dict for {name leaf} $clock_leaves {
+  $leaf swapMaster $clock_leaf_master
 }
 puts $report "clock leaves  [dict size $clock_leaves] leaf buffers sized up to BUFx12"
+set slow_drivers [size_slow_net_drivers 290.0 BUFx24_ASAP7_75t_L]
+puts $report "slow nets     $slow_drivers buffers sized up to BUFx24"
+if {[dict size $clock_leaves] + $slow_drivers > 0} {
+  read_parasitics
+}
 
 # Slew, capacitance and fanout on the routed wires
 set before_design [llength [$block getInsts]]

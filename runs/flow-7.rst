@@ -364,6 +364,63 @@ second, with those three cells' 15 nets unrouted, routed past them and stopped a
    [ERROR DRT-1231] Pin u_ctx_cache.g_sequence\[127\].number\[0\]_reg/D does not have access point
 
 The third session, with that cell's nets unrouted too, routed past every stop: its pass 0 ended with
-11,812 markers, and it was in its later passes at this record's commit, with no ECO'd database written
-yet. Each session takes about 20 minutes at six threads up to the first pass, most of it pin access. The cause of the missing access points is not known: the flops named have
-no new neighbours in their rows, their nets kept their wires, and each pin had one stored access point.
+11,812 markers, and it was still in its later passes when the machine's session ended, with no ECO'd
+database written. Each session takes about 20 minutes at six threads up to the first pass, most of it pin
+access. The cause of the missing access points is not known: the flops named have no new neighbours in their
+rows, their nets kept their wires, and each pin had one stored access point.
+
+The ECO's routed result (``eco-1``)
+-----------------------------------
+
+A new session (``flow/eco_route.sh`` of e6d6494 at seven threads) routed the database that the second
+session had written. Pin access passed (18 minutes), and detailed routing ended at zero markers after 12
+passes in 59 minutes (11,812 after pass 0, 1,635, 933, 280, 128, 57, 38, 38, 1, 1, 1, 0). The final stage,
+GDS and views followed (``make final gds views``, flow of e6d6494), and a full sign-off ran on them with the
+configuration of that commit and the pending rows of 1105db3 (``-j 6``, 4,129 s): SIGNOFF OPEN, 24 checks
+passed, three open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO left out (sign-off of 3d3b8fa)
+     - ``eco-1``
+   * - setup at 1,149 ps, SS
+     - -41.937 ps on 18 endpoints (TNS -0.217 ns)
+     - -24.453 ps on 2 endpoints (TNS -0.029 ns)
+   * - hold, worst corner
+     - -14.0 ps FF on 8 endpoints
+     - +0.08 ps, pass
+   * - clock-pin slew at TT
+     - 68.8 ps on 9 pins
+     - 69.952 ps on 12 pins (``u_sq_table.g_queue[44].producer_q[0]_reg/CLK``)
+   * - slew over 0.32 ns at SS, TT, FF
+     - 33, 26, 43 pins, worst 0.336 ns
+     - 74, 87, 106 pins, worst 0.5765 ns at ``u_sq_table.g_queue[149].producer_q[15]_reg/D``
+   * - routing, drc, lvs, rtl, ir, gatesim
+     - pass (IR 1.86% VDD)
+     - pass (IR 1.86% VDD, 13.0 mV)
+   * - power (estimate)
+     - 102.0 mW
+     - 102.0 mW
+   * - at 1,111 ps (final stage, SS)
+     - WNS -79.9 ps, 175 endpoints, 921 instances on their paths
+     - WNS -62.5 ps (TNS -2.22 ns), 155 endpoints, 837 instances (0.81% of 102,922)
+
+Setup lost 36 ps between the ECO's estimate (+11.5 ps) and the routed, extracted wires, and hold 6 ps (+6.0
+to +0.1 ps in the final stage). The worst path is the same as before: it launches from
+``u_ctx_cache.d2_select[121]_reg`` 86 ps after its capture clock, through a BUFx3 that drives 29 loads in
+175 ps.
+
+The ECO made the electrical misses worse. Its ``repair_design`` counted 46 slew and capacitance misses on
+the routed wires and added four buffers, BUFx24 ``load_slew21828`` and ``load_slew21829`` among them, each
+on the far part of a broadcast net into the send-queue table and the context cache (95 and 57 loads). It
+judged the new nets on placement estimates; on their routed wires those nets' far loads see 0.58 ns. The
+other open check, the clock-pin slew, grew from 9 to 12 pins at the same leaf buffers.
+
+A scratch session on the final database with the ECO left out, with its extracted SPEF at SS, listed the
+drivers of nets with a load over 300 ps: nine buffers, BUFx5 and BUFx10, on nets of 12 to 127 loads
+(``place11788``, 127 loads, 336.2 ps; ``place12856``, 76 loads, 329.1 ps; ...). With those nine replaced by
+BUFx24 on the same wires, two nets stayed over 300 ps (307.2 and 303.8 ps) and none over the limit of
+320 ps. ``flow/electrical.tcl`` therefore sizes such drivers up in place, before ``repair_design``, in the
+ECO stage and in revision B's rounds; that ECO has not run yet.
