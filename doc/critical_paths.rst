@@ -8,11 +8,13 @@ slack at 1,149 ps and between 3 and 9 ps at 1,111 ps, so revision A has margin a
 none before detailed routing. The ports and the macros are less critical, with the exception of the
 ``tx_desc_ready`` input and the pending banks' read data.
 
-On run ``flow-7``'s routed and extracted wires (sign-off of its final database with the ECO repair left
-out, see the run record of flow-7) the worst paths end in the context cache's ``set_refs`` registers: 18 endpoints
-fail at 1,149 ps, worst -41.9 ps from ``u_ctx_cache.d2_select[121]_reg`` to
-``u_ctx_cache.g_way[3].set_refs[112]_reg``, which launches 86 ps after it captures. The sections below have
-not been refreshed from that run.
+On run ``eco-1``'s routed and extracted wires (flow-7's routed database through the ECO stage of e6d6494,
+signed off in full; see the run record of flow-7) the worst paths end in the context cache's ``set_refs``
+registers: 2 endpoints fail at 1,149 ps, worst -24.5 ps from ``u_ctx_cache.d2_select[121]_reg`` to
+``u_ctx_cache.g_way[3].set_refs[112]_reg``. That path launches 86 ps after it captures, since the
+send-queue and context-cache gated trees arrive late over the long first net below each gate (run record
+clock-2), and a BUFx3 on it drives 29 loads in 175 ps. At 1,111 ps the final stage of eco-1 counts 155
+failing endpoints (WNS -62.5 ps). The sections below have not been refreshed from that run.
 
 Unless a figure names another run, it is from the global-route wires of run ``flow-5`` (the frozen netlist
 through the flow of 69b31fd), before detailed routing. That means setup at the slow corner after the

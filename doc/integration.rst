@@ -8,12 +8,13 @@ tree and logic, so both revisions fit the same slot and the same wiring. The por
 given in the Symi-DE interface specification. This note tells you what the block expects from its
 surroundings and what each revision hands over.
 
-Neither revision is signed off yet. The last full sign-off ran on run ``flow-7`` (the frozen netlist through
-the flow of fa4d87d, routed to zero markers, with the ECO repair left out): routing, DRC, LVS, the RTL
-comparison and static IR pass, and slack (-41.9 ps at 1,149 ps), clock-pin slew (68.8 ps on 9 pins) and
-electrical (33 pins) are open. The figures below that name ``flow-5`` come from that run's placement
-estimates or global-route wires and have not been refreshed from ``flow-7``; the README's targets table
-carries flow-7's. Every figure names the run that gave it. Figures that involve the SRAM macros rest on the
+Neither revision is signed off yet. The last full sign-off ran on run ``eco-1`` (the frozen netlist through
+the flow of fa4d87d, routed to zero markers, then the ECO stage and final stage of e6d6494): routing, DRC,
+LVS, the RTL comparison, static IR (1.86% on VDD) and the port-register window (30.6 ps at SS against
+57.45 ps) pass, and slack (-24.5 ps at 1,149 ps on 2 endpoints), clock-pin slew (69.95 ps on 12 pins) and
+electrical (74 pins) are open. The figures below that name ``flow-5`` come from that run's placement
+estimates or global-route wires and have not been refreshed from ``eco-1``; the README's targets table
+carries eco-1's. Every figure names the run that gave it. Figures that involve the SRAM macros rest on the
 kit's typical-only views and are estimates.
 
 Outline and neighbours

@@ -5,8 +5,8 @@
 # at SS against the limit of 320 ps. The ECO stage's repair_design split two
 # of those nets with BUFx24 load_slew buffers, judged on placement
 # estimates, and on their routed wires the far loads read 0.58 ns (run
-# eco-1, runs/flow-7.rst). The same nine buffers as BUFx24, on the same
-# wires, read at most 307 ps (runs/flow-7.rst). So on routed wires the
+# eco-1, run record flow-7). The same nine buffers as BUFx24, on the same
+# wires, read at most 307 ps (run record flow-7). So on routed wires the
 # driver is sized up, in place, before any repair adds buffers.
 
 # Size up to master_name every buffer that drives a net with a load pin

@@ -306,11 +306,46 @@ typical-only views and are estimates.
      - 0 router markers after pass 21 (65,401 after pass 0); sign-off routing, drc, lvs pass
      - 16,560 (sign-off)
      - 103,145
+   * - ``clock-2``
+     - frozen netlist, flow-7's tree and placed databases, tree stage only (a level of side buffers), and
+       scratch sessions on flow-7's routed wires
+     - clock tree, judged on global-route wires
+     - 1,149 ps
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     -
+     -
+   * - ``eco-1``
+     - flow-7's routed database through the ECO stage, final stage, GDS and views of e6d6494; full sign-off by
+       the configuration of e6d6494 with the pending rows of 1105db3
+     - sign-off (SIGNOFF OPEN: 24 passed; slack, clocks, electrical open)
+     - 1,149 ps (1,111 ps)
+     - +11.5 on the ECO's estimates; -24.5 (-62.5) routed and extracted
+     - -29.3 (-2,216.9) routed and extracted
+     - +0.08 (sign-off); 17.2, 0.1 in the final stage
+     - none
+     - 0 router markers after the ECO's pass 11; sign-off routing, drc, lvs pass
+     - 16,578 (sign-off)
+     - 103,314
+   * - ``round-1``
+     - revision B's round 1 (flow of 1640424) on flow-7's final database with the ECO left out, as a trial
+     - round 1 repaired and its routing begun; stopped for lack of memory in its third routing session
+     - 1,111 ps
+     - +2.7 on the round's estimates (-79.9 at its start)
+     - 0 on the round's estimates
+     - 17.1, 6.0 on the round's estimates
+     - none
+     - 18,087 router markers after pass 0 of the third session, stopped
+     -
+     - 102,918 (165 added)
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-5.rst``, ``place-6.rst``, ``flow-1.rst``, ``flow-2.rst``,
 ``place-7.rst`` (for ``place-7`` and ``place-8``), ``place-9.rst``, ``flow-3.rst``, ``flow-4.rst``, ``stitch-1.rst``,
-``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst``. ``signoff.csv`` holds the figures of the
-sign-off run on ``flow-7``, written by ``signoff run --record``. Run ``place-3`` was the flow of
+``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1``), ``clock-2.rst``, ``round-1.rst``. ``signoff.csv`` holds the figures of the
+sign-off run on ``eco-1``, written by ``signoff run --record``. Run ``place-3`` was the flow of
 ``.ci/run`` on a clean clone of 091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on
 ``ctx_req_addr`` (-743 to -591 ps). The flow took 85 minutes, and the early sign-off on its placed database
 passed.

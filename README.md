@@ -10,7 +10,7 @@ cycles. The block is one flat ASAP7 level, `symi_de`, with 13 SRAM macros. Revis
 ![Routed block of run flow-7](doc/layout.png)
 
 Routed block of run `flow-7` (the frozen netlist through the flow of fa4d87d, detailed routing at zero
-markers, final stage of 3d3b8fa without the ECO repair): context data memories at the west end, descriptor
+markers, final stage of 3d3b8fa without the ECO repair; run `eco-1`'s ECO changed 171 of its cells): context data memories at the west end, descriptor
 banks along the north edge, pending banks along the south edge, send-queue state memories at the east end.
 `doc/place.png` is the placement of run `place-9`.
 
@@ -18,34 +18,46 @@ Status: RTL frozen, neither revision signed off. The RTL is frozen at the source
 at a core of 377.136 x 94.50 um in a die of 381.456 x 98.82 um (52% starting utilization of the frozen
 netlist; the implementation plan's section RTL freeze).
 
-The last full sign-off ran on run `flow-7`'s routed database with the ECO stage left out (`make final gds
-views ECO_REPAIR=0`, flow of 3d3b8fa; `runs/flow-7.rst`): SIGNOFF FAIL, with 19 checks passed. Routing, DRC,
-LVS, RTL comparison and static IR now pass on a routed database of the frozen netlist (IR 1.86% on VDD and
-0.93% on VSS); they failed only because their old rows still stood in `signoff/pending`, which this commit
-removes. Three misses stay open, each in `signoff/pending` with its attempts:
+The last full sign-off ran on run `eco-1`: flow-7's routed database (the frozen netlist through the flow of
+fa4d87d, detailed routing at zero markers) through the ECO stage, final stage, GDS and views of e6d6494
+(run record flow-7). SIGNOFF OPEN, with 24 checks passed and three open, each in `signoff/pending` with its
+cause and attempts:
 
-- slack: setup -41.9 ps at 1,149 ps on 18 endpoints (TNS -0.217 ns), hold -14.0 ps at FF on 8 endpoints.
-  Flop insertion on the routed wires spreads from 461.7 to 658.6 ps at the slow corner, and the send-queue
-  table's gated trees on BUFx6f leaf buffers arrive last, so the worst path launches 86 ps after it
-  captures.
-- clocks: clock-pin slew 68.8 ps against 60 ps at the typical corner on 9 of 21,518 pins (flow-5: 761 pins
-  at 171.2 ps); port skew passes.
-- electrical: 33 pins over 0.32 ns at SS, worst 0.336 ns, at the context cache's sequence-number flops (the
-  clock gates' SE pins of flow-5 now pass).
+- slack: setup -24.5 ps at 1,149 ps on 2 endpoints (TNS -0.029 ns); hold passes (+0.08 ps). The ECO's
+  resizer had reached +11.5 ps on its estimates, and the routed wires took 36 ps of it back. The worst path
+  launches 86 ps after it captures.
+- clocks: clock-pin slew 69.95 ps against 60 ps at the typical corner on 12 of 21,518 pins; port skew
+  passes.
+- electrical: 74 pins over 0.32 ns at SS, worst 0.58 ns, behind two BUFx24 buffers that the ECO's
+  `repair_design` put on broadcast nets (flow-7 without the ECO: 33 pins, worst 0.336 ns).
 
-The ECO stage repaired those wires on estimates (+11.5 ps with 5 cells resized, 4 slew buffers and 165 hold
-buffers), but its detailed routing stopped on DRT-1231 (a pin without access point) at untouched flops,
-three times at the same pins in one session. Routing now runs in a new session after each such stop; the
-third session passed every stop and was still routing at this commit, so the repaired database has no
-sign-off yet. Flow-7's detailed routing took 2 hours 4 minutes at twelve threads and ended at zero
-markers after 22 passes.
+Routing, DRC, LVS, RTL comparison, static IR (1.86% on VDD), the bench on the routed netlist and the rest
+pass there. The ECO's routing ran in a new session after each DRT-1231 stop (a pin without access point);
+the same pins stopped revision B's trial round on another copy of the database, so the missing access comes
+from the routed database around those flops, not from the changes.
 
-Revision B's machinery is in place but has not run on a routed database of the frozen netlist: its
-configuration `signoff/symi_de_900.toml` (1,111 ps, the same limits, a [frozen] table from revision A's
-final database), the ECO rounds in `eco/` with `make eco-rounds`, `flow900` and `signoff900`, and the count
-script `scripts/eco_count.tcl`, which refuses five bad copies of a database. On flow-7's final database
-without the ECO, 175 endpoints fail at 1,111 ps (WNS -79.9 ps, TNS -3.25 ns), with 921 instances on their
-paths, 0.90% of the cells, against revision B's budget of 5% touched and 1% added.
+What runs `clock-2` and `eco-1` showed, and the fixes committed for the next ECO runs (their run records
+in `runs/`):
+
+- The late gated trees and the clock-pin slew misses come from the long first net below each send-queue
+  gate (about 220 um of routed wire for five leaf buffers), not from the leaf buffers' size. A level of side
+  buffers made it worse at global route and was not taken. On flow-7's wires, BUFx12 in place of the five
+  BUFx6f leaf buffers behind the misses brings every clock pin under 60 ps; the ECO stage does that since
+  c044f97.
+- The ECO stage aims 40 ps of setup and 12 ps of hold above the targets (05dad83), since eco-1 lost 36 and
+  6 ps to the routed wires.
+- The ECO stage and revision B's rounds size the buffers of slow nets up in place instead of adding
+  buffers (`flow/electrical.tcl`, b74ca59); on flow-7's wires that takes 33 misses to 1.
+- Runs `eco-2` (the flow of 05dad83) and `eco-3` (the flow of b74ca59) were still routing at this commit; no
+  figure of theirs is in this README.
+
+Revision B has not been signed off. Its trial round 1 on flow-7's final database without the ECO
+(its run record in `runs/`) reached +2.7 ps at 1,111 ps on estimates with 69 cells resized, 49 swapped to SLVT and
+165 hold buffers, and its routing, in new sessions since 1640424, got past the same DRT-1231 pins in its
+third session; it was then stopped by the machine running out of memory beside another detailed route. The
+rounds are to start from revision A's best routed database once an ECO run is signed off. On eco-1's final
+database, 155 endpoints fail at 1,111 ps (WNS -62.5 ps, TNS -2.22 ns) with 837 instances on their paths,
+0.81% of the cells, against revision B's budget of 5% touched and 1% added.
 
 The planned size is about 95,000 placed cells at 256 queues, with a ceiling of 190,000. The first estimate
 of 50,000 left out the send-queue table's per-queue indices and flags, the context cache's reference counts
@@ -57,7 +69,9 @@ and sequence numbers, and the pending table's per-destination lists, which with 
 Slack figures are at the slow corner. Figures that involve the macros rest on their typical-only views and
 are estimates. Run `flow-7` is the frozen netlist through the flow of fa4d87d to detailed routing, and its
 final stage, GDS and views by the flow of 3d3b8fa with the ECO repair left out; it was signed off in full by
-the configuration of 3d3b8fa (`runs/flow-7.rst`). Run `flow-3` is the RTL of 09fec73 through the flow of
+the configuration of 3d3b8fa (`runs/flow-7.rst`). Run `eco-1` is flow-7's routed database through the
+ECO stage, final stage, GDS and views of e6d6494, signed off in full by the configuration of e6d6494 with
+the pending rows of 1105db3. Run `flow-3` is the RTL of 09fec73 through the flow of
 41f63b9, signed off by the configuration of 41f63b9; its detailed routing had two passes only. Run `flow-5`
 is the frozen netlist through the flow of 69b31fd, with four sign-off checks on its routed database
 (`runs/flow-5.rst`). Run `flow-6` is the flow of f016b00 up to global routing.
@@ -69,27 +83,27 @@ is the frozen netlist through the flow of 69b31fd, with four sign-off checks on 
 | Doorbell to first beat (core cycles) | at most 10 | 9 | 09fec73, sign-off of `flow-3` (`test=latency`) | met |
 | Line and branch coverage | at least 90% each | 100%, 99.0% | 09fec73, sign-off of `flow-3`, and in CI | met |
 | Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 09fec73, sign-off of `flow-3`, and in CI | met |
-| Bench on the synthesized and routed netlists | every run passes | 24 of 24 (sign-off gatesim on `flow-7`'s routed netlist) | 3d3b8fa, sign-off of `flow-7` | met |
-| Netlist against the RTL (sign-off rtl) | pass | pass on `flow-7`'s routed database (74 of 66,256 points on 20,000 random cycles, scan_en = 0); fail on `flow-3` (6,569 registers) | 3d3b8fa, sign-off of `flow-7` | met |
+| Bench on the synthesized and routed netlists | every run passes | 24 of 24 (sign-off gatesim on `eco-1`'s routed netlist) | e6d6494, sign-off of `eco-1` | met |
+| Netlist against the RTL (sign-off rtl) | pass | pass on `eco-1`'s routed database (21,525 of 21,599 registers' next states and every output proved, 64 random runs of 20,000 cycles, scan_en = 0); fail on `flow-3` (6,569 registers) | e6d6494, sign-off of `eco-1` | met |
 | Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -26.7 ps (TNS -0.67 ns) | 09fec73, run `place-9` | met |
 | Setup and hold after the tree and repair | at least 0 | `flow-6`: +34.8 ps (-3.2 at 1,111 ps), hold +11.1 ps slow, +1.3 ps fast; `flow-7`: +11.3 ps (-26.7), hold +15.4, +4.6 ps | f016b00, run `flow-6`; fa4d87d, run `flow-7` | met at 1,149 ps |
 | Setup and hold on global-route wires | at least 0, about 40 ps of setup margin | `flow-7`: +55.1 ps (+22.2 ps at 1,111 ps), hold +14.5 ps slow, +3.6 ps fast; `flow-6`: +46.6 ps (+13.8 ps), hold +17.0, +6.0 ps | fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
-| Setup and hold, routed and extracted, both modes | at least 0 | setup -41.937 ps (18 endpoints, TNS -0.217 ns), hold -0.04 ps TT, -14.0 ps FF (8 endpoints), ECO repair left out; `flow-5`: -79.758 ps on 435 endpoints | 3d3b8fa, sign-off of `flow-7` | missed |
+| Setup and hold, routed and extracted, both modes | at least 0 | `eco-1`: setup -24.453 ps (2 endpoints, TNS -0.029 ns), hold +0.08 ps; `flow-7` with the ECO left out: -41.937 ps (18 endpoints), hold -14.0 ps FF | e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7` | missed |
 | Global routing overflow | none | none on `flow-6` and `flow-7` (M2 55%, M3 43%, M4 50%) | f016b00, run `flow-6`; fa4d87d, run `flow-7` | met |
-| Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | router at zero markers after 22 passes (2 h 4 min at 12 threads); sign-off routing, drc (78 of 390 windows) and lvs (metal traced to the cells' pins, no device deck) pass | fa4d87d and 3d3b8fa, sign-off of `flow-7` | met |
-| Static IR drop per rail | at most 3% | VDD 1.86% (13.0 mV) at `u_pending.u_bank_1`, VSS 0.93% (flow-5: 3.15% VDD) | fa4d87d's grid, sign-off of `flow-7` | met |
-| Power on the workload run (estimate) | reported | 102.0 mW | 3d3b8fa, sign-off of `flow-7` | measured |
-| Clock-pin slew at the typical corner | at most 60 ps | 68.8 ps on 9 of 21,518 pins, behind the send-queue table's BUFx6f leaf buffers (flow-5: 171.2 ps on 761 pins) | 3d3b8fa, sign-off of `flow-7` | missed |
-| Port registers from the mean clock arrival (sign-off) | 57.5 ps at 1,149 ps | 30.4 ps SS, 25.7 ps TT, 22.9 ps FF | 3d3b8fa, sign-off of `flow-7` | met |
+| Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | routing stage at zero markers after 22 passes (2 h 4 min at 12 threads); the ECO's routing at zero after 12 passes (59 min at 7 threads); sign-off routing, drc (78 of 390 windows) and lvs (metal traced to the cells' pins, no device deck) pass | fa4d87d, run `flow-7`; e6d6494, sign-off of `eco-1` | met |
+| Static IR drop per rail | at most 3% | VDD 1.86% (13.0 mV) at `u_pending.u_bank_1`, VSS 0.93% (flow-5: 3.15% VDD) | fa4d87d's grid, sign-off of `eco-1` | met |
+| Power on the workload run (estimate) | reported | 102.0 mW (73.2 mW of it in the macros, with the specification's macro figures added) | e6d6494, sign-off of `eco-1` | measured |
+| Clock-pin slew at the typical corner | at most 60 ps | 69.95 ps on 12 of 21,518 pins, behind five BUFx6f leaf buffers of the send-queue table (`flow-7` with the ECO left out: 68.8 ps on 9 pins) | e6d6494, sign-off of `eco-1` | missed |
+| Port registers from the mean clock arrival (sign-off) | 57.5 ps at 1,149 ps | 30.6 ps SS, 25.9 ps TT, 23.0 ps FF | e6d6494, sign-off of `eco-1` | met |
 | Port registers from the mean clock arrival (own check) | within 45 ps | routed SPEF: -33.8 ps slow, -25.1 ps fast (`flow-5`'s routed wires: 46.5 ps slow, fail) | 3d3b8fa, `make checks` on `flow-7` | met |
 | Flop insertion delay | about 300 ps (the plan's trunk) | routed SPEF: 461.7 to 658.6 ps slow (mean 529.8), 286.3 to 446.8 ps fast (mean 335.5); placement estimates 440.1 to 542.4 ps slow | 3d3b8fa, `make checks` on `flow-7` | open |
-| Slew, capacitance and fanout (electrical) | within the Liberty limits at every corner | 33 pins over 0.32 ns at SS (26 TT, 43 FF), worst 0.336 ns at sequence-number flops' D pins, ECO repair left out (flow-5: 443 pins) | 3d3b8fa, sign-off of `flow-7` | missed |
-| Cells as placed | about 95,000, at most 190,000 | 97,350 before the tree, 103,145 routed (sign-off size check passes) | fa4d87d, run `flow-7` | met |
+| Slew, capacitance and fanout (electrical) | within the Liberty limits at every corner | `eco-1`: 74 pins over 0.32 ns at SS (87 TT, 106 FF), worst 0.58 ns behind the ECO's BUFx24 load_slew buffers; `flow-7` with the ECO left out: 33 pins, worst 0.336 ns | e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7` | missed |
+| Cells as placed | about 95,000, at most 190,000 | 97,350 before the tree, 103,145 routed, 103,314 after the ECO (sign-off size check passes) | fa4d87d, run `flow-7`; e6d6494, run `eco-1` | met |
 | Starting utilization | 52% | 52.0% | 3d3b8fa, `make checks` on `flow-7` | met |
 | SLVT share | at most 32%, aim 28% | 5.1% on the routed database (`make check-slvt`) | 3d3b8fa, `make checks` on `flow-7` | met |
 | Scan shift through every chain | 16 chains | 16 of 16 on the routed netlist, 21,518 flops | 3d3b8fa, `make checks` on `flow-7` | met |
 | Control outputs known after reset (four-state) | all | 8 of 8 | 3d3b8fa, `make checks` | met |
-| Structure, crossings, equivalence, constraints, exceptions, power grid, macros, placement | pass | pass | 3d3b8fa, sign-off of `flow-7` | met |
+| Structure, crossings, equivalence, constraints, exceptions, power grid, macros, placement | pass | pass | e6d6494, sign-off of `eco-1` | met |
 
 The runs are recorded in `runs/`. What is still open stands in `signoff/pending`.
 
