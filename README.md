@@ -32,7 +32,8 @@ cause and attempts:
   `repair_design` put on broadcast nets (flow-7 without the ECO: 33 pins, worst 0.336 ns).
 
 Routing, DRC, LVS, RTL comparison, static IR (1.86% on VDD), the bench on the routed netlist and the rest
-pass there. The ECO's routing ran in a new session after each DRT-1231 stop (a pin without access point);
+pass there, and so do the project's own checks (`make checks`: scan flush through all 16 chains, SLVT 5.1%,
+starting utilization, four-state reset, port registers within -34.0 and -25.3 ps). The ECO's routing ran in a new session after each DRT-1231 stop (a pin without access point);
 the same pins stopped revision B's trial round on another copy of the database, so the missing access comes
 from the routed database around those flops, not from the changes.
 
@@ -95,14 +96,14 @@ is the frozen netlist through the flow of 69b31fd, with four sign-off checks on 
 | Power on the workload run (estimate) | reported | 102.0 mW (73.2 mW of it in the macros, with the specification's macro figures added) | e6d6494, sign-off of `eco-1` | measured |
 | Clock-pin slew at the typical corner | at most 60 ps | 69.95 ps on 12 of 21,518 pins, behind five BUFx6f leaf buffers of the send-queue table (`flow-7` with the ECO left out: 68.8 ps on 9 pins) | e6d6494, sign-off of `eco-1` | missed |
 | Port registers from the mean clock arrival (sign-off) | 57.5 ps at 1,149 ps | 30.6 ps SS, 25.9 ps TT, 23.0 ps FF | e6d6494, sign-off of `eco-1` | met |
-| Port registers from the mean clock arrival (own check) | within 45 ps | routed SPEF: -33.8 ps slow, -25.1 ps fast (`flow-5`'s routed wires: 46.5 ps slow, fail) | 3d3b8fa, `make checks` on `flow-7` | met |
-| Flop insertion delay | about 300 ps (the plan's trunk) | routed SPEF: 461.7 to 658.6 ps slow (mean 529.8), 286.3 to 446.8 ps fast (mean 335.5); placement estimates 440.1 to 542.4 ps slow | 3d3b8fa, `make checks` on `flow-7` | open |
+| Port registers from the mean clock arrival (own check) | within 45 ps | routed SPEF: -34.0 ps slow, -25.3 ps fast (`flow-5`'s routed wires: 46.5 ps slow, fail) | e6d6494, `make checks` on `eco-1` | met |
+| Flop insertion delay | about 300 ps (the plan's trunk) | routed SPEF: 461.9 to 665.1 ps slow (mean 530.2), 286.5 to 453.0 ps fast (mean 335.9); global-route wires 466.9 to 635.3 ps slow (`scripts/tree_report.tcl` on flow-7's tree) | e6d6494, `make checks` on `eco-1`; run `clock-2` | open |
 | Slew, capacitance and fanout (electrical) | within the Liberty limits at every corner | `eco-1`: 74 pins over 0.32 ns at SS (87 TT, 106 FF), worst 0.58 ns behind the ECO's BUFx24 load_slew buffers; `flow-7` with the ECO left out: 33 pins, worst 0.336 ns | e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7` | missed |
 | Cells as placed | about 95,000, at most 190,000 | 97,350 before the tree, 103,145 routed, 103,314 after the ECO (sign-off size check passes) | fa4d87d, run `flow-7`; e6d6494, run `eco-1` | met |
-| Starting utilization | 52% | 52.0% | 3d3b8fa, `make checks` on `flow-7` | met |
-| SLVT share | at most 32%, aim 28% | 5.1% on the routed database (`make check-slvt`) | 3d3b8fa, `make checks` on `flow-7` | met |
-| Scan shift through every chain | 16 chains | 16 of 16 on the routed netlist, 21,518 flops | 3d3b8fa, `make checks` on `flow-7` | met |
-| Control outputs known after reset (four-state) | all | 8 of 8 | 3d3b8fa, `make checks` | met |
+| Starting utilization | 52% | 52.0% | e6d6494, `make checks` on `eco-1` | met |
+| SLVT share | at most 32%, aim 28% | 5.1% on the routed database, 5,230 of 103,314 cells (`make check-slvt`) | e6d6494, `make checks` on `eco-1` | met |
+| Scan shift through every chain | 16 chains | 16 of 16 on the routed netlist, 21,518 flops | e6d6494, `make checks` on `eco-1` | met |
+| Control outputs known after reset (four-state) | all | 8 of 8 | e6d6494, `make checks` on `eco-1` | met |
 | Structure, crossings, equivalence, constraints, exceptions, power grid, macros, placement | pass | pass | e6d6494, sign-off of `eco-1` | met |
 
 The runs are recorded in `runs/`. What is still open stands in `signoff/pending`.
