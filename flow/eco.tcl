@@ -81,17 +81,16 @@ puts $report "routing       $route_markers router markers on [dict size $marker_
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report "electrical    $electrical slew and capacitance misses"
 
-# Clock-pin slew: the leaf buffers behind the slowest clock pins
+# Clock-pin slew: the leaf buffers behind the slowest clock pins, counted
 # On flow-7's routed wires 9 clock pins of the send-queue table read 61 to
-# 69 ps at TT against the limit of 60 ps. Each sits behind a BUFx6f leaf
-# buffer whose input arrives with 150 to 300 ps of slew over the long first
-# net of its gated tree (run clock-2). On the same wires, BUFx12 in place of
-# those five leaf buffers brought every clock pin under 60 ps at TT (worst
-# 59.2 ps). This stage reads SS and FF, where the same pins read 70 to
-# 86 ps, and a pin at 55 ps at TT reads about 70 ps at SS: a clock pin over
-# 68 ps at SS gets its leaf buffer sized up to BUFx12.
+# 69 ps at TT against the limit of 60 ps, each behind a BUFx6f leaf buffer
+# whose input arrives with 150 to 300 ps of slew over the long first net of
+# its gated tree (run clock-2). Run eco-2 sized such leaf buffers up to
+# BUFx12 here and routed their nets again: the registers behind them then
+# received the clock up to 126 ps before their neighbours behind the same
+# gate, and scan shift between them missed hold by 60.9 ps at FF. So this
+# stage only counts them; the cure belongs to the tree stage.
 set clock_pin_slew_limit 68.0
-set clock_leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set slow_clock_pins 0
 set clock_leaves [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -115,7 +114,7 @@ puts $report "clock pins    $slow_clock_pins over $clock_pin_slew_limit ps at SS
 # database whose router markers would make the ECO's routing pass as long
 # as the first): the routed database passes on
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
-if {!$repair || ($setup >= $eco_setup_margin && $hold >= 0 && $electrical == 0 && $route_markers == 0 && [dict size $clock_leaves] == 0)} {
+if {!$repair || ($setup >= $eco_setup_margin && $hold >= 0 && $electrical == 0 && $route_markers == 0)} {
   if {$repair} {
     puts $report "no repair needed"
   } else {
@@ -140,16 +139,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Size up the leaf buffers found above, and the buffers that drive nets
-# with a load over 290 ps at SS (limit 320 ps), in place (electrical.tcl),
-# then read the parasitics again, as after any swap
-dict for {name leaf} $clock_leaves {
-  $leaf swapMaster $clock_leaf_master
-}
-puts $report "clock leaves  [dict size $clock_leaves] leaf buffers sized up to BUFx12"
+# Size up the buffers that drive nets with a load over 290 ps at SS (limit
+# 320 ps), in place (electrical.tcl), then read the parasitics again, as
+# after any swap
 set slow_drivers [size_slow_net_drivers 290.0 BUFx24_ASAP7_75t_L]
 puts $report "slow nets     $slow_drivers buffers sized up to BUFx24"
-if {[dict size $clock_leaves] + $slow_drivers > 0} {
+if {$slow_drivers > 0} {
   read_parasitics
 }
 
