@@ -424,3 +424,62 @@ drivers of nets with a load over 300 ps: nine buffers, BUFx5 and BUFx10, on nets
 BUFx24 on the same wires, two nets stayed over 300 ps (307.2 and 303.8 ps) and none over the limit of
 320 ps. ``flow/electrical.tcl`` therefore sizes such drivers up in place, before ``repair_design``, in the
 ECO stage and in revision B's rounds; that ECO has not run yet.
+
+The ECO with sized clock leaves and wider margins (``eco-2``)
+-------------------------------------------------------------
+
+Flow-7's routed database through the ECO stage of 05dad83 (run by hand at seven threads from its
+``eco.tcl`` and ``eco_route.sh``, then ``make final gds views``): the leaf buffers behind clock pins over
+68 ps at SS sized up to BUFx12 (run clock-2), and margins of 40 ps for setup and 12 ps for hold. Its report:
+
+.. code-block:: text
+
+   clock pins    21 over 68.0 ps at SS, behind 8 leaf buffers smaller than BUFx12
+   clock leaves  8 leaf buffers sized up to BUFx12
+   design        4 cells added
+   setup         1 cells added, 14 cells to SLVT by the resizer
+   hold          1344 cells added
+   rerouted      9352 nets of 1365 changed cells, 2291 neighbours and 0 marker nets
+   routing       attempt 1 stopped on DRT-1231 at u_ctx_cache.g_sequence\[34\].number\[13\]_reg/SE; 5 nets of their cells unrouted
+   routing       attempt 2: 0 router markers
+
+The resizer read +40.4 ps after its setup repair, with 28 cells resized (8 up, 20 to SLVT) and one buffer.
+The second routing session took 1 h 27 min at seven threads (51,207 markers after pass 0, then 7,611,
+5,140, 1,377, 421, 156, 66, 30, 25, 25, 12, 12, 2, 2, 1, 1, 0). The final stage read:
+
+.. code-block:: text
+
+   cells          104494 (taps and fill not counted)
+   clk 1111 ps    WNS    -74.9 ps  TNS    -1802.2 ps
+   clk 1149 ps    WNS    -36.9 ps  TNS      -97.8 ps
+   hold slow       WNS    -36.2 ps
+   hold fast       WNS    -60.9 ps
+   router markers 0
+
+Worse than eco-1 on both. Hold: the worst path is a scan shift step inside one queue of the send-queue
+table, ``u_sq_table.g_queue[109].producer_q[1]_reg`` to ``producer_q[5]_reg/SI``, whose launch clock
+arrives at 307.3 ps and whose capture clock at 433.2 ps at FF. The sized leaf buffers were legalized
+elsewhere and their nets, the long first net below the gate among them, were routed again, so the registers
+behind them now get the clock up to 126 ps before their neighbours behind the same gate. Hold repair had
+judged those nets on placement estimates. The ECO stage no longer sizes clock leaves (576fa4c).
+
+Setup: the worst path again ends at ``u_ctx_cache.g_way[3].set_refs[112]_reg`` through the BUFx3
+``place12276`` with 29 loads (187.6 ps), which the resizer left alone. Its estimate had read 40 ps of
+margin, and the routed wires read -36.9 ps. The repair's estimates for nets it touches come from placement,
+and after each swap the routed SPEF is read again onto nets whose pins have changed (STA-1651, "not
+connected to net", on the split nets), so the margin does not cover the error: the estimate, not the
+margin, is what to fix. Not done yet: estimating the touched nets from global routing in the ECO stage.
+
+The slow-net sizing on the ECO's estimates (``eco-3``, stopped)
+---------------------------------------------------------------
+
+Run ``eco-3`` was the ECO stage of b74ca59: eco-2's changes and the slow-net sizing of
+``flow/electrical.tcl``. Its report read ``slow nets 17 buffers sized up to BUFx24`` and ``electrical 32
+slew and capacitance misses left on estimates`` after ``repair_design`` (one cell added). A scratch session
+on its ``eco_placed.odb`` with the routed SPEF at SS and FF listed the 32: the D pins of
+``u_ctx_cache.g_sequence[*].number[5]_reg`` behind ``place11788`` (127 loads, up to 336.3 ps) and of
+``u_sq_table.g_queue[*].producer_q[15]_reg`` behind ``place12856`` (76 loads, up to 332.9 ps), both drivers
+already BUFx24. On the final database's SPEF at SS alone, the same driver as BUFx24 had read 303.8 ps on
+``place11788``'s net; which corner or which reading of the parasitics gives the 336.3 ps here was not
+settled. Broadcast nets of that size want a buffer tree before routing in any case. The run was stopped in its second routing session once eco-2 showed the hold loss from the sized
+clock leaves, which eco-3 shared; it has no routed figure.

@@ -330,6 +330,29 @@ typical-only views and are estimates.
      - 0 router markers after the ECO's pass 11; sign-off routing, drc, lvs pass
      - 16,578 (sign-off)
      - 103,314
+   * - ``eco-2``
+     - flow-7's routed database through the ECO stage of 05dad83 (clock leaves sized, margins 40 and 12 ps),
+       final stage, GDS and views
+     - final stage; sign-off of slack, clocks and electrical alone
+     - 1,149 ps (1,111 ps)
+     - +40.4 on the ECO's estimates; -36.9 (-74.9) in the final stage
+     - -97.8 (-1,802.2) in the final stage
+     - -36.2, -60.9 in the final stage
+     - none
+     - 0 router markers after the ECO's pass 16
+     -
+     - 104,494
+   * - ``eco-3``
+     - flow-7's routed database through the ECO stage of b74ca59 (eco-2 and slow-net sizing)
+     - ECO repair; stopped in its second routing session
+     - 1,149 ps
+     - +40.4 on the ECO's estimates
+     - not timed
+     - not timed
+     - none
+     - not routed
+     -
+     -
    * - ``round-1``
      - revision B's round 1 (flow of 1640424) on flow-7's final database with the ECO left out, as a trial
      - round 1 repaired and its routing begun; stopped for lack of memory in its third routing session

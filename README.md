@@ -37,20 +37,28 @@ starting utilization, four-state reset, port registers within -34.0 and -25.3 ps
 the same pins stopped revision B's trial round on another copy of the database, so the missing access comes
 from the routed database around those flops, not from the changes.
 
-What runs `clock-2` and `eco-1` showed, and the fixes committed for the next ECO runs (their run records
-in `runs/`):
+What runs `clock-2`, `eco-1` and `eco-2` showed, and the fixes committed for the next ECO run (their run
+records in `runs/`):
 
 - The late gated trees and the clock-pin slew misses come from the long first net below each send-queue
   gate (about 220 um of routed wire for five leaf buffers), not from the leaf buffers' size. A level of side
-  buffers made it worse at global route and was not taken. On flow-7's wires, BUFx12 in place of the five
-  BUFx6f leaf buffers behind the misses brings every clock pin under 60 ps; the ECO stage does that since
-  c044f97.
-- The ECO stage aims 40 ps of setup and 12 ps of hold above the targets (05dad83), since eco-1 lost 36 and
-  6 ps to the routed wires.
-- The ECO stage and revision B's rounds size the buffers of slow nets up in place instead of adding
-  buffers (`flow/electrical.tcl`, b74ca59); on flow-7's wires that takes 33 misses to 1.
-- Runs `eco-2` (the flow of 05dad83) and `eco-3` (the flow of b74ca59) were still routing at this commit; no
-  figure of theirs is in this README.
+  buffers made it worse at global route and was not taken.
+- Run `eco-2` (the ECO stage of 05dad83) sized the eight leaf buffers behind the slow clock pins up to
+  BUFx12 and aimed 40 ps of setup and 12 ps of hold above the targets. Routed to zero markers, its final
+  stage read setup -36.9 ps and hold -60.9 ps at FF: the resized, rerouted leaves clocked their registers up
+  to 126 ps before their neighbours behind the same gate. The ECO stage no longer sizes clock leaves
+  (576fa4c); the cure of the clock-pin slew belongs to the tree stage.
+- The ECO's setup repair judges the nets it touches on placement estimates, and both ECO runs lost 36 to 77
+  ps of setup to the routed wires; a wider margin did not help. Estimating those nets from global routing
+  is the next change, not yet written.
+- The ECO stage and revision B's rounds size the buffers of slow nets up in place before `repair_design`
+  (`flow/electrical.tcl`, b74ca59). On flow-7's wires at SS that takes the 33 misses to 1, but on the ECO's
+  own estimates (slow and fast corners) 32 misses stayed, all on two broadcast nets of 127 and 76 loads
+  (up to 336 ps) whose drivers are already BUFx24; why that reading differs from the 304 ps measured on
+  the same driver at SS was not settled. Broadcast nets of that size want buffer trees before routing.
+- Run `eco-4` (the ECO stage of 576fa4c: slow-net drivers sized, margins 40 and 12 ps, clock leaves left
+  alone) was in its repair at this commit; no figure of its is in this README. Run `eco-3` (b74ca59, with
+  the clock-leaf sizing) was stopped unfinished once eco-2 showed the hold loss.
 
 Revision B has not been signed off. Its trial round 1 on flow-7's final database without the ECO
 (its run record in `runs/`) reached +2.7 ps at 1,111 ps on estimates with 69 cells resized, 49 swapped to SLVT and
