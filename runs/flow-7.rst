@@ -470,6 +470,12 @@ and after each swap the routed SPEF is read again onto nets whose pins have chan
 connected to net", on the split nets), so the margin does not cover the error: the estimate, not the
 margin, is what to fix. Not done yet: estimating the touched nets from global routing in the ECO stage.
 
+Sign-off's slack and electrical checks alone (``signoff run --only slack,clocks,electrical``, configuration
+of 05dad83, ``-j 6``) agree: setup -36.875 ps on 12 of 44,199 endpoints; hold -36.2 ps SS, -51.2 ps TT and
+-60.9 ps FF, all at ``u_sq_table.g_queue[109].producer_q[5]_reg/SI``; slew over 0.32 ns on 140 pins at SS
+(130 TT, 156 FF), worst 0.632 ns at ``u_sq_table.g_queue[149].producer_q[15]_reg/D``, behind the same kind
+of load_slew buffer as in eco-1.
+
 The slow-net sizing on the ECO's estimates (``eco-3``, stopped)
 ---------------------------------------------------------------
 
