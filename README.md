@@ -57,7 +57,8 @@ records in `runs/`):
   (up to 336 ps) whose drivers are already BUFx24; why that reading differs from the 304 ps measured on
   the same driver at SS was not settled. Broadcast nets of that size want buffer trees before routing.
 - Run `eco-4` (the ECO stage of 576fa4c: slow-net drivers sized, margins 40 and 12 ps, clock leaves left
-  alone) was in its repair at this commit; no figure of its is in this README. Run `eco-3` (b74ca59, with
+  alone; 1,342 hold buffers, 9,372 nets rerouted) was routing at this commit; no figure of its is in this
+  README. Run `eco-3` (b74ca59, with
   the clock-leaf sizing) was stopped unfinished once eco-2 showed the hold loss.
 
 Revision B has not been signed off. Its trial round 1 on flow-7's final database without the ECO
