@@ -474,7 +474,9 @@ Sign-off's slack and electrical checks alone (``signoff run --only slack,clocks,
 of 05dad83, ``-j 6``) agree: setup -36.875 ps on 12 of 44,199 endpoints; hold -36.2 ps SS, -51.2 ps TT and
 -60.9 ps FF, all at ``u_sq_table.g_queue[109].producer_q[5]_reg/SI``; slew over 0.32 ns on 140 pins at SS
 (130 TT, 156 FF), worst 0.632 ns at ``u_sq_table.g_queue[149].producer_q[15]_reg/D``, behind the same kind
-of load_slew buffer as in eco-1.
+of load_slew buffer as in eco-1. Its clock check read clock-pin slew 164.24 ps at TT on 10 of 21,518 pins, worst
+``u_sq_table.g_queue[247].producer_q[10]_reg/CLK``: the rerouted leaf nets came out worse than the ones
+that the sizing was to strengthen (eco-1: 69.95 ps on 12 pins).
 
 The slow-net sizing on the ECO's estimates (``eco-3``, stopped)
 ---------------------------------------------------------------

@@ -45,7 +45,7 @@ records in `runs/`):
   buffers made it worse at global route and was not taken.
 - Run `eco-2` (the ECO stage of 05dad83) sized the eight leaf buffers behind the slow clock pins up to
   BUFx12 and aimed 40 ps of setup and 12 ps of hold above the targets. Routed to zero markers, sign-off's
-  slack and electrical checks read setup -36.9 ps, hold -60.9 ps at FF and 140 slew misses at SS: the resized, rerouted leaves clocked their registers up
+  slack and electrical checks read setup -36.9 ps, hold -60.9 ps at FF, 140 slew misses at SS and clock-pin slew 164.2 ps on 10 pins: the resized, rerouted leaves clocked their registers up
   to 126 ps before their neighbours behind the same gate. The ECO stage no longer sizes clock leaves
   (576fa4c); the cure of the clock-pin slew belongs to the tree stage.
 - The ECO's setup repair judges the nets it touches on placement estimates, and both ECO runs lost 36 to 77
