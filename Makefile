@@ -31,7 +31,7 @@ TIMED = @mkdir -p $(BUILD_DIR)/reports && start=$$(date +%s) && echo "$(1)" && $
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s $$(date -u +%H:%M)" >> $(TIMES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan global_place stitch place clock_tree cts global_route route eco final gds views flow check-floorplan FORCE
+.PHONY: synth floorplan scan global_place stitch place clock_tree cts global_route route eco vt_swap final gds views flow check-floorplan FORCE
 
 # Flow stages
 synth: $(BUILD_DIR)/synth.v
@@ -45,6 +45,7 @@ cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+vt_swap: $(BUILD_DIR)/vt_swap.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views/views.stamp
@@ -124,8 +125,19 @@ $(BUILD_DIR)/eco.stamp: FORCE | $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	$(call TIMED,EXTRACT_DB=$(BUILD_DIR)/route.odb EXTRACT_SPEF=$(BUILD_DIR)/route.spef $(OPENROAD) -log $(BUILD_DIR)/extract_route.log flow/extract.tcl && rm -f $(BUILD_DIR)/eco_placed.odb && $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl && flow/eco_route.sh $(BUILD_DIR) $(OPENROAD))
 
-$(BUILD_DIR)/final.stamp: FORCE | $(BUILD_DIR)/eco.odb
-	@$(STAMP) $@ $(BUILD_DIR)/eco.odb flow/final.tcl flow/swap.tcl flow/names.tcl $(SHARED) constraints/func.sdc
+# Setup repair on the extracted routed wires by SLVT twins alone, which keep
+# every wire, so nothing is routed again (vt_swap.tcl)
+VT_SWAP_MARGIN ?=
+export VT_SWAP_MARGIN
+
+$(BUILD_DIR)/vt_swap.stamp: FORCE | $(BUILD_DIR)/eco.odb
+	@$(STAMP) $@ $(BUILD_DIR)/eco.odb flow/vt_swap.tcl flow/swap.tcl flow/names.tcl flow/extract.tcl $(SHARED) --var CLK_PERIOD=$(CLK_PERIOD) --var VT_SWAP_MARGIN=$(VT_SWAP_MARGIN)
+
+$(BUILD_DIR)/vt_swap.odb: $(BUILD_DIR)/vt_swap.stamp
+	$(call TIMED,EXTRACT_DB=$(BUILD_DIR)/eco.odb EXTRACT_SPEF=$(BUILD_DIR)/eco.spef $(OPENROAD) -log $(BUILD_DIR)/extract_eco.log flow/extract.tcl && $(OPENROAD) -log $(BUILD_DIR)/vt_swap.log flow/vt_swap.tcl)
+
+$(BUILD_DIR)/final.stamp: FORCE | $(BUILD_DIR)/vt_swap.odb
+	@$(STAMP) $@ $(BUILD_DIR)/vt_swap.odb flow/final.tcl flow/swap.tcl flow/names.tcl $(SHARED) constraints/func.sdc
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(call TIMED,$(OPENROAD) -log $(BUILD_DIR)/final.log flow/final.tcl)

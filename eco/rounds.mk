@@ -14,7 +14,8 @@ ROUND_PAIRS := $(filter-out %:,$(join $(addsuffix :,0 $(ROUNDS)),$(ROUNDS)))
 .PHONY: eco-rounds eco-count flow900 signoff900 check-eco-count-cases
 
 # The recursive make for final, GDS and views runs with BUILD_DIR set to
-# revision B's folder, where the Makefile's own eco.odb rule must stand alone.
+# revision B's folder, where the Makefile's own eco.odb and vt_swap.odb
+# rules must stand alone.
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(REV_B_DIR)))
 
 eco-rounds: $(REV_B_DIR)/round_$(LAST_ROUND).odb
@@ -28,7 +29,10 @@ $(REV_B_DIR)/%: CLK_PERIOD = $(REV_B_PERIOD)
 $(REV_B_DIR)/round_0.stamp: FORCE
 	@$(STAMP) $@ $(REV_A_DB)
 
+# with its router's marker count, which a round that routes nothing keeps
 $(REV_B_DIR)/round_0.odb: $(REV_B_DIR)/round_0.stamp
+	@mkdir -p $(REV_B_DIR)/reports
+	cp $(dir $(REV_A_DB))reports/eco_markers.txt $(REV_B_DIR)/reports/round_0_markers.txt
 	cp $(REV_A_DB) $@
 
 # Parasitics of each round's database, for the next round
@@ -38,13 +42,18 @@ $(REV_B_DIR)/round_%.spef: $(REV_B_DIR)/round_%.odb flow/extract.tcl flow/names.
 # Round N reads round N-1's database and parasitics and writes its own
 define eco_round
 $(REV_B_DIR)/round_$(2).stamp: FORCE | $(REV_B_DIR)/round_$(1).odb $(REV_B_DIR)/round_$(1).spef
-	@$$(STAMP) $$@ $(REV_B_DIR)/round_$(1).odb eco/round_$(2).tcl flow/swap.tcl flow/electrical.tcl flow/reroute.tcl flow/names.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_route.sh $$(SHARED) --var CLK_PERIOD=$(REV_B_PERIOD) --var ROUTE_ITERATIONS=$$(ROUTE_ITERATIONS)
+	@$$(STAMP) $$@ $(REV_B_DIR)/round_$(1).odb eco/round_$(2).tcl flow/vt_swap.tcl flow/swap.tcl flow/electrical.tcl flow/reroute.tcl flow/names.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_route.sh $$(SHARED) --var CLK_PERIOD=$(REV_B_PERIOD) --var ROUTE_ITERATIONS=$$(ROUTE_ITERATIONS)
 
-# The round's script leaves its touched nets unrouted in round_N_placed.odb;
-# eco_route.sh routes them in new sessions, as in the ECO stage
+# A round that moves or resizes cells leaves its touched nets unrouted in
+# round_N_placed.odb; eco_route.sh routes them in new sessions, as in the
+# ECO stage. A round that only swaps twins writes round_N.odb itself, and
+# keeps the marker count of the round before.
 $(REV_B_DIR)/round_$(2).odb: $(REV_B_DIR)/round_$(2).stamp
+	rm -f $(REV_B_DIR)/round_$(2)_placed.odb
 	$$(call TIMED,ROUND_START=$(REV_B_DIR)/round_$(1).odb ROUND_SPEF=$(REV_B_DIR)/round_$(1).spef ROUND_DB=$$@ $$(OPENROAD) -log $(REV_B_DIR)/round_$(2).log eco/round_$(2).tcl && \
-	  ROUTE_LABEL=round_$(2) ROUTE_PLACED=$(REV_B_DIR)/round_$(2)_placed.odb ROUTE_DB=$$@ flow/eco_route.sh $(REV_B_DIR) $$(OPENROAD))
+	  if [ -f $(REV_B_DIR)/round_$(2)_placed.odb ]; then \
+	    ROUTE_LABEL=round_$(2) ROUTE_PLACED=$(REV_B_DIR)/round_$(2)_placed.odb ROUTE_DB=$$@ flow/eco_route.sh $(REV_B_DIR) $$(OPENROAD); \
+	  else cp $(REV_B_DIR)/reports/round_$(1)_markers.txt $(REV_B_DIR)/reports/round_$(2)_markers.txt; fi)
 endef
 $(foreach pair,$(ROUND_PAIRS),$(eval $(call eco_round,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
 
@@ -52,19 +61,21 @@ $(foreach pair,$(ROUND_PAIRS),$(eval $(call eco_round,$(firstword $(subst :, ,$(
 eco-count: $(REV_B_DIR)/round_$(LAST_ROUND).odb
 	ECO_START=$(REV_A_DB) ECO_END=$< $(OPENROAD) scripts/eco_count.tcl
 
-# The last round passes on as the final stage's eco.odb once the count
-# passes, with its router's marker count standing in for the ECO stage's
+# The last round passes on as the final stage's input (vt_swap.odb) once
+# the count passes, with its router's marker count standing in for the ECO
+# stage's. Revision A's ECO and swap stages do not run again here: every
+# change of revision B is a round's.
 $(REV_B_DIR)/count.stamp: FORCE | $(REV_B_DIR)/round_$(LAST_ROUND).odb
 	@$(STAMP) $@ $(REV_A_DB) $(REV_B_DIR)/round_$(LAST_ROUND).odb scripts/eco_count.tcl
 
-$(REV_B_DIR)/eco.odb: $(REV_B_DIR)/count.stamp
+$(REV_B_DIR)/vt_swap.odb: $(REV_B_DIR)/count.stamp
 	$(call TIMED,ECO_START=$(REV_A_DB) ECO_END=$(REV_B_DIR)/round_$(LAST_ROUND).odb $(OPENROAD) -log $(REV_B_DIR)/reports/eco_count.log scripts/eco_count.tcl)
 	cp $(REV_B_DIR)/reports/round_$(LAST_ROUND)_markers.txt $(REV_B_DIR)/reports/eco_markers.txt
 	cp $(REV_B_DIR)/round_$(LAST_ROUND).odb $@
 
 # Final database, GDS and views by the Makefile's own stages
-flow900: $(REV_B_DIR)/eco.odb
-	$(MAKE) BUILD_DIR=$(REV_B_DIR) CLK_PERIOD=$(REV_B_PERIOD) THREADS=$(THREADS) -o $(REV_B_DIR)/eco.odb flow
+flow900: $(REV_B_DIR)/vt_swap.odb
+	$(MAKE) BUILD_DIR=$(REV_B_DIR) CLK_PERIOD=$(REV_B_PERIOD) THREADS=$(THREADS) -o $(REV_B_DIR)/eco.odb -o $(REV_B_DIR)/vt_swap.odb flow
 
 signoff900: flow900
 	signoff run $(SIGNOFF900_CONFIG) --out $(SIGNOFF900_OUT) -j $(THREADS)

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] swap.tcl]
 source [file join [file dirname [info script]] names.tcl]
 
-read_db $build/eco.odb
+read_db $build/vt_swap.odb
 set block [ord::get_db_block]
 
 # Nets named like an instance take a suffix (names.tcl)
