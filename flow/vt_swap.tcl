@@ -184,9 +184,20 @@ dict for {name master} $drivers {
 puts $report "loads      [llength $loads] over $load_slew_aim ps, [dict size $drivers] LVT drivers swapped; [llength [slow_loads $load_slew_aim]] loads over it after the swap"
 puts $report "           [sta::max_slew_violation_count] pins over the Liberty slew limit after the swap"
 
-# Setup paths under the margin
+# Setup paths under the margin. Each call of swap_failing_paths takes four
+# rounds of each failing endpoint's worst path; once those are swapped, the
+# next path to the same endpoint may be the worst, so the calls repeat while
+# they swap cells and setup is under the margin. On eco-1's wires at
+# 1,111 ps a single call left -21.2 ps on paths with six LVT cells still on
+# them (run record vt-swap-1).
 set swapped_count [dict size $drivers]
-incr swapped_count [swap_failing_paths [expr {$budget - $swapped_count}] $margin $label]
+for {set call 1} {$call <= 5} {incr call} {
+  set made [swap_failing_paths [expr {$budget - $swapped_count}] $margin $label]
+  incr swapped_count $made
+  if {$made == 0 || [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $margin} {
+    break
+  }
+}
 vt_swap_slack "swapped"
 
 # The cells that this stage swapped

@@ -57,3 +57,27 @@ What was not done
 
 The swapped database of this run was not routed, extracted again or signed off; its figures are the
 stage's own, on eco-1's SPEF.
+
+At revision B's period
+----------------------
+
+The same draft with ``CLK_PERIOD=1111`` and at most 4% of the cells (``VT_SWAP_SHARE=0.04``), as round 1
+of revision B would run it, on eco-1's final database and SPEF:
+
+.. code-block:: text
+
+   clk period 1111 ps, setup margin 10 ps, hold floor 2.0 ps
+   routed     setup WNS    -62.5 ps  TNS    -2216.9 ps  hold WNS    17.2 ps slow     0.1 ps fast  SLVT 5230 of 102922 (5.08%)
+   budget     4116 cells
+   swapped    setup WNS    -21.2 ps  TNS     -136.5 ps  hold WNS    17.2 ps slow     0.1 ps fast  SLVT 6129 of 102922 (5.95%)
+   swaps      899 made, 0 taken back for hold, 899 kept
+   worst setup endpoints left:
+        -21.2 ps  u_sq_table.in_flight[200]_reg/D
+
+The worst path left, from ``cmd_queue_member[4]_reg`` to ``u_sq_table.in_flight[200]_reg`` (1,036 ps of
+data path at SS), still had six LVT cells on it (``BUFx2``, ``NAND2x1``, ``OA222x2``, ``AND3x1`` and two
+``AND4x1``), since the swap's four rounds take each failing endpoint's worst path of the moment, and this
+path became the worst only after the others to the same endpoint were swapped. The stage now repeats the
+four rounds up to five times while they swap cells and setup is under the margin. The path also launches
+88 ps after it captures (541 against 453 ps of clock insertion): its launching register hangs below
+``clk_pad_7`` and a 22-load ``clkbuf_3_0__f`` buffer of the trunk's tap 7, which the frozen tree keeps.
