@@ -6,10 +6,17 @@
 # touches on placement estimates (run eco-1: +11.5 ps on its estimates,
 # -24.5 ps once routed and extracted). Nothing is routed again.
 #
-# Two kinds of cell take their twins, in this order:
+# Three kinds of cell take their twins, in this order:
 # - the LVT drivers of nets with a load over 300 ps of slew at SS (limit
 #   320 ps), registers, clock gates and clock drivers left out;
-# - the cells of setup paths under the margin (swap.tcl).
+# - the cells of setup paths under the margin (swap.tcl), which leaves
+#   registers, clock gates and clock drivers out;
+# - where paths stay under the margin, their launching and capturing
+#   registers (SDFHx1 and the other scan and plain flops), and then the
+#   cells of the paths that this makes the worst. At 1,111 ps on eco-1's
+#   wires the path swap alone stopped at -20.8 ps, with no LVT cell that
+#   has a twin left on the worst paths but their registers (run record
+#   vt-swap-1).
 # The clock tree keeps its flavor. On eco-1's routed wires, SLVT twins of
 # the six leaf buffers behind the 13 clock pins over 57 ps at TT left 12 of
 # them over it (run record vt-swap-1): their slew comes from the slow input
@@ -199,6 +206,48 @@ for {set call 1} {$call <= 5} {incr call} {
   }
 }
 vt_swap_slack "swapped"
+
+# Registers of the paths still under the margin
+proc swap_failing_registers {budget margin} {
+  global setup_swap_endpoints
+  set chosen [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count $setup_swap_endpoints -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [$pin instance]
+      if {![regexp {^((SDF|DFF)[^_]*)_ASAP7_75t_L$} [get_property $inst ref_name] -> stem]} {
+        continue
+      }
+      if {[[ord::get_db] findMaster ${stem}_ASAP7_75t_SL] ne "NULL"} {
+        dict set chosen [get_full_name $inst] ${stem}_ASAP7_75t_SL
+      }
+    }
+  }
+  set swapped 0
+  dict for {name twin} $chosen {
+    if {$swapped >= $budget} {
+      break
+    }
+    replace_cell $name $twin
+    incr swapped
+  }
+  return $swapped
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin} {
+  set registers [swap_failing_registers [expr {$budget - $swapped_count}] $margin]
+  incr swapped_count $registers
+  puts $report "registers  $registers launching and capturing registers of paths under the margin swapped"
+  for {set call 1} {$call <= 5} {incr call} {
+    set made [swap_failing_paths [expr {$budget - $swapped_count}] $margin $label]
+    incr swapped_count $made
+    if {$made == 0 || [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $margin} {
+      break
+    }
+  }
+  vt_swap_slack "registers"
+}
 
 # The cells that this stage swapped
 proc swapped_now {} {

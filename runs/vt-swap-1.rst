@@ -81,3 +81,19 @@ path became the worst only after the others to the same endpoint were swapped. T
 four rounds up to five times while they swap cells and setup is under the margin. The path also launches
 88 ps after it captures (541 against 453 ps of clock insertion): its launching register hangs below
 ``clk_pad_7`` and a 22-load ``clkbuf_3_0__f`` buffer of the trunk's tap 7, which the frozen tree keeps.
+
+With the repeated path swap and then the registers of the paths still under the margin (the stage as
+committed after this run), on the same database at 1,111 ps:
+
+.. code-block:: text
+
+   swapped    setup WNS    -20.8 ps  TNS     -131.0 ps  hold WNS    17.2 ps slow     0.1 ps fast  SLVT 6141 of 102922 (5.97%)
+   registers  22 launching and capturing registers of paths under the margin swapped
+   registers  setup WNS    -17.4 ps  TNS      -91.7 ps  hold WNS    17.2 ps slow     0.1 ps fast  SLVT 6163 of 102922 (5.99%)
+   hold pass 1: 0 swapped cells on hold paths under 2.0 ps
+   swaps      933 made, 0 taken back for hold, 933 kept
+
+The repeated call swapped 12 more cells (-21.2 to -20.8 ps) and then found no LVT cell with a twin on
+the failing paths but their registers; the 22 registers took it to -17.4 ps. Every endpoint left under 0
+is an ``in_flight`` register of the send-queue table (ten worst -17.4 to -3.6 ps). At revision B's period,
+twins alone do not close eco-1's database: the rest wants sizing or buffering, with its routing.
