@@ -120,21 +120,25 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 # Timing repair on the routed wires: SLVT twins for setup and buffers for
 # hold, with only the nets of new or moved cells routed again
 $(BUILD_DIR)/eco.stamp: FORCE | $(BUILD_DIR)/route.odb
-	@$(STAMP) $@ $(BUILD_DIR)/route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/swap.tcl flow/electrical.tcl flow/reroute.tcl flow/names.tcl flow/extract.tcl $(SHARED) --var ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) --var ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) --var ECO_REPAIR=$(ECO_REPAIR)
+	@$(STAMP) $@ $(BUILD_DIR)/route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/swap.tcl flow/reroute.tcl flow/names.tcl flow/extract.tcl $(SHARED) --var ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) --var ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) --var ECO_REPAIR=$(ECO_REPAIR)
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	$(call TIMED,EXTRACT_DB=$(BUILD_DIR)/route.odb EXTRACT_SPEF=$(BUILD_DIR)/route.spef $(OPENROAD) -log $(BUILD_DIR)/extract_route.log flow/extract.tcl && rm -f $(BUILD_DIR)/eco_placed.odb && $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl && flow/eco_route.sh $(BUILD_DIR) $(OPENROAD))
 
 # Setup repair on the extracted routed wires by SLVT twins alone, which keep
-# every wire, so nothing is routed again (vt_swap.tcl)
+# every wire (vt_swap.tcl). Hold misses that are left get delay cells, and
+# only then are their nets routed again, by eco_route.sh.
 VT_SWAP_MARGIN ?=
 export VT_SWAP_MARGIN
 
 $(BUILD_DIR)/vt_swap.stamp: FORCE | $(BUILD_DIR)/eco.odb
-	@$(STAMP) $@ $(BUILD_DIR)/eco.odb flow/vt_swap.tcl flow/swap.tcl flow/names.tcl flow/extract.tcl $(SHARED) --var CLK_PERIOD=$(CLK_PERIOD) --var VT_SWAP_MARGIN=$(VT_SWAP_MARGIN)
+	@$(STAMP) $@ $(BUILD_DIR)/eco.odb flow/vt_swap.tcl flow/swap.tcl flow/names.tcl flow/extract.tcl flow/reroute.tcl flow/eco_route.tcl flow/eco_route.sh $(SHARED) --var CLK_PERIOD=$(CLK_PERIOD) --var VT_SWAP_MARGIN=$(VT_SWAP_MARGIN)
 
 $(BUILD_DIR)/vt_swap.odb: $(BUILD_DIR)/vt_swap.stamp
-	$(call TIMED,EXTRACT_DB=$(BUILD_DIR)/eco.odb EXTRACT_SPEF=$(BUILD_DIR)/eco.spef $(OPENROAD) -log $(BUILD_DIR)/extract_eco.log flow/extract.tcl && $(OPENROAD) -log $(BUILD_DIR)/vt_swap.log flow/vt_swap.tcl)
+	rm -f $(BUILD_DIR)/vt_swap_placed.odb $(BUILD_DIR)/reports/vt_swap_markers.txt
+	$(call TIMED,EXTRACT_DB=$(BUILD_DIR)/eco.odb EXTRACT_SPEF=$(BUILD_DIR)/eco.spef $(OPENROAD) -log $(BUILD_DIR)/extract_eco.log flow/extract.tcl && $(OPENROAD) -log $(BUILD_DIR)/vt_swap.log flow/vt_swap.tcl && \
+	  if [ -f $(BUILD_DIR)/vt_swap_placed.odb ]; then \
+	    ROUTE_LABEL=vt_swap ROUTE_PLACED=$(BUILD_DIR)/vt_swap_placed.odb ROUTE_DB=$@ flow/eco_route.sh $(BUILD_DIR) $(OPENROAD); fi)
 
 $(BUILD_DIR)/final.stamp: FORCE | $(BUILD_DIR)/vt_swap.odb
 	@$(STAMP) $@ $(BUILD_DIR)/vt_swap.odb flow/final.tcl flow/swap.tcl flow/names.tcl $(SHARED) constraints/func.sdc

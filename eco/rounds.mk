@@ -42,7 +42,7 @@ $(REV_B_DIR)/round_%.spef: $(REV_B_DIR)/round_%.odb flow/extract.tcl flow/names.
 # Round N reads round N-1's database and parasitics and writes its own
 define eco_round
 $(REV_B_DIR)/round_$(2).stamp: FORCE | $(REV_B_DIR)/round_$(1).odb $(REV_B_DIR)/round_$(1).spef
-	@$$(STAMP) $$@ $(REV_B_DIR)/round_$(1).odb eco/round_$(2).tcl flow/vt_swap.tcl flow/swap.tcl flow/electrical.tcl flow/reroute.tcl flow/names.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_route.sh $$(SHARED) --var CLK_PERIOD=$(REV_B_PERIOD) --var ROUTE_ITERATIONS=$$(ROUTE_ITERATIONS)
+	@$$(STAMP) $$@ $(REV_B_DIR)/round_$(1).odb eco/round_$(2).tcl flow/vt_swap.tcl flow/swap.tcl flow/reroute.tcl flow/names.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_route.sh $$(SHARED) --var CLK_PERIOD=$(REV_B_PERIOD) --var ROUTE_ITERATIONS=$$(ROUTE_ITERATIONS)
 
 # A round that moves or resizes cells leaves its touched nets unrouted in
 # round_N_placed.odb; eco_route.sh routes them in new sessions, as in the

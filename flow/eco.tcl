@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] swap.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] names.tcl]
-source [file join [file dirname [info script]] electrical.tcl]
 
 # Port budgets follow the tree, so the constraints are read with it built
 set ::clock_tree_built 1
@@ -31,12 +30,16 @@ rename_clashing_nets $block
 
 # Margins in ps: setup paths under the margin take SLVT twins, and hold
 # repair aims at the hold margin. On flow-7 this stage reached +11.5 ps of
-# setup and +6 ps of hold on its estimates with margins of 10 and 6 ps,
-# and the final stage read -24.5 ps and +0.1 ps once the touched nets were
-# routed and extracted, so the margins cover that loss. ECO_SETUP_MARGIN
-# and ECO_HOLD_MARGIN override them for a round aimed at another period.
-set eco_setup_margin 40
-set eco_hold_margin [expr {$hold_margin + 6}]
+# setup and +6 ps of hold on its estimates with margins of 10 and 6 ps
+# (run eco-1), and the final stage read -24.5 ps and +0.1 ps once the
+# touched nets were routed and extracted. Margins of 40 and 12 ps did not
+# cover that loss: eco-2 read -36.9 ps, and eco-4 (without eco-2's clock
+# leaves) -25.1 ps and -0.5 ps at FF, with 1,342 hold cells against
+# eco-1's. Setup is now closed on the real wires by the vt_swap stage, so
+# this stage keeps eco-1's margins. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN
+# override them.
+set eco_setup_margin 10
+set eco_hold_margin $hold_margin
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 }
@@ -139,14 +142,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Size up the buffers that drive nets with a load over 290 ps at SS (limit
-# 320 ps), in place (electrical.tcl), then read the parasitics again, as
-# after any swap
-set slow_drivers [size_slow_net_drivers 290.0 BUFx24_ASAP7_75t_L]
-puts $report "slow nets     $slow_drivers buffers sized up to BUFx24"
-if {$slow_drivers > 0} {
-  read_parasitics
-}
+# Slow nets' drivers are not sized up here: run eco-4 sized 17 of them up
+# to BUFx24 in place (flow/electrical.tcl of 576fa4c), and once their nets
+# and those of their neighbours were routed again, 348 pins stood over the
+# Liberty slew limit, against 108 on eco-1 (run record flow-7, eco-4).
 
 # Slew, capacitance and fanout on the routed wires
 set before_design [llength [$block getInsts]]

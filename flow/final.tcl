@@ -24,14 +24,19 @@ save_image -width 4000 -display_option {Nets/Power false} -display_option {Nets/
 exec convert $picture -resize 1000x $build/reports/final.png
 file delete $picture
 
-# The router's markers at the end of its last pass, as the ECO stage wrote
+# The router's markers at the end of its last pass: the vt_swap stage's own
+# routing's where it routed delay cells, otherwise as the ECO stage wrote
 # them (the routing stage's, or the ECO's own routing's); a missing file
 # stops the stage
-set channel [open $build/reports/eco_markers.txt]
+set markers_file $build/reports/eco_markers.txt
+if {[file exists $build/reports/vt_swap_markers.txt]} {
+  set markers_file $build/reports/vt_swap_markers.txt
+}
+set channel [open $markers_file]
 set line [string trim [read $channel]]
 close $channel
 if {![regexp {^router markers (\d+)$} $line -> markers]} {
-  error "final: unreadable marker count '$line' in $build/reports/eco_markers.txt"
+  error "final: unreadable marker count '$line' in $markers_file"
 }
 
 # Timing on extracted wires, one SPEF read into each corner

@@ -28,6 +28,14 @@
 # through a swapped cell. A path's pins include its launch clock's buffers,
 # so a swapped leaf that launches a hold path under the floor goes back too.
 #
+# Hold misses that are left under sign-off's limit of 0 ps (the ECO's hold
+# repair judges its new nets on placement estimates: run eco-4 routed at
+# -0.5 ps at FF) each get a delay cell in front of their endpoint, where the
+# endpoint's setup slack allows it. Only then is anything routed again: the stage writes its database
+# with the delay cells' nets unrouted (NAME_placed.odb beside VT_SWAP_DB),
+# and eco_route.sh routes them in sessions of their own, as in the ECO
+# stage; with no delay cell it writes VT_SWAP_DB itself.
+#
 # Settings from the environment (defaults for the flow's stage):
 #   VT_SWAP_START   routed database          $build/eco.odb
 #   VT_SWAP_SPEF    its extracted SPEF       $build/eco.spef
@@ -40,6 +48,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] swap.tcl]
 source [file join [file dirname [info script]] names.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 
 proc vt_swap_setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -296,6 +305,66 @@ set kept [dict size [swapped_now]]
 puts $report "swaps      $swapped_count made, $taken_back taken back for hold, $kept kept"
 vt_swap_slack "final"
 
+# Hold misses left: a delay cell in front of each endpoint under 0 ps at
+# either corner, if its setup slack is over 80 ps (an HB cell takes 20 to
+# 50 ps at SS)
+set hold_ends [dict create]
+foreach corner {slow fast} {
+  foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [lindex [[$end path] pins] 0]
+    if {![$pin is_top_level_port]} {
+      dict set hold_ends [get_full_name $pin] $pin
+    }
+  }
+}
+set delay_cells {}
+set hold_left {}
+dict for {name pin} $hold_ends {
+  set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $setup] == 0 || [sta::time_sta_ui [[lindex $setup 0] slack]] < 80.0} {
+    lappend hold_left $name
+    continue
+  }
+  lappend delay_cells $name
+}
+puts $report "hold ends  [dict size $hold_ends] endpoints under 0 ps; [llength $delay_cells] get a delay cell, [llength $hold_left] have too little setup slack: $hold_left"
+if {[llength $delay_cells] > 0} {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  remove_fillers
+  global_route -start_incremental
+  set index 0
+  set added {}
+  foreach name $delay_cells {
+    incr index
+    set pin [dict get $hold_ends $name]
+    set inst_name "${label}_hold_$index"
+    insert_buffer -load_pins [list $pin] -buffer_cell HB2xp67_ASAP7_75t_L -buffer_name $inst_name -net_name "${label}_hold_net_$index"
+    lappend added [$block findInst $inst_name]
+    puts $report "delay cell $inst_name (HB2xp67) in front of $name"
+  }
+  # Legalize the new cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set cells [reroute_cells $block $added]
+  set touched [dict create]
+  dict for {name inst} $cells {
+    reroute_touch touched $inst
+  }
+  reroute_unroute $touched
+  puts $report "rerouted   [dict size $touched] nets of [llength $added] delay cells and [expr {[dict size $cells] - [llength $added]}] neighbours"
+  global_route -end_incremental -allow_congestion
+}
+
 puts $report "clock pins [llength [slow_clock_pins $clock_pin_slew_limit]] over $clock_pin_slew_limit ps at TT at the end"
 puts $report "electrical [sta::max_slew_violation_count] pins over the Liberty slew limit at the end"
 
@@ -308,5 +377,11 @@ foreach end [find_timing_paths -path_delay max -group_path_count 10 -endpoint_pa
 foreach end [lrange [lsort -real -index 0 $ends] 0 9] {
   puts $report [format "  %8.1f ps  %s" {*}$end]
 }
-close $report
-write_db $result
+if {[llength $delay_cells] > 0} {
+  puts $report "timing after the delay cells: see the final stage's report, once they are routed"
+  close $report
+  write_db [file rootname $result]_placed.odb
+} else {
+  close $report
+  write_db $result
+}
