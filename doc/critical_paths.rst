@@ -9,12 +9,25 @@ none before detailed routing. The ports and the macros are less critical, with t
 ``tx_desc_ready`` input and the pending banks' read data.
 
 On run ``eco-1``'s routed and extracted wires (flow-7's routed database through the ECO stage of e6d6494,
-signed off in full; see the run record of flow-7) the worst paths end in the context cache's ``set_refs``
-registers: 2 endpoints fail at 1,149 ps, worst -24.5 ps from ``u_ctx_cache.d2_select[121]_reg`` to
+signed off in full; see the run record of flow-7) the worst paths ended in the context cache's ``set_refs``
+registers: 2 endpoints failed at 1,149 ps, worst -24.5 ps from ``u_ctx_cache.d2_select[121]_reg`` to
 ``u_ctx_cache.g_way[3].set_refs[112]_reg``. That path launches 86 ps after it captures, since the
 send-queue and context-cache gated trees arrive late over the long first net below each gate (run record
-clock-2), and a BUFx3 on it drives 29 loads in 175 ps. At 1,111 ps the final stage of eco-1 counts 155
-failing endpoints (WNS -62.5 ps). The sections below have not been refreshed from that run.
+clock-2), and a BUFx3 on it drives 29 loads in 175 ps. Revision A's final database (run ``vt-swap-2``)
+swapped 88 cells of such paths to their SLVT twins on the same wires and passes setup in sign-off at
++10.3 ps; its ten worst endpoints are in the send-queue table (``update_producer``,
+``group_chosen_index``, ``member_last``, ``in_flight``), from +10.3 to +16.6 ps.
+
+At 1,111 ps the same database fails 64 endpoints (WNS -27.7 ps). Revision B's round 1 (run ``rev-b-1``)
+swapped 392 more cells, registers among them, and leaves ten endpoints, all ``in_flight`` registers of the
+send-queue table, from -17.4 to -3.7 ps: no cell with a twin is left in LVT on their worst paths. A
+session on eco-1's wires after its first swaps (run record vt-swap-1) read the path from
+``cmd_queue_member[4]_reg`` to ``u_sq_table.in_flight[200]_reg`` with about 1,036 ps of data path at SS after
+its flop, through an ``AO21x1`` driving six loads at 157 ps of slew, an ``OA222x2``, two ``AND4x1`` and two
+BUFx24 stages on 11 and 37 loads, launching 88 ps after it captures; the path left after round 1 was not
+read stage by stage. What limits it is the depth of the ``in_flight`` update logic and the
+skew of the trunk's tap 7; a faster grade would need that logic pipelined or restructured, or a clock
+tree whose taps arrive together. The sections below have not been refreshed from these runs.
 
 Unless a figure names another run, it is from the global-route wires of run ``flow-5`` (the frozen netlist
 through the flow of 69b31fd), before detailed routing. That means setup at the slow corner after the

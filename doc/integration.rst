@@ -8,14 +8,15 @@ tree and logic, so both revisions fit the same slot and the same wiring. The por
 given in the Symi-DE interface specification. This note tells you what the block expects from its
 surroundings and what each revision hands over.
 
-Neither revision is signed off yet. The last full sign-off ran on run ``eco-1`` (the frozen netlist through
-the flow of fa4d87d, routed to zero markers, then the ECO stage and final stage of e6d6494): routing, DRC,
-LVS, the RTL comparison, static IR (1.86% on VDD) and the port-register window (30.6 ps at SS against
-57.45 ps) pass, and slack (-24.5 ps at 1,149 ps on 2 endpoints), clock-pin slew (69.95 ps on 12 pins) and
-electrical (74 pins) are open. The figures below that name ``flow-5`` come from that run's placement
-estimates or global-route wires and have not been refreshed from ``eco-1``; the README's targets table
-carries eco-1's. Every figure names the run that gave it. Figures that involve the SRAM macros rest on the
-kit's typical-only views and are estimates.
+Neither revision is signed off yet. Revision A's final database is run ``vt-swap-2`` (the frozen netlist
+through the flow of fa4d87d, routed to zero markers, the ECO stage of e6d6494, then the vt_swap, final,
+GDS and views stages of 6f538d4). Its full sign-off passes setup (+10.3 ps at 1,149 ps) and hold (+0.08 ps
+at FF), routing, DRC, LVS, the RTL comparison, static IR (1.86%) and the port-register window (30.6 ps
+against 57.45 ps); clock-pin slew (69.95 ps on 12 pins) and electrical (69 pins over the slew limit) are
+open. Revision B's first round (run ``rev-b-1``) reaches -17.4 ps at 1,111 ps in its final stage. The
+figures below that name ``flow-5`` come from that run's placement estimates or global-route wires and
+have not been refreshed; the README's targets table carries the routed ones. Every figure names the run
+that gave it. Figures that involve the SRAM macros rest on the kit's typical-only views and are estimates.
 
 Outline and neighbours
 ----------------------
@@ -123,8 +124,12 @@ view carry the block's insertion delay as ``min_clock_tree_path`` and ``max_cloc
 unlike the Liberty views, keeps the ``BUFx4_ASAP7_75t_L`` drivers, so it reproduces the block's own timing
 with the netlist and parasitics.
 
-No view of the frozen outline exists yet. Run ``flow-3``'s views were written for the earlier outline
-(379.836 x 98.28 um) and netlist, so you must not integrate them. Revision B's views have never been built.
+Views of the frozen outline were built by make for revision A (run ``vt-swap-2``, ``build/flow/views``)
+and for revision B after its round 1 (run ``rev-b-1``, ``build/flow900/views``, the SDC at 1,111 ps).
+Neither revision is signed off, so they serve trial integration only. In revision A's slow Liberty view
+the ``clk`` pin carries 422.5 ps as ``min_clock_tree_path`` and 627.4 ps as ``max_clock_tree_path`` (rising
+edge). Run ``flow-3``'s views were written for an earlier outline (379.836 x 98.28 um) and netlist, so you
+must not integrate them.
 
 Clocks
 ------
@@ -392,8 +397,8 @@ the ports at 40%).
 Not measured yet
 ----------------
 
-- Any timing, drop or power of ``flow-5`` after detailed routing, and any view of the frozen outline.
-- Revision B as a whole, since its ECO rounds, views and sign-off have not run.
+- Any timing, drop or power of ``flow-5`` after detailed routing.
+- Revision B after a round that closes 1,111 ps; its round 1 leaves -17.4 ps (run ``rev-b-1``).
 - Insertion delay at the typical corner on ``flow-5``'s tree, and the sign-off's port register window on
   it.
 - The macros' own timing and power at the slow and fast corners, which the kit gives only at typical.

@@ -491,3 +491,57 @@ already BUFx24. On the final database's SPEF at SS alone, the same driver as BUF
 ``place11788``'s net; which corner or which reading of the parasitics gives the 336.3 ps here was not
 settled. Broadcast nets of that size want a buffer tree before routing in any case. The run was stopped in its second routing session once eco-2 showed the hold loss from the sized
 clock leaves, which eco-3 shared; it has no routed figure.
+
+The ECO with slow-net sizing and wider margins (``eco-4``)
+----------------------------------------------------------
+
+Run ``eco-4`` was flow-7's routed database through the ECO stage of 576fa4c (``THREADS=7``): the drivers
+of slow nets sized up to BUFx24 in place (``flow/electrical.tcl`` of that commit), margins of 40 ps for
+setup and 12 ps for hold, and the clock leaves only counted. Its report:
+
+.. code-block:: text
+
+   routed        setup WNS    -41.9 ps  hold WNS    -14.0 ps
+   electrical    46 slew and capacitance misses
+   clock pins    21 over 68.0 ps at SS, behind 8 leaf buffers smaller than BUFx12
+   slow nets     17 buffers sized up to BUFx24
+   design        1 cells added
+   electrical    32 slew and capacitance misses left on estimates
+   setup         1 cells added, 14 cells to SLVT by the resizer
+   hold          1342 cells added
+   rerouted      9372 nets of 1369 changed cells, 2293 neighbours and 0 marker nets
+   routing       attempt 1 stopped on DRT-1231 at u_ctx_cache.g_sequence\[34\].number\[13\]_reg/SE; 5 nets of their cells unrouted
+   routing       attempt 2: 0 router markers
+
+The resizer read +40.4 ps on its estimates. The second routing session was cut off once, when the
+working session that ran it ended; it was started again from the same database and took 1 h 32 min at seven threads (51,078 markers after pass 0, then 7,807, 5,428, 1,444,
+570, 182, 68, 53, 28, 28, 25, 25, 2, 0).
+
+The vt_swap stage (draft of ca845ef, ``reports/vt_swap.txt``) read its routed and extracted wires:
+
+.. code-block:: text
+
+   routed     setup WNS    -25.1 ps  TNS      -29.9 ps  hold WNS    18.5 ps slow    -0.5 ps fast  SLVT 5243 of 104097 (5.04%)
+   electrical 348 pins over the Liberty slew limit
+   loads      398 over 300.0 ps, 13 LVT drivers swapped; 386 loads over it after the swap
+   swapped    setup WNS     21.2 ps  TNS        0.0 ps  hold WNS    18.5 ps slow    -0.5 ps fast  SLVT 5315 of 104097 (5.11%)
+   swaps      72 made, 0 taken back for hold, 72 kept
+
+and the final stage of ca845ef on its output:
+
+.. code-block:: text
+
+   cells          104489 (taps and fill not counted)
+   clk 1111 ps    WNS    -16.8 ps  TNS     -277.2 ps
+   clk 1149 ps    WNS     21.2 ps  TNS        0.0 ps
+   hold slow       WNS     18.5 ps
+   hold fast       WNS     -0.5 ps
+   router markers 0
+   at 1111 ps     44 failing endpoints, 259 instances on their paths (0.25% of 104097)
+
+Against eco-1 (same count in the same stage: 108 pins over the Liberty slew limit, setup -24.5 ps, hold
++0.1 ps at FF), the wider margins gave no better routed setup and a hold miss at FF, and the slow-net
+sizing made the slew far worse: the 17 BUFx24 took their cells' and neighbours' nets through routing
+again, and the broadcast nets came back slower. The ECO stage went back to eco-1's margins without the
+sizing (6f538d4), and ``flow/electrical.tcl`` was removed. Run eco-4 was not signed off; its GDS and
+views were not built.

@@ -364,10 +364,58 @@ typical-only views and are estimates.
      - 18,087 router markers after pass 0 of the third session, stopped
      -
      - 102,918 (165 added)
+   * - ``eco-4``
+     - flow-7's routed database through the ECO stage of 576fa4c (slow-net drivers to BUFx24, margins 40 and
+       12 ps), then the vt_swap draft and final stage of ca845ef; not signed off
+     - final stage
+     - 1,149 ps (1,111 ps)
+     - +40.4 on the ECO's estimates; -25.1 routed, +21.2 (-16.8) after the twins
+     - 0 (-277.2)
+     - 18.5, -0.5 in the final stage
+     - none
+     - 0 router markers after the ECO's pass 13 (second session)
+     -
+     - 104,489
+   * - ``vt-swap-1``
+     - the vt_swap stage's drafts by hand on eco-1's final database, at 1,149 and 1,111 ps; nothing routed or
+       signed off
+     - stage trials
+     - 1,149 ps and 1,111 ps
+     - -24.5 to +10.3 (75 twins); at 1,111 ps -62.5 to -17.4 (933 twins)
+     - 0; -91.7 at 1,111 ps
+     - 17.2, 0.1 (unchanged)
+     - none
+     - eco-1's wires
+     -
+     - 103,314
+   * - ``vt-swap-2``
+     - revision A's final database: eco-1's ECO database through the vt_swap, final, GDS and views stages of
+       6f538d4; full sign-off by the configuration of 6f538d4
+     - sign-off (24 passed; slack passes with its pending row still listed; clocks, electrical open)
+     - 1,149 ps (1,111 ps)
+     - +10.254 (sign-off); -27.7 at 1,111 ps in the final stage
+     - 0 (-800.4)
+     - +0.08 (sign-off); 17.2, 0.1 in the final stage
+     - none
+     - 0 router markers (eco-1's wires); sign-off routing, drc, lvs pass
+     - 16,578 (sign-off)
+     - 103,314
+   * - ``rev-b-1``
+     - revision B's round 1 (SLVT twins at 1,111 ps) on ``vt-swap-2``'s final database, then final, GDS and
+       views at 1,111 ps, flow of 6f538d4
+     - sign-off by ``symi_de_900.toml`` (SIGNOFF FAIL: slack, clocks, electrical, power, ir)
+     - 1,111 ps
+     - -17.4 in the final stage (-27.7 at its start)
+     - -91.9
+     - 17.2, 0.1 in the final stage
+     - none
+     - 0 router markers (revision A's wires; nothing routed)
+     -
+     - 103,314 (392 touched, 0 added)
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-5.rst``, ``place-6.rst``, ``flow-1.rst``, ``flow-2.rst``,
 ``place-7.rst`` (for ``place-7`` and ``place-8``), ``place-9.rst``, ``flow-3.rst``, ``flow-4.rst``, ``stitch-1.rst``,
-``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1``), ``clock-2.rst``, ``round-1.rst``. ``signoff.csv`` holds the figures of the
+``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1`` to ``eco-4``), ``clock-2.rst``, ``round-1.rst``, ``vt-swap-1.rst``, ``vt-swap-2.rst``, ``rev-b-1.rst``. ``signoff.csv`` holds the figures of the
 sign-off run on ``eco-1``, written by ``signoff run --record``. Run ``place-3`` was the flow of
 ``.ci/run`` on a clean clone of 091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on
 ``ctx_req_addr`` (-743 to -591 ps). The flow took 85 minutes, and the early sign-off on its placed database

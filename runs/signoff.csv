@@ -9,8 +9,8 @@ symi_de,exceptions,12
 symi_de,hold_slack_ns,8e-05
 symi_de,max_delays_ns,13.149
 symi_de,period_ns,1.149
-symi_de,power_mw,102.015
-symi_de,setup_slack_ns,-0.024453
+symi_de,power_mw,102.017
+symi_de,setup_slack_ns,0.010254
 symi_de,synth_cells,89277
 symi_de,timed_endpoints,89434
 symi_de,wire_length_um,1.13079e+06

@@ -7,67 +7,60 @@ destination, and sends it to the transport engine in order per destination at on
 cycles. The block is one flat ASAP7 level, `symi_de`, with 13 SRAM macros. Revision A is to close at
 870 MHz, and revision B is to reach 900 MHz by ECO rounds on revision A's routed database.
 
-![Routed block of run flow-7](doc/layout.png)
+![Routed block of revision A, run vt-swap-2](doc/layout.png)
 
-Routed block of run `flow-7` (the frozen netlist through the flow of fa4d87d, detailed routing at zero
-markers, final stage of 3d3b8fa without the ECO repair; run `eco-1`'s ECO changed 171 of its cells): context data memories at the west end, descriptor
-banks along the north edge, pending banks along the south edge, send-queue state memories at the east end.
-`doc/place.png` is the placement of run `place-9`.
+Routed block of revision A (run `vt-swap-2`: the frozen netlist through the flow of fa4d87d to detailed
+routing at zero markers, the ECO stage of e6d6494, and the vt_swap, final, GDS and views stages of
+6f538d4): context data memories at the west end, descriptor banks along the north edge, pending banks
+along the south edge, send-queue state memories at the east end. `doc/place.png` is the placement of run
+`place-9`.
 
 Status: RTL frozen, neither revision signed off. The RTL is frozen at the sources of 09fec73, and the outline
 at a core of 377.136 x 94.50 um in a die of 381.456 x 98.82 um (52% starting utilization of the frozen
 netlist; the implementation plan's section RTL freeze).
 
-The last full sign-off ran on run `eco-1`: flow-7's routed database (the frozen netlist through the flow of
-fa4d87d, detailed routing at zero markers) through the ECO stage, final stage, GDS and views of e6d6494
-(run record flow-7). SIGNOFF OPEN, with 24 checks passed and three open, each in `signoff/pending` with its
-cause and attempts:
+Revision A's final database is run `vt-swap-2`: run `eco-1`'s ECO database through the new vt_swap stage,
+which swaps SLVT twins on the extracted routed wires (they keep every wire, so nothing is routed again),
+then the final stage, GDS and views (run record vt-swap-2). Its full sign-off (configuration and pending
+rows of 6f538d4) left two checks open, each in `signoff/pending` with its cause and attempts:
 
-- slack: setup -24.5 ps at 1,149 ps on 2 endpoints (TNS -0.029 ns); hold passes (+0.08 ps). The ECO's
-  resizer had reached +11.5 ps on its estimates, and the routed wires took 36 ps of it back. The worst path
-  launches 86 ps after it captures.
-- clocks: clock-pin slew 69.95 ps against 60 ps at the typical corner on 12 of 21,518 pins; port skew
-  passes.
-- electrical: 74 pins over 0.32 ns at SS, worst 0.58 ns, behind two BUFx24 buffers that the ECO's
-  `repair_design` put on broadcast nets (flow-7 without the ECO: 33 pins, worst 0.336 ns).
+- clocks: clock-pin slew 69.952 ps against 60 ps at the typical corner on 12 of 21,518 pins, behind five
+  BUFx6f leaves of the send-queue table's gated trees; port skew passes.
+- electrical: slew over 0.32 ns on 69 pins at SS (83 TT, 100 FF), worst 0.573 ns, behind two BUFx24
+  load_slew buffers that the ECO's `repair_design` put on broadcast nets on placement estimates.
 
-Routing, DRC, LVS, RTL comparison, static IR (1.86% on VDD), the bench on the routed netlist and the rest
-pass there, and so do the project's own checks (`make checks`: scan flush through all 16 chains, SLVT 5.1%,
-starting utilization, four-state reset, port registers within -34.0 and -25.3 ps). The ECO's routing ran in a new session after each DRT-1231 stop (a pin without access point);
-the same pins stopped revision B's trial round on another copy of the database, so the missing access comes
-from the routed database around those flops, not from the changes.
+Setup and hold now pass in sign-off (the slack row was taken out of `signoff/pending`): the vt_swap stage
+took setup from -24.5 ps on 2 endpoints to +10.3 ps with 88 twins, and hold stays at +0.1 ps at FF in the
+final stage. Routing, DRC, LVS, the RTL comparison, static IR, the bench on the routed netlist and the rest
+pass there. The full run read SIGNOFF FAIL only because the slack row was still listed with nothing failing
+under it; with the row removed, `signoff run --only slack` passes (setup +10.254 ps, hold +0.08 ps). The
+project's own checks pass on it (`make checks`: utilization 52.0%, SLVT 5.1%, port registers -34.0 and
+-25.3 ps, scan flush 16 of 16 chains, reset 8 of 8).
 
-What runs `clock-2`, `eco-1` and `eco-2` showed, and the fixes committed for the next ECO run (their run
-records in `runs/`):
+What runs `eco-4`, `vt-swap-1` and `vt-swap-2` showed (their records in `runs/`):
 
-- The late gated trees and the clock-pin slew misses come from the long first net below each send-queue
-  gate (about 220 um of routed wire for five leaf buffers), not from the leaf buffers' size. A level of side
-  buffers made it worse at global route and was not taken.
-- Run `eco-2` (the ECO stage of 05dad83) sized the eight leaf buffers behind the slow clock pins up to
-  BUFx12 and aimed 40 ps of setup and 12 ps of hold above the targets. Routed to zero markers, sign-off's
-  slack and electrical checks read setup -36.9 ps, hold -60.9 ps at FF, 140 slew misses at SS and clock-pin slew 164.2 ps on 10 pins: the resized, rerouted leaves clocked their registers up
-  to 126 ps before their neighbours behind the same gate. The ECO stage no longer sizes clock leaves
-  (576fa4c); the cure of the clock-pin slew belongs to the tree stage.
-- The ECO's setup repair judges the nets it touches on placement estimates, and both ECO runs lost 36 to 77
-  ps of setup to the routed wires; a wider margin did not help. Estimating those nets from global routing
-  is the next change, not yet written.
-- The ECO stage and revision B's rounds size the buffers of slow nets up in place before `repair_design`
-  (`flow/electrical.tcl`, b74ca59). On flow-7's wires at SS that takes the 33 misses to 1, but on the ECO's
-  own estimates (slow and fast corners) 32 misses stayed, all on two broadcast nets of 127 and 76 loads
-  (up to 336 ps) whose drivers are already BUFx24; why that reading differs from the 304 ps measured on
-  the same driver at SS was not settled. Broadcast nets of that size want buffer trees before routing.
-- Run `eco-4` (the ECO stage of 576fa4c: slow-net drivers sized, margins 40 and 12 ps, clock leaves left
-  alone; 1,342 hold buffers, 9,372 nets rerouted) was routing at this commit; no figure of its is in this
-  README. Run `eco-3` (b74ca59, with
-  the clock-leaf sizing) was stopped unfinished once eco-2 showed the hold loss.
+- The ECO stage's repair judges the nets that it touches on placement estimates, and its routed setup came
+  out 36 to 77 ps below them whatever its margin (eco-1 -24.5 ps, eco-2 -36.9 ps, eco-4 -25.1 ps). SLVT
+  twins judged on the extracted routed wires do not have that error, and need no routing.
+- Run `eco-4` (the ECO of 576fa4c: slow-net drivers sized up to BUFx24 in place, margins 40 and 12 ps)
+  routed to zero markers, but read 348 pins over the Liberty slew limit against eco-1's 108, and -0.5 ps
+  of hold at FF. The ECO stage went back to eco-1's margins without the sizing (6f538d4).
+- SLVT twins of the leaf buffers behind the slow clock pins left 12 of 13 over 57 ps at TT: the slew comes
+  from the long first net below each send-queue gate (run `clock-2`), and its cure belongs to the tree
+  stage, which revision A has frozen with its database.
+- Where hold is left under 0 ps, the vt_swap stage puts a delay cell in front of the endpoint and routes
+  its nets in sessions of their own; on revision A's final database no endpoint needed one.
 
-Revision B has not been signed off. Its trial round 1 on flow-7's final database without the ECO
-(its run record in `runs/`) reached +2.7 ps at 1,111 ps on estimates with 69 cells resized, 49 swapped to SLVT and
-165 hold buffers, and its routing, in new sessions since 1640424, got past the same DRT-1231 pins in its
-third session; it was then stopped by the machine running out of memory beside another detailed route. The
-rounds are to start from revision A's best routed database once an ECO run is signed off. On eco-1's final
-database, 155 endpoints fail at 1,111 ps (WNS -62.5 ps, TNS -2.22 ns) with 837 instances on their paths,
-0.81% of the cells, against revision B's budget of 5% touched and 1% added.
+Revision B: round 1 (run `rev-b-1`, SLVT twins on revision A's routed wires at 1,111 ps, nothing routed;
+392 cells touched, 0 added, SLVT 5.5%, `make eco-count` passes) reached -17.4 ps on 10 endpoints, all
+`in_flight` registers of the send-queue table. Its full sign-off by `signoff/symi_de_900.toml` read SIGNOFF
+FAIL: slack (setup -17.426 ps, hold +0.08 ps), clocks and electrical as revision A (the same wires), and
+power and ir, since the workload bench runs `clk` at 1.149 ns where the configuration signs off 1.111 ns
+(`power.workload` must pass the bench revision B's period; not yet changed). frozen, routing, DRC, LVS and
+the RTL comparison pass. A round 2 that sizes 44 cells and adds 3 hold cells (+23.3 ps on estimates, 364
+nets rerouted) was tried from an uncommitted script; its routing was killed for lack of memory beside the
+sign-off runs, so it has no routed figure and is not in `eco/`. No revision B row stands in
+`signoff/pending` yet, so revision B is neither signed off nor listed as open.
 
 The planned size is about 95,000 placed cells at 256 queues, with a ceiling of 190,000. The first estimate
 of 50,000 left out the send-queue table's per-queue indices and flags, the context cache's reference counts
@@ -93,27 +86,27 @@ is the frozen netlist through the flow of 69b31fd, with four sign-off checks on 
 | Doorbell to first beat (core cycles) | at most 10 | 9 | 09fec73, sign-off of `flow-3` (`test=latency`) | met |
 | Line and branch coverage | at least 90% each | 100%, 99.0% | 09fec73, sign-off of `flow-3`, and in CI | met |
 | Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 09fec73, sign-off of `flow-3`, and in CI | met |
-| Bench on the synthesized and routed netlists | every run passes | 24 of 24 (sign-off gatesim on `eco-1`'s routed netlist) | e6d6494, sign-off of `eco-1` | met |
-| Netlist against the RTL (sign-off rtl) | pass | pass on `eco-1`'s routed database (21,525 of 21,599 registers' next states and every output proved, 64 random runs of 20,000 cycles, scan_en = 0); fail on `flow-3` (6,569 registers) | e6d6494, sign-off of `eco-1` | met |
+| Bench on the synthesized and routed netlists | every run passes | 24 of 24 (sign-off gatesim on `vt-swap-2`'s routed netlist) | 6f538d4, sign-off of `vt-swap-2` | met |
+| Netlist against the RTL (sign-off rtl) | pass | pass on `vt-swap-2`'s routed database (7 of 7 items) and on `eco-1`'s (21,525 of 21,599 registers' next states and every output proved, 64 random runs of 20,000 cycles, scan_en = 0); fail on `flow-3` (6,569 registers) | 6f538d4, sign-off of `vt-swap-2`; e6d6494, sign-off of `eco-1` | met |
 | Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -26.7 ps (TNS -0.67 ns) | 09fec73, run `place-9` | met |
 | Setup and hold after the tree and repair | at least 0 | `flow-6`: +34.8 ps (-3.2 at 1,111 ps), hold +11.1 ps slow, +1.3 ps fast; `flow-7`: +11.3 ps (-26.7), hold +15.4, +4.6 ps | f016b00, run `flow-6`; fa4d87d, run `flow-7` | met at 1,149 ps |
 | Setup and hold on global-route wires | at least 0, about 40 ps of setup margin | `flow-7`: +55.1 ps (+22.2 ps at 1,111 ps), hold +14.5 ps slow, +3.6 ps fast; `flow-6`: +46.6 ps (+13.8 ps), hold +17.0, +6.0 ps | fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
-| Setup and hold, routed and extracted, both modes | at least 0 | `eco-1`: setup -24.453 ps (2 endpoints, TNS -0.029 ns), hold +0.08 ps; `flow-7` with the ECO left out: -41.937 ps (18 endpoints), hold -14.0 ps FF | e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7` | missed |
+| Setup and hold, routed and extracted, both modes | at least 0 | `vt-swap-2`: setup +10.254 ps, hold +0.08 ps (FF), with 88 SLVT twins on the routed wires; `eco-1`: setup -24.453 ps (2 endpoints), hold +0.08 ps; `flow-7` with the ECO left out: -41.937 ps (18 endpoints), hold -14.0 ps FF | 6f538d4, sign-off of `vt-swap-2`; e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7` | met |
 | Global routing overflow | none | none on `flow-6` and `flow-7` (M2 55%, M3 43%, M4 50%) | f016b00, run `flow-6`; fa4d87d, run `flow-7` | met |
-| Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | routing stage at zero markers after 22 passes (2 h 4 min at 12 threads); the ECO's routing at zero after 12 passes (59 min at 7 threads); sign-off routing, drc (78 of 390 windows) and lvs (metal traced to the cells' pins, no device deck) pass | fa4d87d, run `flow-7`; e6d6494, sign-off of `eco-1` | met |
-| Static IR drop per rail | at most 3% | VDD 1.86% (13.0 mV) at `u_pending.u_bank_1`, VSS 0.93% (flow-5: 3.15% VDD) | fa4d87d's grid, sign-off of `eco-1` | met |
-| Power on the workload run (estimate) | reported | 102.0 mW (73.2 mW of it in the macros, with the specification's macro figures added) | e6d6494, sign-off of `eco-1` | measured |
-| Clock-pin slew at the typical corner | at most 60 ps | 69.95 ps on 12 of 21,518 pins, behind five BUFx6f leaf buffers of the send-queue table (`flow-7` with the ECO left out: 68.8 ps on 9 pins) | e6d6494, sign-off of `eco-1` | missed |
-| Port registers from the mean clock arrival (sign-off) | 57.5 ps at 1,149 ps | 30.6 ps SS, 25.9 ps TT, 23.0 ps FF | e6d6494, sign-off of `eco-1` | met |
-| Port registers from the mean clock arrival (own check) | within 45 ps | routed SPEF: -34.0 ps slow, -25.3 ps fast (`flow-5`'s routed wires: 46.5 ps slow, fail) | e6d6494, `make checks` on `eco-1` | met |
-| Flop insertion delay | about 300 ps (the plan's trunk) | routed SPEF: 461.9 to 665.1 ps slow (mean 530.2), 286.5 to 453.0 ps fast (mean 335.9); global-route wires 466.9 to 635.3 ps slow (`scripts/tree_report.tcl` on flow-7's tree) | e6d6494, `make checks` on `eco-1`; run `clock-2` | open |
-| Slew, capacitance and fanout (electrical) | within the Liberty limits at every corner | `eco-1`: 74 pins over 0.32 ns at SS (87 TT, 106 FF), worst 0.58 ns behind the ECO's BUFx24 load_slew buffers; `flow-7` with the ECO left out: 33 pins, worst 0.336 ns | e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7` | missed |
+| Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | routing stage at zero markers after 22 passes (2 h 4 min at 12 threads); the ECO's routing at zero after 12 passes (59 min at 7 threads); sign-off routing, drc and lvs (metal traced to the cells' pins, no device deck) pass | fa4d87d, run `flow-7`; e6d6494, run `eco-1`; 6f538d4, sign-off of `vt-swap-2` | met |
+| Static IR drop per rail | at most 3% | 1.86% (13.0 mV) on `vt-swap-2`; VDD 1.86% at `u_pending.u_bank_1`, VSS 0.93% on `eco-1` (flow-5: 3.15% VDD) | fa4d87d's grid, sign-off of `vt-swap-2` and of `eco-1` | met |
+| Power on the workload run (estimate) | reported | 102.0 mW (73.2 mW of it in the macros, with the specification's macro figures added) | 6f538d4, sign-off of `vt-swap-2` | measured |
+| Clock-pin slew at the typical corner | at most 60 ps | 69.952 ps on 12 of 21,518 pins, behind five BUFx6f leaf buffers of the send-queue table, on `vt-swap-2` as on `eco-1` (`flow-7` with the ECO left out: 68.8 ps on 9 pins) | 6f538d4, sign-off of `vt-swap-2` | missed |
+| Port registers from the mean clock arrival (sign-off) | 57.5 ps at 1,149 ps | 30.6 ps (worst corner) on `vt-swap-2`; 30.6 ps SS, 25.9 ps TT, 23.0 ps FF on `eco-1` | 6f538d4, sign-off of `vt-swap-2` | met |
+| Port registers from the mean clock arrival (own check) | within 45 ps | routed SPEF: -34.0 ps slow, -25.3 ps fast (`flow-5`'s routed wires: 46.5 ps slow, fail) | 6f538d4, `make checks` on `vt-swap-2` | met |
+| Flop insertion delay | about 300 ps (the plan's trunk) | routed SPEF: 461.9 to 665.1 ps slow (mean 530.2), 286.5 to 453.0 ps fast (mean 335.9); global-route wires 466.9 to 635.3 ps slow (`scripts/tree_report.tcl` on flow-7's tree) | 6f538d4, `make checks` on `vt-swap-2`; run `clock-2` | open |
+| Slew, capacitance and fanout (electrical) | within the Liberty limits at every corner | `vt-swap-2`: 69 pins over 0.32 ns at SS (83 TT, 100 FF), worst 0.573 ns behind the ECO's BUFx24 load_slew buffers; `eco-1`: 74 pins; `flow-7` with the ECO left out: 33 pins, worst 0.336 ns | 6f538d4, sign-off of `vt-swap-2`; e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7` | missed |
 | Cells as placed | about 95,000, at most 190,000 | 97,350 before the tree, 103,145 routed, 103,314 after the ECO (sign-off size check passes) | fa4d87d, run `flow-7`; e6d6494, run `eco-1` | met |
-| Starting utilization | 52% | 52.0% | e6d6494, `make checks` on `eco-1` | met |
-| SLVT share | at most 32%, aim 28% | 5.1% on the routed database, 5,230 of 103,314 cells (`make check-slvt`) | e6d6494, `make checks` on `eco-1` | met |
-| Scan shift through every chain | 16 chains | 16 of 16 on the routed netlist, 21,518 flops | e6d6494, `make checks` on `eco-1` | met |
-| Control outputs known after reset (four-state) | all | 8 of 8 | e6d6494, `make checks` on `eco-1` | met |
-| Structure, crossings, equivalence, constraints, exceptions, power grid, macros, placement | pass | pass | e6d6494, sign-off of `eco-1` | met |
+| Starting utilization | 52% | 52.0% | 6f538d4, `make checks` on `vt-swap-2` | met |
+| SLVT share | at most 32%, aim 28% | 5.1% on revision A's final database (`make check-slvt`); 5,318 of the 102,922 cells of LEF class CORE in the vt_swap stage's count | 6f538d4, `make checks` on `vt-swap-2` | met |
+| Scan shift through every chain | 16 chains | 16 of 16 on the routed netlist, 21,518 flops | 6f538d4, `make checks` on `vt-swap-2` | met |
+| Control outputs known after reset (four-state) | all | 8 of 8 | 6f538d4, `make checks` on `vt-swap-2` | met |
+| Structure, crossings, equivalence, constraints, exceptions, power grid, macros, placement | pass | pass | 6f538d4, sign-off of `vt-swap-2` | met |
 
 The runs are recorded in `runs/`. What is still open stands in `signoff/pending`.
 
