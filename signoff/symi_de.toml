@@ -15,3 +15,7 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# power, from the bench's workload run at revision A's period
+[power]
+workload = "test=workload +period_ns=1.149"

@@ -31,3 +31,8 @@ max = 1.111
 start = "build/flow/final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "revision B reaches 900 MHz by resizing, threshold swaps and buffers on revision A's routed block, so its clock tree, pins, outline and logic stay as signed"
+
+# power, from the bench's workload run at revision B's period; the power
+# check runs clk at the SDC's period within 1%
+[power]
+workload = "test=workload +period_ns=1.111"

@@ -86,7 +86,6 @@ reason = "host_rst_n is asynchronous and reaches the host-side registers only th
 # or 128x64 macro and 1.5 mW for each smaller one.
 [power]
 mode = "func"
-workload = "test=workload"
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeram7_128x64 = 3.0
