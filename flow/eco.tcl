@@ -148,8 +148,35 @@ global_route -start_incremental
 # Liberty slew limit, against 108 on eco-1 (run record flow-7, eco-4).
 
 # Slew, capacitance and fanout on the routed wires
+# Broadcast nets are left to the vt_swap stage's driver swaps. On eco-1 the
+# repair put BUFx24 load_slew buffers on two of them (57 and 95 loads),
+# judged on placement estimates, and their routed wires then carried 69
+# sign-off slew misses up to 0.573 ns, against 33 up to 0.336 ns with the
+# ECO left out (flow-7). Nets with more than broadcast_loads loads are held
+# dont_touch through this repair only.
+set broadcast_loads 40
+set broadcast {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $broadcast_loads} {
+    lappend broadcast $net
+    $net setDoNotTouch 1
+  }
+}
+puts $report "design        [llength $broadcast] nets over $broadcast_loads loads held from repair_design"
 set before_design [llength [$block getInsts]]
 repair_design -verbose
+foreach net $broadcast {
+  $net setDoNotTouch 0
+}
 puts $report "design        [expr {[llength [$block getInsts]] - $before_design}] cells added"
 puts $report "electrical    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance misses left on estimates"
 
