@@ -131,11 +131,41 @@ proc gated_stages {} {
   }
 }
 
+# Clock-pin slew at the corner loaded (slow). Sign-off's limit is 60 ps at
+# TT; on flow-7's routed wires a pin at 55 ps at TT read about 70 ps at SS
+# (run clock-2), so pins over 70 ps here are counted.
+proc clock_pin_slews {} {
+  set rows {}
+  foreach pin [all_registers -clock_pins] {
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {$rise eq "" || $fall eq ""} {
+      error "tree_report: no slew at [get_full_name $pin]"
+    }
+    lappend rows [list [expr {max($rise, $fall)}] [get_full_name $pin]]
+  }
+  if {[llength $rows] == 0} {
+    error "tree_report: no register clock pins"
+  }
+  set rows [lsort -real -index 0 -decreasing $rows]
+  set over 0
+  foreach row $rows {
+    if {[lindex $row 0] > 70.0} {
+      incr over
+    }
+  }
+  say [format "clock pins over 70 ps at the slow corner: %d of %d" $over [llength $rows]]
+  foreach row [lrange $rows 0 4] {
+    say [format "  %.1f %s" {*}$row]
+  }
+}
+
 if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
   rename_clashing_nets $block
   read_spef $::env(TREE_SPEF)
   insertion "routed wires ([file tail $::env(TREE_SPEF)])"
   gated_stages
+  clock_pin_slews
 } else {
   estimate_parasitics -placement
   insertion "placement estimates"
@@ -146,6 +176,7 @@ if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
   estimate_parasitics -global_routing
   insertion "global-route wires"
   gated_stages
+  clock_pin_slews
 }
 
 if {[info exists ::env(TREE_REPORT)] && $::env(TREE_REPORT) ne ""} {
