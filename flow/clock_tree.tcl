@@ -302,6 +302,77 @@ foreach name [instance_names clkbuf_* instance] {
 }
 puts "cts: $split leaf nets of gated trees split with $added_leaves more leaf buffers, $moved leaf buffers moved to the middle of their registers"
 
+# Split the long first nets of gated trees
+# Below each clock gate the builder puts one first buffer, which drives the
+# gate's leaf buffers spread over its registers. On flow-7's routed wires the
+# send-queue table's first nets carried 209 to 230 um of wire for five loads,
+# and the far leaf buffers received the clock with 215 to 296 ps of slew
+# (run record clock-2), behind every clock pin over 60 ps at TT. A level of
+# side buffers at the middle of each half kept the first net's length and
+# added a buffer's delay to every gated register (clock-2). Instead, where a
+# first buffer's loads lie more than first_span um from it, cut them into two
+# halves along the wider side, each half with its own first buffer on the
+# gate's output, so that depth stays the same. Each first buffer stands
+# halfway from the gate to the middle of its half, and the gate, which then
+# drives two buffers apart, is sized to ICGx3 (one site wider than ICGx1).
+set first_span 40.0
+set split_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+if {$split_gate eq "NULL"} {
+  utl::error FLW 43 "no ICGx3_ASAP7_75t_L for the split first nets"
+}
+set split_first 0
+foreach name [instance_names ICG* master] {
+  set gate [$block findInst $name]
+  set gclk [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] gx gy
+  set halved 0
+  foreach first [loads_of $gclk] {
+    if {![regexp {^BUF} [[$first getMaster] getName]]} {
+      continue
+    }
+    set out [[$first findITerm Y] getNet]
+    set leaves [loads_of $out]
+    if {[llength $leaves] < 2 || [lsearch -not -regexp [lmap inst $leaves { [$inst getMaster] getName }] {^BUF}] >= 0} {
+      continue
+    }
+    lassign [$first getLocation] fx fy
+    set far 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] lx ly
+      set far [expr {max($far, abs($lx - $fx) + abs($ly - $fy))}]
+    }
+    if {[ord::dbu_to_microns $far] <= $first_span} {
+      continue
+    }
+    set xs [lmap leaf $leaves { lindex [$leaf getLocation] 0 }]
+    set ys [lmap leaf $leaves { lindex [$leaf getLocation] 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set leaves [lsort -command [expr {$width >= $height ? "by_x" : "by_y"}] $leaves]
+    set half [expr {[llength $leaves] / 2}]
+    set twin [odb::dbInst_create $block [$first getMaster] [$first getName]_half]
+    set net [odb::dbNet_create $block [$out getName]_half]
+    $net setSigType CLOCK
+    [$twin findITerm A] connect $gclk
+    [$twin findITerm Y] connect $net
+    foreach leaf [lrange $leaves $half end] {
+      [$leaf findITerm A] connect $net
+    }
+    foreach {buffer members} [list $first [lrange $leaves 0 [expr {$half - 1}]] $twin [lrange $leaves $half end]] {
+      set mx [median [lmap leaf $members { lindex [$leaf getLocation] 0 }]]
+      set my [median [lmap leaf $members { lindex [$leaf getLocation] 1 }]]
+      $buffer setLocation [expr {($gx + $mx) / 2}] [expr {($gy + $my) / 2}]
+      $buffer setPlacementStatus PLACED
+    }
+    incr halved
+    incr split_first
+  }
+  if {$halved > 0} {
+    $gate swapMaster $split_gate
+  }
+}
+puts "cts: $split_first first nets of gated trees cut into halves, each with its own first buffer"
+
 # Pad the register trees of the taps
 # The builder balances neither the taps nor a tap's register tree against
 # its gated trees, where a register waits for the gate and two more buffers.
