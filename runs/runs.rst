@@ -412,10 +412,34 @@ typical-only views and are estimates.
      - 0 router markers (revision A's wires; nothing routed)
      -
      - 103,314 (392 touched, 0 added)
+   * - ``flow-7`` repeated
+     - the frozen netlist through the flow of 5776f3c (stages up to global routing equal to fa4d87d's) at
+       eight threads, from a clean build folder
+     - global route
+     - 1,149 ps (1,111 ps)
+     - +55.1 (+22.2), as flow-7
+     - 0 (0)
+     - 14.5, 3.6
+     - none
+     - not routed
+     - 16,673.6
+     - 103,145
+   * - ``flow-8``
+     - flow-7 repeated's placed database through the tree stage of e498067 (gated trees' first nets halved)
+       and its cts and global-route stages at seven threads, detailed routing at fourteen
+     - detailed routing
+     - 1,149 ps (1,111 ps)
+     - +57.4 (+22.3) after global route's repair
+     - 0 (0)
+     - 14.1, 4.6
+     - none
+     - see ``flow-8.rst``
+     - 16,786.1
+     - 103,591
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-5.rst``, ``place-6.rst``, ``flow-1.rst``, ``flow-2.rst``,
 ``place-7.rst`` (for ``place-7`` and ``place-8``), ``place-9.rst``, ``flow-3.rst``, ``flow-4.rst``, ``stitch-1.rst``,
-``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1`` to ``eco-4``), ``clock-2.rst``, ``round-1.rst``, ``vt-swap-1.rst``, ``vt-swap-2.rst``, ``rev-b-1.rst``. ``signoff.csv`` holds the figures of the
+``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1`` to ``eco-4``), ``clock-2.rst``, ``round-1.rst``, ``vt-swap-1.rst``, ``vt-swap-2.rst``, ``rev-b-1.rst``, ``flow-8.rst`` (with flow-7 repeated). ``signoff.csv`` holds the figures of the
 sign-off run on ``eco-1``, written by ``signoff run --record``. Run ``place-3`` was the flow of
 ``.ci/run`` on a clean clone of 091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on
 ``ctx_req_addr`` (-743 to -591 ps). The flow took 85 minutes, and the early sign-off on its placed database

@@ -19,7 +19,18 @@ Status: RTL frozen, neither revision signed off. The RTL is frozen at the source
 at a core of 377.136 x 94.50 um in a die of 381.456 x 98.82 um (52% starting utilization of the frozen
 netlist; the implementation plan's section RTL freeze).
 
-Revision A's final database is run `vt-swap-2`: run `eco-1`'s ECO database through the new vt_swap stage,
+The build folder that held the databases of runs `vt-swap-2` and `rev-b-1` was lost between working
+sessions, so the flow ran again from a clean build folder (run record flow-8). At eight threads it repeated
+flow-7 exactly through global routing (every recorded figure the same). The tree stage then changed
+(e498067): each gated tree's long first net is cut into two halves with a first buffer each, which at
+global route lowered the latest leaf input slew from 250 to 135 ps and the clock pins over 70 ps at SS from
+5 to 2, with setup +57.4 ps (+22.3 ps at 1,111 ps) against flow-7's +55.1 ps (+22.2 ps) and SLVT 4.4%
+against 5.1%. Run `flow-8` is that tree through detailed routing. The ECO stage (now holding nets of over
+40 loads from `repair_design`, 5776f3c), the vt_swap and final stages, sign-off and revision B's rounds
+have not run on it yet; the figures below for `vt-swap-2`, `eco-1` and `rev-b-1` are those of the
+databases that were lost, made by the flows their rows name.
+
+Revision A's final database was run `vt-swap-2`: run `eco-1`'s ECO database through the new vt_swap stage,
 which swaps SLVT twins on the extracted routed wires (they keep every wire, so nothing is routed again),
 then the final stage, GDS and views (run record vt-swap-2). Its full sign-off (configuration and pending
 rows of 6f538d4) left two checks open, each in `signoff/pending` with its cause and attempts:
@@ -59,8 +70,10 @@ power and ir, since the workload bench runs `clk` at 1.149 ns where the configur
 (`power.workload` must pass the bench revision B's period; not yet changed). frozen, routing, DRC, LVS and
 the RTL comparison pass. A round 2 that sizes 44 cells and adds 3 hold cells (+23.3 ps on estimates, 364
 nets rerouted) was tried from an uncommitted script; its routing was killed for lack of memory beside the
-sign-off runs, so it has no routed figure and is not in `eco/`. No revision B row stands in
-`signoff/pending` yet, so revision B is neither signed off nor listed as open.
+sign-off runs, so it has no routed figure. `eco/round_2.tcl` (691941d) is that round written again from its
+record, and has not run. Each configuration now passes the workload bench its own period (0f8058f), which
+is what failed power and ir; not yet run. Revision B's open items stand in `signoff/pending` with rev-b-1's
+figures.
 
 The planned size is about 95,000 placed cells at 256 queues, with a ceiling of 190,000. The first estimate
 of 50,000 left out the send-queue table's per-queue indices and flags, the context cache's reference counts
@@ -90,16 +103,16 @@ is the frozen netlist through the flow of 69b31fd, with four sign-off checks on 
 | Netlist against the RTL (sign-off rtl) | pass | pass on `vt-swap-2`'s routed database (7 of 7 items) and on `eco-1`'s (21,525 of 21,599 registers' next states and every output proved, 64 random runs of 20,000 cycles, scan_en = 0); fail on `flow-3` (6,569 registers) | 6f538d4, sign-off of `vt-swap-2`; e6d6494, sign-off of `eco-1` | met |
 | Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -26.7 ps (TNS -0.67 ns) | 09fec73, run `place-9` | met |
 | Setup and hold after the tree and repair | at least 0 | `flow-6`: +34.8 ps (-3.2 at 1,111 ps), hold +11.1 ps slow, +1.3 ps fast; `flow-7`: +11.3 ps (-26.7), hold +15.4, +4.6 ps | f016b00, run `flow-6`; fa4d87d, run `flow-7` | met at 1,149 ps |
-| Setup and hold on global-route wires | at least 0, about 40 ps of setup margin | `flow-7`: +55.1 ps (+22.2 ps at 1,111 ps), hold +14.5 ps slow, +3.6 ps fast; `flow-6`: +46.6 ps (+13.8 ps), hold +17.0, +6.0 ps | fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
+| Setup and hold on global-route wires | at least 0, about 40 ps of setup margin | `flow-8`: +57.4 ps (+22.3 ps at 1,111 ps), hold +14.1 ps slow, +4.6 ps fast, SLVT 4.4%; `flow-7`: +55.1 ps (+22.2 ps at 1,111 ps), hold +14.5 ps slow, +3.6 ps fast; `flow-6`: +46.6 ps (+13.8 ps), hold +17.0, +6.0 ps | e498067, run `flow-8`; fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
 | Setup and hold, routed and extracted, both modes | at least 0 | `vt-swap-2`: setup +10.254 ps, hold +0.08 ps (FF), with 88 SLVT twins on the routed wires; `eco-1`: setup -24.453 ps (2 endpoints), hold +0.08 ps; `flow-7` with the ECO left out: -41.937 ps (18 endpoints), hold -14.0 ps FF | 6f538d4, sign-off of `vt-swap-2`; e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7` | met |
-| Global routing overflow | none | none on `flow-6` and `flow-7` (M2 55%, M3 43%, M4 50%) | f016b00, run `flow-6`; fa4d87d, run `flow-7` | met |
+| Global routing overflow | none | none on `flow-8`, `flow-7` and `flow-6` (M2 55%, M3 44%, M4 50%) | e498067, run `flow-8`; fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
 | Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | routing stage at zero markers after 22 passes (2 h 4 min at 12 threads); the ECO's routing at zero after 12 passes (59 min at 7 threads); sign-off routing, drc and lvs (metal traced to the cells' pins, no device deck) pass | fa4d87d, run `flow-7`; e6d6494, run `eco-1`; 6f538d4, sign-off of `vt-swap-2` | met |
 | Static IR drop per rail | at most 3% | 1.86% (13.0 mV) on `vt-swap-2`; VDD 1.86% at `u_pending.u_bank_1`, VSS 0.93% on `eco-1` (flow-5: 3.15% VDD) | fa4d87d's grid, sign-off of `vt-swap-2` and of `eco-1` | met |
 | Power on the workload run (estimate) | reported | 102.0 mW (73.2 mW of it in the macros, with the specification's macro figures added) | 6f538d4, sign-off of `vt-swap-2` | measured |
-| Clock-pin slew at the typical corner | at most 60 ps | 69.952 ps on 12 of 21,518 pins, behind five BUFx6f leaf buffers of the send-queue table, on `vt-swap-2` as on `eco-1` (`flow-7` with the ECO left out: 68.8 ps on 9 pins) | 6f538d4, sign-off of `vt-swap-2` | missed |
+| Clock-pin slew at the typical corner | at most 60 ps | 69.952 ps on 12 of 21,518 pins, behind five BUFx6f leaf buffers of the send-queue table, on `vt-swap-2` as on `eco-1` (`flow-7` with the ECO left out: 68.8 ps on 9 pins); `flow-8`'s tree on global-route wires: 2 pins over 70 ps at SS, worst 73.3 ps (flow-7's tree: 5, worst 83.4 ps), not yet signed off | 6f538d4, sign-off of `vt-swap-2`; e498067, run `flow-8` | missed |
 | Port registers from the mean clock arrival (sign-off) | 57.5 ps at 1,149 ps | 30.6 ps (worst corner) on `vt-swap-2`; 30.6 ps SS, 25.9 ps TT, 23.0 ps FF on `eco-1` | 6f538d4, sign-off of `vt-swap-2` | met |
 | Port registers from the mean clock arrival (own check) | within 45 ps | routed SPEF: -34.0 ps slow, -25.3 ps fast (`flow-5`'s routed wires: 46.5 ps slow, fail) | 6f538d4, `make checks` on `vt-swap-2` | met |
-| Flop insertion delay | about 300 ps (the plan's trunk) | routed SPEF: 461.9 to 665.1 ps slow (mean 530.2), 286.5 to 453.0 ps fast (mean 335.9); global-route wires 466.9 to 635.3 ps slow (`scripts/tree_report.tcl` on flow-7's tree) | 6f538d4, `make checks` on `vt-swap-2`; run `clock-2` | open |
+| Flop insertion delay | about 300 ps (the plan's trunk) | routed SPEF: 461.9 to 665.1 ps slow (mean 530.2), 286.5 to 453.0 ps fast (mean 335.9); global-route wires 466.9 to 635.3 ps slow (`scripts/tree_report.tcl` on flow-7's tree); `flow-8`'s tree on global-route wires 468.1 to 626.1 ps, mean 539.0 | 6f538d4, `make checks` on `vt-swap-2`; run `clock-2`; e498067, run `flow-8` | open |
 | Slew, capacitance and fanout (electrical) | within the Liberty limits at every corner | `vt-swap-2`: 69 pins over 0.32 ns at SS (83 TT, 100 FF), worst 0.573 ns behind the ECO's BUFx24 load_slew buffers; `eco-1`: 74 pins; `flow-7` with the ECO left out: 33 pins, worst 0.336 ns | 6f538d4, sign-off of `vt-swap-2`; e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7` | missed |
 | Cells as placed | about 95,000, at most 190,000 | 97,350 before the tree, 103,145 routed, 103,314 after the ECO (sign-off size check passes) | fa4d87d, run `flow-7`; e6d6494, run `eco-1` | met |
 | Starting utilization | 52% | 52.0% | 6f538d4, `make checks` on `vt-swap-2` | met |
