@@ -142,11 +142,7 @@ Detailed routing
 
 Started at 14:27 at fourteen threads with no cap on its passes. Markers at the end of each pass: 70,664,
 25,395, 24,171, 4,272, 1,701, 823, 483, 342, 252, 160 (passes 0 to 9; flow-7: 65,401, 21,694, 21,346,
-2,743, 853, 369, 152, 86, 42, 7), in about 1 h 28 min; then 82, 29, 12, 8, sixteen passes at 2 and, by
-16:35, eight passes at 1, with pass 43 (stubborn tiles) under way. Flow-7 had likewise stood at 1
-marker for ten passes before its 21st ended at 0.
-
-The working session's results had to land before the router ended, and the run does not outlive the
-session, so flow-8 has no routed database: ``make route THREADS=14`` starts again from its
-``global_route.odb`` (about 2 h 10 min to pass 43). The ECO stage with the broadcast nets held (5776f3c),
-the vt_swap and final stages, sign-off, and revision B's rounds follow on its routed database.
+2,743, 853, 369, 152, 86, 42, 7), in about 1 h 28 min; then 82, 29, 12, 8, sixteen passes at 2 and
+eight at 1, and the 41st pass ended at 0 markers (flow-7: 0 after 22 passes). The stage took 8,241 s
+(2 h 17 min, ended 16:42), and wrote ``route.odb``. The ECO stage with the broadcast nets held
+(5776f3c), the vt_swap and final stages, sign-off, and revision B's rounds have not run on it yet.

@@ -427,13 +427,13 @@ typical-only views and are estimates.
    * - ``flow-8``
      - flow-7 repeated's placed database through the tree stage of e498067 (gated trees' first nets halved)
        and its cts and global-route stages at seven threads, detailed routing at fourteen
-     - detailed routing, stopped with the working session at 1 marker in pass 43
+     - detailed routing
      - 1,149 ps (1,111 ps)
      - +57.4 (+22.3) after global route's repair
      - 0 (0)
      - 14.1, 4.6
      - none
-     - see ``flow-8.rst``
+     - 0 router markers after 41 passes
      - 16,786.1
      - 103,591
 

@@ -25,9 +25,8 @@ flow-7 exactly through global routing (every recorded figure the same). The tree
 (e498067): each gated tree's long first net is cut into two halves with a first buffer each, which at
 global route lowered the latest leaf input slew from 250 to 135 ps and the clock pins over 70 ps at SS from
 5 to 2, with setup +57.4 ps (+22.3 ps at 1,111 ps) against flow-7's +55.1 ps (+22.2 ps) and SLVT 4.4%
-against 5.1%. Run `flow-8` is that tree through detailed routing, which stood at 1 marker after 43 passes when this
-work landed and did not finish (the run ends with its working session); it is to run again from
-`global_route.odb`. The ECO stage (now holding nets of over
+against 5.1%. Run `flow-8` is that tree through detailed routing, which ended at zero markers after 41 passes (2 h 17
+min at fourteen threads). The ECO stage (now holding nets of over
 40 loads from `repair_design`, 5776f3c), the vt_swap and final stages, sign-off and revision B's rounds
 have not run on it yet; the figures below for `vt-swap-2`, `eco-1` and `rev-b-1` are those of the
 databases that were lost, made by the flows their rows name.
