@@ -172,11 +172,81 @@ foreach net [$block getNets] {
   }
 }
 puts $report "design        [llength $broadcast] nets over $broadcast_loads loads held from repair_design"
+
+# Held nets whose routed wires bring a load over split_slew are split by
+# location. On flow-8's routed wires all 86 slew misses lay on four such
+# nets, buffers made at placement that drive 15 to 127 D pins of the
+# context cache's sequence numbers across the block (run record eco-5),
+# and holding them alone leaves those misses standing. Each such net's
+# loads are cut along x into groups of at most split_loads, each group
+# behind a buffer of its own at the group's centre, driven by the net's own
+# driver. The detailed placement below legalizes the new buffers, and their
+# nets are routed again with the other changed cells' nets.
+set split_slew 300.0
+set split_loads 32
+set split_cell BUFx6f_ASAP7_75t_L
+set split_nets {}
+foreach net $broadcast {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 63 "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {$rise eq "" || $fall eq ""} {
+      utl::error FLW 64 "no slew at [get_full_name $pin]"
+    }
+    if {max($rise, $fall) > $split_slew} {
+      lappend split_nets $net
+      break
+    }
+  }
+}
 set before_design [llength [$block getInsts]]
 repair_design -verbose
 foreach net $broadcast {
   $net setDoNotTouch 0
 }
+set split_count 0
+set split_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net $split_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + $split_loads - 1) / $split_loads}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set name [$net getName]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    set pins {}
+    foreach load $members {
+      lassign $load load_x load_y pin
+      incr x $load_x
+      incr y $load_y
+      lappend pins [sta::find_pin $pin]
+    }
+    set x [expr {double($x) / [llength $members] / $dbu}]
+    set y [expr {double($y) / [llength $members] / $dbu}]
+    insert_buffer -buffer_cell $split_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name split_${split_count}_$group -net_name ${name}_split_$group
+    incr split_buffers
+  }
+  incr split_count
+}
+puts $report "design        $split_count held nets with a load over $split_slew ps split into $split_buffers groups of at most $split_loads loads"
 puts $report "design        [expr {[llength [$block getInsts]] - $before_design}] cells added"
 puts $report "electrical    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance misses left on estimates"
 
