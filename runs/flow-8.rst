@@ -146,3 +146,21 @@ Started at 14:27 at fourteen threads with no cap on its passes. Markers at the e
 eight at 1, and the 41st pass ended at 0 markers (flow-7: 0 after 22 passes). The stage took 8,241 s
 (2 h 17 min, ended 16:42), and wrote ``route.odb``. The ECO stage with the broadcast nets held
 (5776f3c), the vt_swap and final stages, sign-off, and revision B's rounds have not run on it yet.
+
+Rebuilt again
+-------------
+
+The build folder was gone again at the start of the next working session. The same commands ran on a
+clean build folder of 843f49b, whose stages up to detailed routing equal e498067's: ``make place
+THREADS=8``, ``make global_route THREADS=7`` and ``make route THREADS=14``, one after the other (a CI run
+of ``.ci/run`` at four threads ran beside the tree repair and global route). Every figure came out the
+same: placement -67.5 ps (-105.5 ps at 1,111 ps), hold +13.2 and -14.1 ps, 97,350 cells; tree -93.0 ps
+(-131.0 ps), 101,386 cells; repair after the tree +27.0 ps (-11.0 ps), hold +11.7 and +0.9 ps, 103,156
+cells, SLVT 4.4%; global route after its repair +57.4 ps (+22.3 ps), hold +14.1 and +4.6 ps, 103,591
+cells, M2 54.71% with no overflow. Stage times: synthesis 136 s, floorplan 122 s, scan flops 113 s,
+global placement 3,785 s, stitch 7 s, placement 349 s, tree 342 s, repair after the tree 1,335 s,
+global route 1,552 s (the last two beside the CI run). Detailed routing at fourteen threads read,
+after each pass, 70,664, 25,395, 24,171, 4,272, 1,701, 823, 483, 342, 252, 160, 82, 29, 12, three passes
+at 8, sixteen at 2 and eight at 1, and ended at 0 after the 41st pass, in 9,481 s (ended 22:37). These
+are the figures above, except that the list above has one pass at 8 and still counts 41 passes: it was
+written from the first run's log, which is lost, so which of the two is short cannot be checked.

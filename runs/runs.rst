@@ -436,10 +436,22 @@ typical-only views and are estimates.
      - 0 router markers after 41 passes
      - 16,786.1
      - 103,591
+   * - ``eco-5``
+     - flow-8's routed database (rebuilt from 843f49b) through the ECO stage of 5776f3c at eleven threads;
+       its detailed routing had not ended when the record was written
+     - ECO repair (routing not finished)
+     - 1,149 ps
+     - -16.8 routed and extracted before the repair; +13.4 on the repair's estimates
+     - not recorded
+     - -20.4, -20.0 routed before the repair; 282 hold cells added
+     - none
+     - 86 slew misses on four nets before the repair, 84 on estimates after it
+     - not recorded
+     - 283 added to the routed database (1 for slew, 282 hold)
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-5.rst``, ``place-6.rst``, ``flow-1.rst``, ``flow-2.rst``,
 ``place-7.rst`` (for ``place-7`` and ``place-8``), ``place-9.rst``, ``flow-3.rst``, ``flow-4.rst``, ``stitch-1.rst``,
-``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1`` to ``eco-4``), ``clock-2.rst``, ``round-1.rst``, ``vt-swap-1.rst``, ``vt-swap-2.rst``, ``rev-b-1.rst``, ``flow-8.rst`` (with flow-7 repeated). ``signoff.csv`` holds the figures of the
+``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1`` to ``eco-4``), ``clock-2.rst``, ``round-1.rst``, ``vt-swap-1.rst``, ``vt-swap-2.rst``, ``rev-b-1.rst``, ``flow-8.rst`` (with flow-7 repeated), ``eco-5.rst``. ``signoff.csv`` holds the figures of the
 sign-off run on ``eco-1``, written by ``signoff run --record``. Run ``place-3`` was the flow of
 ``.ci/run`` on a clean clone of 091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on
 ``ctx_req_addr`` (-743 to -591 ps). The flow took 85 minutes, and the early sign-off on its placed database

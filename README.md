@@ -26,10 +26,16 @@ flow-7 exactly through global routing (every recorded figure the same). The tree
 global route lowered the latest leaf input slew from 250 to 135 ps and the clock pins over 70 ps at SS from
 5 to 2, with setup +57.4 ps (+22.3 ps at 1,111 ps) against flow-7's +55.1 ps (+22.2 ps) and SLVT 4.4%
 against 5.1%. Run `flow-8` is that tree through detailed routing, which ended at zero markers after 41 passes (2 h 17
-min at fourteen threads). The ECO stage (now holding nets of over
-40 loads from `repair_design`, 5776f3c), the vt_swap and final stages, sign-off and revision B's rounds
-have not run on it yet; the figures below for `vt-swap-2`, `eco-1` and `rev-b-1` are those of the
-databases that were lost, made by the flows their rows name.
+min at fourteen threads). The build folder was lost
+once more before the next working session, and the same commands rebuilt flow-8 with every figure the same
+through detailed routing (zero markers after 41 passes again). The ECO stage of 5776f3c ran on it (run
+`eco-5`): flow-8's routed wires read setup -16.8 ps and hold -20.4 ps before the repair (flow-7: -41.9 and
+-14.0 ps), 86 slew misses, all on four broadcast nets of the context cache's sequence numbers, and 18
+clock pins over 70 ps at SS, whose leaf wires are now the cause. The ECO's routing had not ended when this
+work landed, so eco-5 has no routed or signed-off figure, and the vt_swap and final stages, sign-off and
+revision B's rounds have not run on flow-8. The ECO stage now also splits those broadcast nets by
+location (0 misses left on estimates; not routed). The figures below for `vt-swap-2`, `eco-1` and
+`rev-b-1` are those of the databases that were lost, made by the flows their rows name.
 
 Revision A's final database was run `vt-swap-2`: run `eco-1`'s ECO database through the new vt_swap stage,
 which swaps SLVT twins on the extracted routed wires (they keep every wire, so nothing is routed again),
@@ -107,7 +113,7 @@ is the frozen netlist through the flow of 69b31fd, with four sign-off checks on 
 | Setup and hold on global-route wires | at least 0, about 40 ps of setup margin | `flow-8`: +57.4 ps (+22.3 ps at 1,111 ps), hold +14.1 ps slow, +4.6 ps fast, SLVT 4.4%; `flow-7`: +55.1 ps (+22.2 ps at 1,111 ps), hold +14.5 ps slow, +3.6 ps fast; `flow-6`: +46.6 ps (+13.8 ps), hold +17.0, +6.0 ps | e498067, run `flow-8`; fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
 | Setup and hold, routed and extracted, both modes | at least 0 | `vt-swap-2`: setup +10.254 ps, hold +0.08 ps (FF), with 88 SLVT twins on the routed wires; `eco-1`: setup -24.453 ps (2 endpoints), hold +0.08 ps; `flow-7` with the ECO left out: -41.937 ps (18 endpoints), hold -14.0 ps FF | 6f538d4, sign-off of `vt-swap-2`; e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7` | met |
 | Global routing overflow | none | none on `flow-8`, `flow-7` and `flow-6` (M2 55%, M3 44%, M4 50%) | e498067, run `flow-8`; fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
-| Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | routing stage at zero markers after 22 passes (2 h 4 min at 12 threads); the ECO's routing at zero after 12 passes (59 min at 7 threads); sign-off routing, drc and lvs (metal traced to the cells' pins, no device deck) pass | fa4d87d, run `flow-7`; e6d6494, run `eco-1`; 6f538d4, sign-off of `vt-swap-2` | met |
+| Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | routing stage at zero markers after 41 passes on `flow-8` (2 h 17 min at 14 threads; 2 h 38 min when rebuilt) and after 22 passes on `flow-7` (2 h 4 min at 12 threads); the ECO's routing at zero after 12 passes (59 min at 7 threads); sign-off routing, drc and lvs (metal traced to the cells' pins, no device deck) pass | e498067, run `flow-8`; fa4d87d, run `flow-7`; e6d6494, run `eco-1`; 6f538d4, sign-off of `vt-swap-2` | met |
 | Static IR drop per rail | at most 3% | 1.86% (13.0 mV) on `vt-swap-2`; VDD 1.86% at `u_pending.u_bank_1`, VSS 0.93% on `eco-1` (flow-5: 3.15% VDD) | fa4d87d's grid, sign-off of `vt-swap-2` and of `eco-1` | met |
 | Power on the workload run (estimate) | reported | 102.0 mW (73.2 mW of it in the macros, with the specification's macro figures added) | 6f538d4, sign-off of `vt-swap-2` | measured |
 | Clock-pin slew at the typical corner | at most 60 ps | 69.952 ps on 12 of 21,518 pins, behind five BUFx6f leaf buffers of the send-queue table, on `vt-swap-2` as on `eco-1` (`flow-7` with the ECO left out: 68.8 ps on 9 pins); `flow-8`'s tree on global-route wires: 2 pins over 70 ps at SS, worst 73.3 ps (flow-7's tree: 5, worst 83.4 ps), not yet signed off | 6f538d4, sign-off of `vt-swap-2`; e498067, run `flow-8` | missed |
