@@ -3,9 +3,12 @@ Run eco-5: the ECO stage on flow-8's routed database, and what its routed wires 
 
 ``make eco THREADS=11`` on flow-8's ``route.odb`` (rebuilt from 843f49b, run record flow-8, section
 Rebuilt again), with the ECO stage of 5776f3c, which holds nets of over 40 loads from ``repair_design``.
-Started at 22:37. Its repair finished; its detailed routing was still running when this record was
-written (the first session stopped on DRT-1231 at ``u_ctx_cache.g_sequence[17].number[3]_reg/D``, as on
-flow-7, and the second was at pin access), so eco-5 has no routed, extracted or signed-off figure.
+Started at 22:37. Its repair finished; its detailed routing was stopped by hand in its second session
+(the first had stopped on DRT-1231 at ``u_ctx_cache.g_sequence[17].number[3]_reg/D``, as on flow-7), once
+the split below had been tried, so that the ECO stage could start again with the split. eco-5 has no
+routed, extracted or signed-off figure. The ECO stage of bc2af44 (with the split) was started again on
+the same ``route.odb`` at eleven threads at 23:10, with the vt_swap, final, GDS and views stages after it;
+it had not ended when this work landed.
 
 The stage's own report (``reports/eco.txt``), at the slow corner on the extracted routed wires:
 

@@ -438,8 +438,8 @@ typical-only views and are estimates.
      - 103,591
    * - ``eco-5``
      - flow-8's routed database (rebuilt from 843f49b) through the ECO stage of 5776f3c at eleven threads;
-       its detailed routing had not ended when the record was written
-     - ECO repair (routing not finished)
+       its detailed routing was stopped once the next attempt (bc2af44) had been tried
+     - ECO repair (routing stopped)
      - 1,149 ps
      - -16.8 routed and extracted before the repair; +13.4 on the repair's estimates
      - not recorded
