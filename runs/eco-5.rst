@@ -8,7 +8,21 @@ Started at 22:37. Its repair finished; its detailed routing was stopped by hand 
 the split below had been tried, so that the ECO stage could start again with the split. eco-5 has no
 routed, extracted or signed-off figure. The ECO stage of bc2af44 (with the split) was started again on
 the same ``route.odb`` at eleven threads at 23:10, with the vt_swap, final, GDS and views stages after it;
-it had not ended when this work landed.
+its repair ended at 23:22 with this report, and its detailed routing had not ended when this work
+landed:
+
+.. code-block:: text
+
+   design        524 nets over 40 loads held from repair_design
+   design        7 held nets with a load over 300.0 ps split into 18 groups of at most 32 loads
+   design        19 cells added
+   electrical    0 slew and capacitance misses left on estimates
+   setup         0 cells added, 4 cells to SLVT by the resizer
+   setup         0 cells to SLVT by the path swap
+   hold          282 cells added
+   rerouted      2092 nets of 305 changed cells, 516 neighbours and 0 marker nets
+
+(the lines before the repair are eco-5's, above).
 
 The stage's own report (``reports/eco.txt``), at the slow corner on the extracted routed wires:
 
