@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] swap.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] names.tcl]
+source [file join [file dirname [info script]] leaf_split.tcl]
 
 # Port budgets follow the tree, so the constraints are read with it built
 set ::clock_tree_built 1
@@ -48,19 +49,53 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
 }
 
 # Parasitics of the routed wires (extract.tcl), one SPEF read into each
-# corner. Nets that the repair makes or changes are estimated from placement.
-# The fill comes out first, and the parasitics are read again after the
-# swap: a cell removed or swapped after the SPEF is read stops the next
+# corner. The fill comes out first, and the parasitics are read again after
+# the swap: a cell removed or swapped after the SPEF is read stops the next
 # repair_timing with EST-0104.
+#
+# read_spef replaces a corner's parasitics as a whole, so a net made after
+# the extraction (a split, a twin or a repair buffer) would be timed with no
+# wire at all: a scratch session on flow-8's routed database read 7.5 to 9.2
+# ps at the clock pins behind new leaf twins with the SPEF read, against 8
+# to 30 ps on their placement estimates. Once the stage has made nets, each
+# read therefore writes the placement estimate of every net and merges it
+# into the routed SPEF (spef_merge.py): routed nets keep their extracted
+# wires, new nets and the nets named in estimated_nets (split nets, whose
+# routed wires still reach pins that they lost) take their estimates.
 remove_fillers
-proc read_parasitics {} {
-  global build
-  estimate_parasitics -placement
+set estimated_nets {}
+set spef_merge [file join [file dirname [info script]] spef_merge.py]
+proc read_parasitics {{merge 1}} {
+  global build estimated_nets spef_merge
+  if {!$merge} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build/route.spef
+    }
+    return
+  }
+  foreach file [glob -nocomplain $build/eco_estimate*.spef $build/eco_merged_*.spef] {
+    file delete -force $file
+  }
+  estimate_parasitics -placement -spef_file $build/eco_estimate.spef
+  set channel [open $build/eco_estimated_nets.txt w]
+  foreach name $estimated_nets {
+    puts $channel $name
+  }
+  close $channel
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/route.spef
+    if {![file exists $build/eco_estimate_$corner.spef]} {
+      utl::error FLW 72 "no estimate SPEF $build/eco_estimate_$corner.spef"
+    }
+    puts [exec python3 $spef_merge $build/route.spef \
+      $build/eco_estimate_$corner.spef $build/eco_merged_$corner.spef $build/eco_estimated_nets.txt]
+    read_spef -corner $corner $build/eco_merged_$corner.spef
+  }
+  foreach file [glob -nocomplain $build/eco_estimate*.spef $build/eco_merged_*.spef] {
+    file delete -force $file
   }
 }
-read_parasitics
+read_parasitics 0
 
 proc eco_slack {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -84,40 +119,26 @@ puts $report "routing       $route_markers router markers on [dict size $marker_
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report "electrical    $electrical slew and capacitance misses"
 
-# Clock-pin slew: the leaf buffers behind the slowest clock pins, counted
+# Clock-pin slew: the leaf buffers behind the slowest clock pins
 # On flow-7's routed wires 9 clock pins of the send-queue table read 61 to
-# 69 ps at TT against the limit of 60 ps, each behind a BUFx6f leaf buffer
-# whose input arrives with 150 to 300 ps of slew over the long first net of
-# its gated tree (run clock-2). Run eco-2 sized such leaf buffers up to
-# BUFx12 here and routed their nets again: the registers behind them then
-# received the clock up to 126 ps before their neighbours behind the same
-# gate, and scan shift between them missed hold by 60.9 ps at FF. So this
-# stage only counts them; the cure belongs to the tree stage.
+# 69 ps at TT against the limit of 60 ps (run clock-2). Run eco-2 sized such
+# leaf buffers up to BUFx12 here: the registers behind them then received
+# the clock up to 126 ps before their neighbours behind the same gate, and
+# scan shift between them missed hold by 60.9 ps at FF. They are split below
+# instead (leaf_split.tcl), once the cells are counted.
 set clock_pin_slew_limit 68.0
+set clock_leaves [slow_clock_leaves $clock_pin_slew_limit]
 set slow_clock_pins 0
-set clock_leaves [dict create]
-foreach pin [all_registers -clock_pins] {
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew <= $clock_pin_slew_limit} {
-    continue
-  }
-  incr slow_clock_pins
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  if {[llength $driver] != 1} {
-    utl::error FLW 62 "no single driver of the clock pin [get_full_name $pin]"
-  }
-  set leaf [sta::sta_to_db_inst [$driver instance]]
-  if {[regexp {^BUFx(2|3|4|4f|5|6f|8|10)_ASAP7} [[$leaf getMaster] getName]]} {
-    dict set clock_leaves [$leaf getName] $leaf
-  }
+dict for {name slews} $clock_leaves {
+  incr slow_clock_pins [llength $slews]
 }
-puts $report "clock pins    $slow_clock_pins over $clock_pin_slew_limit ps at SS, behind [dict size $clock_leaves] leaf buffers smaller than BUFx12"
+puts $report "clock pins    $slow_clock_pins over $clock_pin_slew_limit ps at SS, behind [dict size $clock_leaves] leaf buffers"
 
 # Nothing to repair, or the repair left out (ECO_REPAIR=0, for a routed
 # database whose router markers would make the ECO's routing pass as long
 # as the first): the routed database passes on
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
-if {!$repair || ($setup >= $eco_setup_margin && $hold >= 0 && $electrical == 0 && $route_markers == 0)} {
+if {!$repair || ($setup >= $eco_setup_margin && $hold >= 0 && $electrical == 0 && $route_markers == 0 && [dict size $clock_leaves] == 0)} {
   if {$repair} {
     puts $report "no repair needed"
   } else {
@@ -141,6 +162,26 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Slow clock leaves split by location (leaf_split.tcl). In a scratch session
+# on flow-8's routed database, the 9 leaves behind its 23 clock pins over 68
+# ps became 9 leaves and 18 twins. With every net on placement estimates,
+# the same pins read 8 to 30 ps after the split against 38 to 59 ps before
+# it (the routed wires read 50 to 92 ps), and the registers' clock arrival
+# moved by -10 to +3 ps.
+lassign [split_slow_leaves $block $clock_leaves] leaf_split leaf_twins leaf_skipped leaf_nets
+foreach net $leaf_nets {
+  lappend estimated_nets [$net getName]
+}
+if {$leaf_split > 0} {
+  read_parasitics
+}
+set left [slow_clock_leaves $clock_pin_slew_limit]
+set left_pins 0
+dict for {name slews} $left {
+  incr left_pins [llength $slews]
+}
+puts $report "clock pins    $leaf_split leaf buffers split with $leaf_twins twins ([llength $leaf_skipped] left: [lsort $leaf_skipped]); $left_pins pins over $clock_pin_slew_limit ps left on estimates"
 
 # Slow nets' drivers are not sized up here: run eco-4 sized 17 of them up
 # to BUFx24 in place (flow/electrical.tcl of 576fa4c), and once their nets
@@ -247,6 +288,10 @@ foreach net $split_nets {
   incr split_count
 }
 puts $report "design        $split_count held nets with a load over $split_slew ps split into $split_buffers groups of at most $split_loads loads"
+foreach net $split_nets {
+  lappend estimated_nets [$net getName]
+}
+read_parasitics
 puts $report "design        [expr {[llength [$block getInsts]] - $before_design}] cells added"
 puts $report "electrical    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance misses left on estimates"
 
@@ -316,6 +361,9 @@ foreach inst [$block getInsts] {
 # abut them in their row (reroute.tcl)
 set cells [reroute_cells $block $changed]
 set touched $marker_nets
+foreach net $leaf_nets {
+  dict set touched [$net getName] $net
+}
 dict for {name inst} $cells {
   reroute_touch touched $inst
 }
