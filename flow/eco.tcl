@@ -124,8 +124,9 @@ puts $report "electrical    $electrical slew and capacitance misses"
 # 69 ps at TT against the limit of 60 ps (run clock-2). Run eco-2 sized such
 # leaf buffers up to BUFx12 here: the registers behind them then received
 # the clock up to 126 ps before their neighbours behind the same gate, and
-# scan shift between them missed hold by 60.9 ps at FF. They are split below
-# instead (leaf_split.tcl), once the cells are counted.
+# scan shift between them missed hold by 60.9 ps at FF. Splitting them into
+# twins (leaf_split.tcl, run eco-7) did worse on the routed wires, so this
+# stage counts them and leaves them; the cure belongs to the tree stage.
 set clock_pin_slew_limit 68.0
 set clock_leaves [slow_clock_leaves $clock_pin_slew_limit]
 set slow_clock_pins 0
@@ -138,7 +139,7 @@ puts $report "clock pins    $slow_clock_pins over $clock_pin_slew_limit ps at SS
 # database whose router markers would make the ECO's routing pass as long
 # as the first): the routed database passes on
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
-if {!$repair || ($setup >= $eco_setup_margin && $hold >= 0 && $electrical == 0 && $route_markers == 0 && [dict size $clock_leaves] == 0)} {
+if {!$repair || ($setup >= $eco_setup_margin && $hold >= 0 && $electrical == 0 && $route_markers == 0)} {
   if {$repair} {
     puts $report "no repair needed"
   } else {
@@ -163,25 +164,35 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Slow clock leaves split by location (leaf_split.tcl). In a scratch session
-# on flow-8's routed database, the 9 leaves behind its 23 clock pins over 68
-# ps became 9 leaves and 18 twins. With every net on placement estimates,
-# the same pins read 8 to 30 ps after the split against 38 to 59 ps before
-# it (the routed wires read 50 to 92 ps), and the registers' clock arrival
-# moved by -10 to +3 ps.
-lassign [split_slow_leaves $block $clock_leaves] leaf_split leaf_twins leaf_skipped leaf_nets
-foreach net $leaf_nets {
-  lappend estimated_nets [$net getName]
+# Slow clock leaves split by location (leaf_split.tcl), with
+# ECO_LEAF_SPLIT=1 only. In a scratch session on flow-8's routed database,
+# the 9 leaves behind its 23 clock pins over 68 ps became 9 leaves and 18
+# twins, and with every net on placement estimates the same pins read 8 to
+# 30 ps against 38 to 59 ps before the split. Routed (run eco-7), the twins'
+# groups held registers up to 47 um apart across rows, their nets and the
+# gates' first nets carried 2 to 4 times the estimated wire (a twin of two
+# registers drove 36 fF with 184 ps at a clock pin), and their registers
+# received the clock up to 110 ps after their neighbours: hold -122 ps at
+# FF and 10 clock pins over 60 ps at TT. So the stage leaves it out.
+set leaf_split 0
+set leaf_twins 0
+set leaf_skipped {}
+set leaf_nets {}
+if {[info exists ::env(ECO_LEAF_SPLIT)] && $::env(ECO_LEAF_SPLIT) eq "1"} {
+  lassign [split_slow_leaves $block $clock_leaves] leaf_split leaf_twins leaf_skipped leaf_nets
+  foreach net $leaf_nets {
+    lappend estimated_nets [$net getName]
+  }
+  if {$leaf_split > 0} {
+    read_parasitics
+  }
+  set left [slow_clock_leaves $clock_pin_slew_limit]
+  set left_pins 0
+  dict for {name slews} $left {
+    incr left_pins [llength $slews]
+  }
+  puts $report "clock pins    $leaf_split leaf buffers split with $leaf_twins twins ([llength $leaf_skipped] left: [lsort $leaf_skipped]); $left_pins pins over $clock_pin_slew_limit ps left on estimates"
 }
-if {$leaf_split > 0} {
-  read_parasitics
-}
-set left [slow_clock_leaves $clock_pin_slew_limit]
-set left_pins 0
-dict for {name slews} $left {
-  incr left_pins [llength $slews]
-}
-puts $report "clock pins    $leaf_split leaf buffers split with $leaf_twins twins ([llength $leaf_skipped] left: [lsort $leaf_skipped]); $left_pins pins over $clock_pin_slew_limit ps left on estimates"
 
 # Slow nets' drivers are not sized up here: run eco-4 sized 17 of them up
 # to BUFx24 in place (flow/electrical.tcl of 576fa4c), and once their nets

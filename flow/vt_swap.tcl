@@ -332,15 +332,31 @@ if {[llength $delay_cells] > 0} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   remove_fillers
   global_route -start_incremental
+  # insert_buffer adds a number of its own to the name that it is given
+  # (vt_swap_hold_1 became vt_swap_hold_122154 on run eco-7), so the new
+  # cells are found by comparing the instances before and after. Looked up
+  # by the given name, none was found, every cell was locked, and detailed
+  # placement moved none of them (DPL-0033 on 17 cells off the sites).
   set index 0
-  set added {}
+  set names_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+  }
   foreach name $delay_cells {
     incr index
     set pin [dict get $hold_ends $name]
     set inst_name "${label}_hold_$index"
     insert_buffer -load_pins [list $pin] -buffer_cell HB2xp67_ASAP7_75t_L -buffer_name $inst_name -net_name "${label}_hold_net_$index"
-    lappend added [$block findInst $inst_name]
     puts $report "delay cell $inst_name (HB2xp67) in front of $name"
+  }
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  if {[llength $added] != [llength $delay_cells]} {
+    utl::error FLW 73 "$label: [llength $added] new cells for [llength $delay_cells] delay cells"
   }
   # Legalize the new cells only
   set locked {}
