@@ -448,10 +448,35 @@ typical-only views and are estimates.
      - 86 slew misses on four nets before the repair, 84 on estimates after it
      - not recorded
      - 283 added to the routed database (1 for slew, 282 hold)
+   * - ``eco-6``
+     - flow-8's routed database through the ECO stage of bc2af44 (broadcast nets split) at eleven threads;
+       its routing was stopped in its first pass for eco-7
+     - ECO repair (routing stopped)
+     - 1,149 ps
+     - -16.8 routed before the repair; +13.4 on the repair's estimates
+     - not recorded
+     - 282 hold cells added
+     - none
+     - 0 slew misses on estimates after the split
+     - not recorded
+     - 301 added
+   * - ``eco-7``
+     - flow-8's routed database through the ECO stage of 880b55f (broadcast nets and slow clock leaves
+       split, merged parasitics) at fourteen threads, then the vt_swap stage of 880b55f, which stopped
+     - ECO routed; vt_swap stopped on DPL-0033
+     - 1,149 ps
+     - -153.6 routed and extracted after the ECO; +10.7 after vt_swap's twins on the same wires
+     - -14,278.4 routed after the ECO
+     - -121.5, -122.0 routed after the ECO (behind the clock-leaf twins)
+     - none
+     - 0 router markers after 22 passes (third session); 17 pins over the Liberty slew limit, 10 clock
+       pins over 60 ps at TT
+     - not recorded
+     - 320 added by the ECO (103,519 in the vt_swap stage's count)
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-5.rst``, ``place-6.rst``, ``flow-1.rst``, ``flow-2.rst``,
 ``place-7.rst`` (for ``place-7`` and ``place-8``), ``place-9.rst``, ``flow-3.rst``, ``flow-4.rst``, ``stitch-1.rst``,
-``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1`` to ``eco-4``), ``clock-2.rst``, ``round-1.rst``, ``vt-swap-1.rst``, ``vt-swap-2.rst``, ``rev-b-1.rst``, ``flow-8.rst`` (with flow-7 repeated), ``eco-5.rst``. ``signoff.csv`` holds the figures of the
+``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1`` to ``eco-4``), ``clock-2.rst``, ``round-1.rst``, ``vt-swap-1.rst``, ``vt-swap-2.rst``, ``rev-b-1.rst``, ``flow-8.rst`` (with flow-7 repeated), ``eco-5.rst``, ``eco-7.rst`` (with ``eco-6``). ``signoff.csv`` holds the figures of the
 sign-off run on ``eco-1``, written by ``signoff run --record``. Run ``place-3`` was the flow of
 ``.ci/run`` on a clean clone of 091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on
 ``ctx_req_addr`` (-743 to -591 ps). The flow took 85 minutes, and the early sign-off on its placed database
