@@ -94,3 +94,26 @@ A round 2 script (sizing of failing paths, SLVT cells free to the sizer, setup m
 Its second routing session reached the known fourth pin (``u_ctx_cache.g_sequence[127].number[0]_reg/D``)
 and was then killed by the operating system for lack of memory (``Out of memory: Killed process 19231
 (openroad.bin) ... anon-rss:19063612kB``) while both sign-off runs were going. It has no routed figure.
+
+Round 2 tried
+-------------
+
+``eco/round_2.tcl`` (691941d, unchanged since) ran once, in a scratch session at one thread with
+``CLK_PERIOD=1111``, on flow-8's routed database before any ECO (``route.odb`` with its SPEF as
+``ROUND_START`` and ``ROUND_SPEF``), to find whether the script runs at all; it is not a revision B round,
+since revision A's final database does not exist on flow-8's line. It ran to its end and wrote its placed
+database. Its report:
+
+.. code-block:: text
+
+   clk period 1111 ps, setup margin 30 ps, hold margin 2 ps
+   start    setup WNS    -54.8 ps  TNS    -1786.6 ps  hold WNS   -20.4 ps slow   -20.0 ps fast  SLVT 4588 of 103199 (4.45%)
+   sized    setup WNS      9.0 ps  TNS        0.0 ps  hold WNS   -20.4 ps slow   -20.0 ps fast  SLVT 4672 of 103199 (4.53%)
+   hold     setup WNS      9.0 ps  TNS        0.0 ps  hold WNS     4.1 ps slow     2.0 ps fast  SLVT 4672 of 103298 (4.52%)
+   changed  203 masters changed, 99 cells added, 214 cells with new outlines, places or instances
+   rerouted 1584 nets of 214 changed cells and 361 neighbours
+   worst setup endpoints left, on the round before's wires:
+         9.0 ps  u_sq_table.in_flight[200]_reg/D
+
+The sized cells keep their old wires in this figure, and nothing was routed or extracted; 203 sized and 99
+added lie within the round's own limits (1% and 0.6% of the cells).

@@ -473,10 +473,24 @@ typical-only views and are estimates.
        pins over 60 ps at TT
      - not recorded
      - 320 added by the ECO (103,519 in the vt_swap stage's count)
+   * - ``eco-8``
+     - flow-8's routed database through the ECO stage of 5c8c033 (broadcast nets split, merged parasitics)
+       and its vt_swap stage at fourteen threads; the final stage was stopped
+     - vt_swap
+     - 1,149 ps
+     - -325.9 routed and extracted after the ECO; -151.3 after vt_swap's 150 twins (two nets of four
+       times their wire)
+     - -35,022.3 after the ECO; -7,979.4 after vt_swap
+     - 12.8, 4.1
+     - none
+     - 0 router markers after 14 passes (third session); 11 pins over the Liberty slew limit, 10 clock
+       pins over 60 ps at TT
+     - not recorded
+     - 301 added by the ECO (103,500 in the vt_swap stage's count)
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-5.rst``, ``place-6.rst``, ``flow-1.rst``, ``flow-2.rst``,
 ``place-7.rst`` (for ``place-7`` and ``place-8``), ``place-9.rst``, ``flow-3.rst``, ``flow-4.rst``, ``stitch-1.rst``,
-``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1`` to ``eco-4``), ``clock-2.rst``, ``round-1.rst``, ``vt-swap-1.rst``, ``vt-swap-2.rst``, ``rev-b-1.rst``, ``flow-8.rst`` (with flow-7 repeated), ``eco-5.rst``, ``eco-7.rst`` (with ``eco-6``). ``signoff.csv`` holds the figures of the
+``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1`` to ``eco-4``), ``clock-2.rst``, ``round-1.rst``, ``vt-swap-1.rst``, ``vt-swap-2.rst``, ``rev-b-1.rst``, ``flow-8.rst`` (with flow-7 repeated), ``eco-5.rst``, ``eco-7.rst`` (with ``eco-6``), ``eco-8.rst``. ``signoff.csv`` holds the figures of the
 sign-off run on ``eco-1``, written by ``signoff run --record``. Run ``place-3`` was the flow of
 ``.ci/run`` on a clean clone of 091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on
 ``ctx_req_addr`` (-743 to -591 ps). The flow took 85 minutes, and the early sign-off on its placed database

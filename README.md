@@ -30,11 +30,24 @@ min at fourteen threads). The build folder was lost
 once more before the next working session, and the same commands rebuilt flow-8 with every figure the same
 through detailed routing (zero markers after 41 passes again). The ECO stage of 5776f3c ran on it (run
 `eco-5`): flow-8's routed wires read setup -16.8 ps and hold -20.4 ps before the repair (flow-7: -41.9 and
--14.0 ps), 86 slew misses, all on four broadcast nets of the context cache's sequence numbers, and 18
-clock pins over 70 ps at SS, whose leaf wires are now the cause. The ECO stage now also splits those broadcast nets by
-location (bc2af44: 0 misses left on estimates), so eco-5's routing was stopped and the stage started
-again with the split; it had not ended when this work landed. Neither has a routed or signed-off figure,
-and the vt_swap and final stages, sign-off and revision B's rounds have not run on flow-8. The figures below for `vt-swap-2`, `eco-1` and
+-14.0 ps), 86 slew misses, all on four broadcast nets of the context cache's sequence numbers, and 23
+clock pins over 68 ps at SS, whose leaf wires are now the cause. The ECO stage now splits those broadcast
+nets by location (bc2af44: 0 misses left on estimates; run `eco-6`, whose routing was stopped) and times
+the nets that it makes on placement estimates merged into the routed SPEF, since `read_spef` alone left
+them with no wire (880b55f). Run `eco-7` also split the slow clock leaves into twins in the ECO stage:
+routed, the twins' nets took 2 to 4 times their estimated wire, hold read -122 ps and setup -153.6 ps
+before the vt_swap stage, and 10 clock pins stayed over 60 ps at TT, so the stage leaves that split out
+(5c8c033; run record eco-7). The vt_swap stage's delay cells for hold, which had never run, stopped on
+their own lookup there and are fixed in 5c8c033. Run `eco-8` (the ECO stage of 5c8c033, routed to zero
+markers, then the vt_swap stage) reads hold +12.8 ps SS and +4.1 ps FF and 11 pins over the Liberty slew
+limit (86 before the ECO) on its routed wires, but setup -325.9 ps, and -151.3 ps after 150 SLVT twins:
+two nets of the send-queue table, `u_sq_table.index_bus[1]` and `net11619`, came out of the ECO's routing
+with four times their wire (as in eco-7), and every one of the 30 worst endpoints lies behind them (run
+record eco-8). Its final stage was stopped, so eco-8 has no final database and no sign-off figure. Revision
+A is not signed off, and revision B's rounds have not run on flow-8; `eco/round_2.tcl` has run once, in a
+scratch trial on flow-8's routed database at 1,111 ps (setup -54.8 to +9.0 ps on the routed wires of the
+cells it did not touch, 203 cells sized and 99 hold cells; run record rev-b-1, section Round 2 tried).
+The figures below for `vt-swap-2`, `eco-1` and
 `rev-b-1` are those of the databases that were lost, made by the flows their rows name.
 
 Revision A's final database was run `vt-swap-2`: run `eco-1`'s ECO database through the new vt_swap stage,
@@ -111,16 +124,16 @@ is the frozen netlist through the flow of 69b31fd, with four sign-off checks on 
 | Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -26.7 ps (TNS -0.67 ns) | 09fec73, run `place-9` | met |
 | Setup and hold after the tree and repair | at least 0 | `flow-6`: +34.8 ps (-3.2 at 1,111 ps), hold +11.1 ps slow, +1.3 ps fast; `flow-7`: +11.3 ps (-26.7), hold +15.4, +4.6 ps | f016b00, run `flow-6`; fa4d87d, run `flow-7` | met at 1,149 ps |
 | Setup and hold on global-route wires | at least 0, about 40 ps of setup margin | `flow-8`: +57.4 ps (+22.3 ps at 1,111 ps), hold +14.1 ps slow, +4.6 ps fast, SLVT 4.4%; `flow-7`: +55.1 ps (+22.2 ps at 1,111 ps), hold +14.5 ps slow, +3.6 ps fast; `flow-6`: +46.6 ps (+13.8 ps), hold +17.0, +6.0 ps | e498067, run `flow-8`; fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
-| Setup and hold, routed and extracted, both modes | at least 0 | `vt-swap-2`: setup +10.254 ps, hold +0.08 ps (FF), with 88 SLVT twins on the routed wires; `eco-1`: setup -24.453 ps (2 endpoints), hold +0.08 ps; `flow-7` with the ECO left out: -41.937 ps (18 endpoints), hold -14.0 ps FF; `flow-8` routed, before the ECO: -16.8 ps, hold -20.4 ps (the ECO stage's own figures, not sign-off's) | 6f538d4, sign-off of `vt-swap-2`; e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7`; 843f49b, run `eco-5` | met |
+| Setup and hold, routed and extracted, both modes | at least 0 | `vt-swap-2`: setup +10.254 ps, hold +0.08 ps (FF), with 88 SLVT twins on the routed wires; `eco-1`: setup -24.453 ps (2 endpoints), hold +0.08 ps; `flow-7` with the ECO left out: -41.937 ps (18 endpoints), hold -14.0 ps FF; `flow-8` routed, before the ECO: -16.8 ps, hold -20.4 ps; after the ECO of 5c8c033 and the vt_swap stage: -151.3 ps, hold +12.8 ps SS, +4.1 ps FF (stage figures, not sign-off's) | 6f538d4, sign-off of `vt-swap-2`; e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7`; 843f49b, run `eco-5`; 5c8c033, run `eco-8` | met on `vt-swap-2` (lost); missed on `eco-8` |
 | Global routing overflow | none | none on `flow-8`, `flow-7` and `flow-6` (M2 55%, M3 44%, M4 50%) | e498067, run `flow-8`; fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
-| Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | routing stage at zero markers after 41 passes on `flow-8` (2 h 17 min at 14 threads; 2 h 38 min when rebuilt) and after 22 passes on `flow-7` (2 h 4 min at 12 threads); the ECO's routing at zero after 12 passes (59 min at 7 threads); sign-off routing, drc and lvs (metal traced to the cells' pins, no device deck) pass | e498067, run `flow-8`; fa4d87d, run `flow-7`; e6d6494, run `eco-1`; 6f538d4, sign-off of `vt-swap-2` | met |
+| Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | routing stage at zero markers after 41 passes on `flow-8` (2 h 17 min at 14 threads; 2 h 38 min when rebuilt) and after 22 passes on `flow-7` (2 h 4 min at 12 threads); the ECO's routing at zero after 12 passes (59 min at 7 threads), and on `flow-8` after 22 (`eco-7`) and 14 (`eco-8`) passes in its third session at 14 threads, the first two stopping on DRT-1231 at the same three pins; sign-off routing, drc and lvs (metal traced to the cells' pins, no device deck) pass | e498067, run `flow-8`; fa4d87d, run `flow-7`; e6d6494, run `eco-1`; 880b55f and 5c8c033, runs `eco-7` and `eco-8`; 6f538d4, sign-off of `vt-swap-2` | met |
 | Static IR drop per rail | at most 3% | 1.86% (13.0 mV) on `vt-swap-2`; VDD 1.86% at `u_pending.u_bank_1`, VSS 0.93% on `eco-1` (flow-5: 3.15% VDD) | fa4d87d's grid, sign-off of `vt-swap-2` and of `eco-1` | met |
 | Power on the workload run (estimate) | reported | 102.0 mW (73.2 mW of it in the macros, with the specification's macro figures added) | 6f538d4, sign-off of `vt-swap-2` | measured |
-| Clock-pin slew at the typical corner | at most 60 ps | 69.952 ps on 12 of 21,518 pins, behind five BUFx6f leaf buffers of the send-queue table, on `vt-swap-2` as on `eco-1` (`flow-7` with the ECO left out: 68.8 ps on 9 pins); `flow-8`'s tree on global-route wires: 2 pins over 70 ps at SS, worst 73.3 ps (flow-7's tree: 5, worst 83.4 ps), and on its routed wires 18, worst 91.8 ps (tree report at SS; not yet signed off) | 6f538d4, sign-off of `vt-swap-2`; e498067, runs `flow-8` and `eco-5` | missed |
+| Clock-pin slew at the typical corner | at most 60 ps | 69.952 ps on 12 of 21,518 pins, behind five BUFx6f leaf buffers of the send-queue table, on `vt-swap-2` as on `eco-1` (`flow-7` with the ECO left out: 68.8 ps on 9 pins); `flow-8`'s tree on global-route wires: 2 pins over 70 ps at SS, worst 73.3 ps (flow-7's tree: 5, worst 83.4 ps), and on its routed wires 18, worst 91.8 ps (tree report at SS; not yet signed off); after the ECO, 10 pins over 60 ps at TT (the vt_swap stage's count) with the leaves as built (`eco-8`) and with the ECO's leaf twins (`eco-7`) | 6f538d4, sign-off of `vt-swap-2`; e498067, runs `flow-8` and `eco-5`; 880b55f and 5c8c033, runs `eco-7` and `eco-8` | missed |
 | Port registers from the mean clock arrival (sign-off) | 57.5 ps at 1,149 ps | 30.6 ps (worst corner) on `vt-swap-2`; 30.6 ps SS, 25.9 ps TT, 23.0 ps FF on `eco-1` | 6f538d4, sign-off of `vt-swap-2` | met |
 | Port registers from the mean clock arrival (own check) | within 45 ps | routed SPEF: -34.0 ps slow, -25.3 ps fast (`flow-5`'s routed wires: 46.5 ps slow, fail) | 6f538d4, `make checks` on `vt-swap-2` | met |
 | Flop insertion delay | about 300 ps (the plan's trunk) | routed SPEF: 461.9 to 665.1 ps slow (mean 530.2), 286.5 to 453.0 ps fast (mean 335.9); global-route wires 466.9 to 635.3 ps slow (`scripts/tree_report.tcl` on flow-7's tree); `flow-8`'s tree on global-route wires 468.1 to 626.1 ps, mean 539.0 | 6f538d4, `make checks` on `vt-swap-2`; run `clock-2`; e498067, run `flow-8` | open |
-| Slew, capacitance and fanout (electrical) | within the Liberty limits at every corner | `vt-swap-2`: 69 pins over 0.32 ns at SS (83 TT, 100 FF), worst 0.573 ns behind the ECO's BUFx24 load_slew buffers; `eco-1`: 74 pins; `flow-7` with the ECO left out: 33 pins, worst 0.336 ns; `flow-8` routed, before the ECO: 86 pins on four broadcast nets, worst 0.362 ns (the ECO stage's own count) | 6f538d4, sign-off of `vt-swap-2`; e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7`; 843f49b, run `eco-5` | missed |
+| Slew, capacitance and fanout (electrical) | within the Liberty limits at every corner | `vt-swap-2`: 69 pins over 0.32 ns at SS (83 TT, 100 FF), worst 0.573 ns behind the ECO's BUFx24 load_slew buffers; `eco-1`: 74 pins; `flow-7` with the ECO left out: 33 pins, worst 0.336 ns; `flow-8` routed, before the ECO: 86 pins on four broadcast nets, worst 0.362 ns (the ECO stage's own count); after the ECO of 5c8c033 with the broadcast nets split: 11 pins at SS (the vt_swap stage's count) | 6f538d4, sign-off of `vt-swap-2`; e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7`; 843f49b, run `eco-5`; 5c8c033, run `eco-8` | missed |
 | Cells as placed | about 95,000, at most 190,000 | 97,350 before the tree, 103,145 routed, 103,314 after the ECO (sign-off size check passes) | fa4d87d, run `flow-7`; e6d6494, run `eco-1` | met |
 | Starting utilization | 52% | 52.0% | 6f538d4, `make checks` on `vt-swap-2` | met |
 | SLVT share | at most 32%, aim 28% | 5.1% on revision A's final database (`make check-slvt`); 5,318 of the 102,922 cells of LEF class CORE in the vt_swap stage's count | 6f538d4, `make checks` on `vt-swap-2` | met |
