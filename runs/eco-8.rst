@@ -62,8 +62,12 @@ What it shows
   652.7 ps of slew, 240.5 ps of delay), and ``net11619``, a BUFx6f with 28 loads (62.6 fF). Their
   extracted wire grew from 11.1 to 47.7 fF and from 14.8 to 46.8 fF against ``route.spef``; only four
   other nets grew by more than half and 5 fF, and the block's total by 0.2 pF. The same two nets grew in
-  eco-7 (to 40.8 and 43.2 fF). Both lie in the send-queue table among the ECO's changed cells; whether
-  they were among the nets that it routed again was not checked. SLVT twins took the path from -325.9 to -151.3 ps, which is as far as Vt goes.
+  eco-7 (to 40.8 and 43.2 fF). Both lie in the send-queue table among the ECO's changed cells. A query of
+  ``eco_placed.odb`` shows ``net11619`` among the nets that the ECO routed again (a hold cell,
+  ``hold21876``, went onto one of its loads): its 28 loads lie within about 40 x 10 um, and three of them
+  (``place11616`` to ``place11618``) 35 to 40 um to the west, where 14.8 fF of wire sufficed before.
+  ``index_bus[1]`` was not found by that query under the name given, so whether it was routed again was
+  not read. SLVT twins took the path from -325.9 to -151.3 ps, which is as far as Vt goes.
 
 Next attempt, at the cause: find why the ECO's incremental global route and detailed route give these two
 nets four times their wire (their guides and routed layers against route.odb's), and keep their old
