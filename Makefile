@@ -32,7 +32,7 @@ TIMED = @mkdir -p $(BUILD_DIR)/reports && start=$$(date +%s) && echo "$(1)" && $
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s $$(date -u +%H:%M)" >> $(TIMES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan global_place stitch place clock_tree cts global_route route eco vt_swap final gds views flow check-floorplan FORCE
+.PHONY: synth floorplan scan global_place stitch place clock_tree cts global_route route eco detour vt_swap final gds views flow check-floorplan FORCE
 
 # Flow stages
 synth: $(BUILD_DIR)/synth.v
@@ -46,6 +46,7 @@ cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+detour: $(BUILD_DIR)/detour.odb
 vt_swap: $(BUILD_DIR)/vt_swap.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
@@ -126,18 +127,35 @@ $(BUILD_DIR)/eco.stamp: FORCE | $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	$(call TIMED,EXTRACT_DB=$(BUILD_DIR)/route.odb EXTRACT_SPEF=$(BUILD_DIR)/route.spef $(OPENROAD) -log $(BUILD_DIR)/extract_route.log flow/extract.tcl && rm -f $(BUILD_DIR)/eco_placed.odb && $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl && flow/eco_route.sh $(BUILD_DIR) $(OPENROAD))
 
+# Nets that the ECO's routing made much longer (flow/detour.py, against the
+# routing stage's SPEF) are routed again alone (flow/detour.tcl), in
+# sessions of their own (eco_route.sh), and the result is extracted for the
+# vt_swap stage. On run eco-8 two such nets carried every one of the 30
+# worst setup paths.
+$(BUILD_DIR)/detour.stamp: FORCE | $(BUILD_DIR)/eco.odb
+	@$(STAMP) $@ $(BUILD_DIR)/eco.odb flow/detour.tcl flow/detour.py flow/names.tcl flow/extract.tcl flow/reroute.tcl flow/eco_route.tcl flow/eco_route.sh $(SHARED)
+
+$(BUILD_DIR)/detour.odb: $(BUILD_DIR)/detour.stamp
+	rm -f $(BUILD_DIR)/detour_placed.odb
+	$(call TIMED,EXTRACT_DB=$(BUILD_DIR)/eco.odb EXTRACT_SPEF=$(BUILD_DIR)/eco.spef $(OPENROAD) -log $(BUILD_DIR)/extract_eco.log flow/extract.tcl && \
+	  python3 flow/detour.py $(BUILD_DIR)/route.spef $(BUILD_DIR)/eco.spef $(BUILD_DIR)/reports/detour_nets.txt > $(BUILD_DIR)/reports/detour_select.txt && \
+	  $(OPENROAD) -log $(BUILD_DIR)/detour.log flow/detour.tcl && \
+	  if [ -f $(BUILD_DIR)/detour_placed.odb ]; then \
+	    ROUTE_LABEL=detour ROUTE_PLACED=$(BUILD_DIR)/detour_placed.odb ROUTE_DB=$@ flow/eco_route.sh $(BUILD_DIR) $(OPENROAD); fi && \
+	  EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD_DIR)/detour.spef $(OPENROAD) -log $(BUILD_DIR)/extract_detour.log flow/extract.tcl)
+
 # Setup repair on the extracted routed wires by SLVT twins alone, which keep
 # every wire (vt_swap.tcl). Hold misses that are left get delay cells, and
 # only then are their nets routed again, by eco_route.sh.
 VT_SWAP_MARGIN ?=
 export VT_SWAP_MARGIN
 
-$(BUILD_DIR)/vt_swap.stamp: FORCE | $(BUILD_DIR)/eco.odb
-	@$(STAMP) $@ $(BUILD_DIR)/eco.odb flow/vt_swap.tcl flow/swap.tcl flow/names.tcl flow/extract.tcl flow/reroute.tcl flow/eco_route.tcl flow/eco_route.sh $(SHARED) --var CLK_PERIOD=$(CLK_PERIOD) --var VT_SWAP_MARGIN=$(VT_SWAP_MARGIN)
+$(BUILD_DIR)/vt_swap.stamp: FORCE | $(BUILD_DIR)/detour.odb
+	@$(STAMP) $@ $(BUILD_DIR)/detour.odb flow/vt_swap.tcl flow/swap.tcl flow/names.tcl flow/reroute.tcl flow/eco_route.tcl flow/eco_route.sh $(SHARED) --var CLK_PERIOD=$(CLK_PERIOD) --var VT_SWAP_MARGIN=$(VT_SWAP_MARGIN)
 
 $(BUILD_DIR)/vt_swap.odb: $(BUILD_DIR)/vt_swap.stamp
 	rm -f $(BUILD_DIR)/vt_swap_placed.odb $(BUILD_DIR)/reports/vt_swap_markers.txt
-	$(call TIMED,EXTRACT_DB=$(BUILD_DIR)/eco.odb EXTRACT_SPEF=$(BUILD_DIR)/eco.spef $(OPENROAD) -log $(BUILD_DIR)/extract_eco.log flow/extract.tcl && $(OPENROAD) -log $(BUILD_DIR)/vt_swap.log flow/vt_swap.tcl && \
+	$(call TIMED,VT_SWAP_START=$(BUILD_DIR)/detour.odb VT_SWAP_SPEF=$(BUILD_DIR)/detour.spef $(OPENROAD) -log $(BUILD_DIR)/vt_swap.log flow/vt_swap.tcl && \
 	  if [ -f $(BUILD_DIR)/vt_swap_placed.odb ]; then \
 	    ROUTE_LABEL=vt_swap ROUTE_PLACED=$(BUILD_DIR)/vt_swap_placed.odb ROUTE_DB=$@ flow/eco_route.sh $(BUILD_DIR) $(OPENROAD); fi)
 

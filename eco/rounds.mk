@@ -75,7 +75,7 @@ $(REV_B_DIR)/vt_swap.odb: $(REV_B_DIR)/count.stamp
 
 # Final database, GDS and views by the Makefile's own stages
 flow900: $(REV_B_DIR)/vt_swap.odb
-	$(MAKE) BUILD_DIR=$(REV_B_DIR) CLK_PERIOD=$(REV_B_PERIOD) THREADS=$(THREADS) -o $(REV_B_DIR)/eco.odb -o $(REV_B_DIR)/vt_swap.odb flow
+	$(MAKE) BUILD_DIR=$(REV_B_DIR) CLK_PERIOD=$(REV_B_PERIOD) THREADS=$(THREADS) -o $(REV_B_DIR)/eco.odb -o $(REV_B_DIR)/detour.odb -o $(REV_B_DIR)/vt_swap.odb flow
 
 signoff900: flow900
 	signoff run $(SIGNOFF900_CONFIG) --out $(SIGNOFF900_OUT) -j $(THREADS)

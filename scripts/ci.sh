@@ -68,6 +68,10 @@ step "four-state reset" \
     make check-reset-x
 step "own checks refuse their bad inputs" \
     make case-utilization case-reset-x THREADS="$threads"
+step "detour stage's net list on its cases" \
+    tests/cases/detour/run.sh good
+step_fails "detour stage's net list on an unreadable SPEF" \
+    tests/cases/detour/run.sh bad
 
 # Collect the function checks
 if wait "$function_pid"; then
