@@ -136,7 +136,7 @@ $(BUILD_DIR)/detour.stamp: FORCE | $(BUILD_DIR)/eco.odb
 	@$(STAMP) $@ $(BUILD_DIR)/eco.odb flow/detour.tcl flow/detour.py flow/names.tcl flow/extract.tcl flow/reroute.tcl flow/eco_route.tcl flow/eco_route.sh $(SHARED)
 
 $(BUILD_DIR)/detour.odb: $(BUILD_DIR)/detour.stamp
-	rm -f $(BUILD_DIR)/detour_placed.odb
+	rm -f $(BUILD_DIR)/detour_placed.odb $(BUILD_DIR)/reports/detour_markers.txt
 	$(call TIMED,EXTRACT_DB=$(BUILD_DIR)/eco.odb EXTRACT_SPEF=$(BUILD_DIR)/eco.spef $(OPENROAD) -log $(BUILD_DIR)/extract_eco.log flow/extract.tcl && \
 	  python3 flow/detour.py $(BUILD_DIR)/route.spef $(BUILD_DIR)/eco.spef $(BUILD_DIR)/reports/detour_nets.txt > $(BUILD_DIR)/reports/detour_select.txt && \
 	  $(OPENROAD) -log $(BUILD_DIR)/detour.log flow/detour.tcl && \

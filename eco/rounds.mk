@@ -29,10 +29,15 @@ $(REV_B_DIR)/%: CLK_PERIOD = $(REV_B_PERIOD)
 $(REV_B_DIR)/round_0.stamp: FORCE
 	@$(STAMP) $@ $(REV_A_DB)
 
-# with its router's marker count, which a round that routes nothing keeps
+# with its router's marker count (that of the last stage that routed: vt_swap,
+# detour or eco, as the final stage reads it), which a round that routes
+# nothing keeps
 $(REV_B_DIR)/round_0.odb: $(REV_B_DIR)/round_0.stamp
 	@mkdir -p $(REV_B_DIR)/reports
-	cp $(dir $(REV_A_DB))reports/eco_markers.txt $(REV_B_DIR)/reports/round_0_markers.txt
+	markers=$(dir $(REV_A_DB))reports/eco_markers.txt; \
+	for stage in detour vt_swap; do \
+	  if [ -f $(dir $(REV_A_DB))reports/$${stage}_markers.txt ]; then markers=$(dir $(REV_A_DB))reports/$${stage}_markers.txt; fi; \
+	done; cp $$markers $(REV_B_DIR)/reports/round_0_markers.txt
 	cp $(REV_A_DB) $@
 
 # Parasitics of each round's database, for the next round

@@ -25,12 +25,14 @@ exec convert $picture -resize 1000x $build/reports/final.png
 file delete $picture
 
 # The router's markers at the end of its last pass: the vt_swap stage's own
-# routing's where it routed delay cells, otherwise as the ECO stage wrote
-# them (the routing stage's, or the ECO's own routing's); a missing file
-# stops the stage
+# routing's where it routed delay cells, otherwise the detour stage's where
+# it routed nets again, otherwise as the ECO stage wrote them (the routing
+# stage's, or the ECO's own routing's); a missing file stops the stage
 set markers_file $build/reports/eco_markers.txt
-if {[file exists $build/reports/vt_swap_markers.txt]} {
-  set markers_file $build/reports/vt_swap_markers.txt
+foreach stage {detour vt_swap} {
+  if {[file exists $build/reports/${stage}_markers.txt]} {
+    set markers_file $build/reports/${stage}_markers.txt
+  }
 }
 set channel [open $markers_file]
 set line [string trim [read $channel]]
@@ -39,18 +41,20 @@ if {![regexp {^router markers (\d+)$} $line -> markers]} {
   error "final: unreadable marker count '$line' in $markers_file"
 }
 
-# Timing on extracted wires, one SPEF read into each corner
+# Timing on extracted wires, one SPEF read into each corner. The
+# parasitics come before the constraints, whose port budgets count from the
+# register nearest the mean clock arrival when they are read (vt_swap.tcl).
 read_corners
 source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/final.spef
 }
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage final extracted
 set summary [open $build/reports/final_summary.txt a]
 puts $summary "router markers $markers"

@@ -72,18 +72,24 @@ set clock_pin_slew_limit 60.0
 # The routed database with the SPEF's net names (names.tcl), three corners
 # (the typical one for the clock-pin slew),
 # and the flow's constraints, which leave the scan enable free, so that
-# capture and shift paths are timed together
+# capture and shift paths are timed together. The SPEF comes first: the
+# constraints count the port budgets from the register nearest the mean
+# clock arrival (at_mean_arrival), chosen when they are read. Read before
+# the SPEF, on run detour-1's routed database, they chose a register at
+# 487.7 ps where the one at the mean on the routed wires is at 518.9 ps, and
+# the stage read +13.5 ps where the same wires gave -1.7 ps on the
+# tx_desc_ready paths once the constraints were read after the SPEF.
 read_db $start
 set block [ord::get_db_block]
 rename_clashing_nets $block
 read_corners {slow SS typical TT fast FF}
 source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 foreach corner {slow typical fast} {
   read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 
 # Slew in ps at one corner of a pin, the larger of rise and fall
 proc corner_slew {pin corner} {
