@@ -43,8 +43,6 @@ rename_clashing_nets $block
 read_corners
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # The fill comes out before the SPEF is read: a cell removed after it stops
@@ -57,6 +55,10 @@ proc read_parasitics {} {
   }
 }
 read_parasitics
+# The constraints after the parasitics, so that the port budgets count from
+# the register at the mean clock arrival on the routed wires (vt_swap.tcl)
+read_constraints
+set_propagated_clock [all_clocks]
 
 file mkdir $build/reports
 set report [open $build/reports/$label.txt w]
