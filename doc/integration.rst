@@ -8,15 +8,15 @@ tree and logic, so both revisions fit the same slot and the same wiring. The por
 given in the Symi-DE interface specification. This note tells you what the block expects from its
 surroundings and what each revision hands over.
 
-Neither revision is signed off yet. Revision A's final database is run ``vt-swap-2`` (the frozen netlist
-through the flow of fa4d87d, routed to zero markers, the ECO stage of e6d6494, then the vt_swap, final,
-GDS and views stages of 6f538d4). Its full sign-off passes setup (+10.3 ps at 1,149 ps) and hold (+0.08 ps
-at FF), routing, DRC, LVS, the RTL comparison, static IR (1.86%) and the port-register window (30.6 ps
-against 57.45 ps); clock-pin slew (69.95 ps on 12 pins) and electrical (69 pins over the slew limit) are
-open. Revision B's first round (run ``rev-b-1``) reaches -17.4 ps at 1,111 ps in its final stage. The
-figures below that name ``flow-5`` come from that run's placement estimates or global-route wires and
-have not been refreshed; the README's targets table carries the routed ones. Every figure names the run
-that gave it. Figures that involve the SRAM macros rest on the kit's typical-only views and are estimates.
+Revision A's final database is run ``detour-1``: the frozen netlist through the flow of e498067, routed to
+zero markers (run ``flow-8``), the ECO stage of 5c8c033, the detour stage of 832784e, and the vt_swap,
+final, GDS and views stages of abe955f. Its sign-off at abe955f passes setup (+13.5 ps at 1,149 ps) and
+hold (+12.8 ps at SS, +4.1 ps at FF), routing, DRC, LVS, the RTL comparison, static IR, electrical and the
+bench on the routed netlist; clock-pin slew at the typical corner is open (71.8 ps against 60 ps on 9 pins), so revision A is not signed off. Revision B is not signed off: its round 1 on that database reads
+-6.7 ps at 1,111 ps on one endpoint (the round's own report). The figures below that name ``flow-5`` come
+from that run's placement estimates or global-route wires and have not been refreshed; the README's targets
+table carries the routed ones. Every figure names the run that gave it. Figures that involve the SRAM
+macros rest on the kit's typical-only views and are estimates.
 
 Outline and neighbours
 ----------------------
@@ -124,12 +124,13 @@ view carry the block's insertion delay as ``min_clock_tree_path`` and ``max_cloc
 unlike the Liberty views, keeps the ``BUFx4_ASAP7_75t_L`` drivers, so it reproduces the block's own timing
 with the netlist and parasitics.
 
-Views of the frozen outline were built by make for revision A (run ``vt-swap-2``, ``build/flow/views``)
-and for revision B after its round 1 (run ``rev-b-1``, ``build/flow900/views``, the SDC at 1,111 ps).
-Neither revision is signed off, so they serve trial integration only. In revision A's slow Liberty view
-the ``clk`` pin carries 422.5 ps as ``min_clock_tree_path`` and 627.4 ps as ``max_clock_tree_path`` (rising
-edge). Run ``flow-3``'s views were written for an earlier outline (379.836 x 98.28 um) and netlist, so you
-must not integrate them.
+Views of the frozen outline were built by make for revision A (run ``detour-1``, ``build/flow/views``). In
+its slow Liberty view the ``clk`` pin carries 400.2 ps as ``min_clock_tree_path`` and 626.6 ps as
+``max_clock_tree_path`` (rising edge); the project's skew script reads the flops' insertion on the
+extracted wires as 438.8 to 664.2 ps (mean 518.8 ps) at the slow corner and 269.6 to 435.2 ps (mean
+323.3 ps) at the fast corner (``make checks`` on ``detour-1``). Revision B's views on this line have not
+been built. Run ``flow-3``'s views were written for an earlier outline (379.836 x 98.28 um) and netlist, so
+you must not integrate them.
 
 Clocks
 ------

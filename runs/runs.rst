@@ -487,10 +487,25 @@ typical-only views and are estimates.
        pins over 60 ps at TT
      - not recorded
      - 301 added by the ECO (103,500 in the vt_swap stage's count)
+   * - ``detour-1``
+     - eco-8's ECO database through the detour stage of 832784e (8 nets routed again alone) and the
+       vt_swap, final, GDS and views stages of abe955f at fourteen and eleven threads
+     - sign-off
+     - 1,149 ps
+     - +0.1 routed after the detour (-28.9 with the port budgets' reference read on the routed wires);
+       +13.5 after vt_swap's 201 twins (final stage); -24.5 at 1,111 ps (95 endpoints, 469 instances on
+       their paths)
+     - 0.0 after vt_swap; -895.5 at 1,111 ps
+     - 12.8, 4.1
+     - none
+     - 0 router markers after 8 passes (fourth session); 0 pins over the Liberty slew limit, 9 clock pins
+       over 60 ps at TT (the vt_swap stage's counts)
+     - not recorded
+     - 103,500 in the vt_swap stage's count (103,892 in the final stage's, taps and fill not counted)
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-5.rst``, ``place-6.rst``, ``flow-1.rst``, ``flow-2.rst``,
 ``place-7.rst`` (for ``place-7`` and ``place-8``), ``place-9.rst``, ``flow-3.rst``, ``flow-4.rst``, ``stitch-1.rst``,
-``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1`` to ``eco-4``), ``clock-2.rst``, ``round-1.rst``, ``vt-swap-1.rst``, ``vt-swap-2.rst``, ``rev-b-1.rst``, ``flow-8.rst`` (with flow-7 repeated), ``eco-5.rst``, ``eco-7.rst`` (with ``eco-6``), ``eco-8.rst``. ``signoff.csv`` holds the figures of the
+``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1`` to ``eco-4``), ``clock-2.rst``, ``round-1.rst``, ``vt-swap-1.rst``, ``vt-swap-2.rst``, ``rev-b-1.rst``, ``flow-8.rst`` (with flow-7 repeated), ``eco-5.rst``, ``eco-7.rst`` (with ``eco-6``), ``eco-8.rst``, ``detour-1.rst``, ``rev-b-2.rst``. ``signoff.csv`` holds the figures of the
 sign-off run on ``eco-1``, written by ``signoff run --record``. Run ``place-3`` was the flow of
 ``.ci/run`` on a clean clone of 091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on
 ``ctx_req_addr`` (-743 to -591 ps). The flow took 85 minutes, and the early sign-off on its placed database

@@ -7,50 +7,49 @@ destination, and sends it to the transport engine in order per destination at on
 cycles. The block is one flat ASAP7 level, `symi_de`, with 13 SRAM macros. Revision A is to close at
 870 MHz, and revision B is to reach 900 MHz by ECO rounds on revision A's routed database.
 
-![Routed block of revision A, run vt-swap-2](doc/layout.png)
+![Routed block of revision A, run detour-1](doc/layout.png)
 
-Routed block of revision A (run `vt-swap-2`: the frozen netlist through the flow of fa4d87d to detailed
-routing at zero markers, the ECO stage of e6d6494, and the vt_swap, final, GDS and views stages of
-6f538d4): context data memories at the west end, descriptor banks along the north edge, pending banks
-along the south edge, send-queue state memories at the east end. `doc/place.png` is the placement of run
-`place-9`.
+Routed block of revision A (run `detour-1`: the frozen netlist through the flow of e498067 to detailed
+routing at zero markers (run `flow-8`), the ECO stage of 5c8c033 (run `eco-8`), the detour stage of 832784e
+and the vt_swap, final, GDS and views stages of abe955f): context data memories at the west end, descriptor
+banks along the north edge, pending banks along the south edge, send-queue state memories at the east
+end. `doc/place.png` is the placement of run `place-9`.
 
-Status: RTL frozen, neither revision signed off. The RTL is frozen at the sources of 09fec73, and the outline
-at a core of 377.136 x 94.50 um in a die of 381.456 x 98.82 um (52% starting utilization of the frozen
-netlist; the implementation plan's section RTL freeze).
+Status: RTL frozen. The RTL is frozen at the sources of 09fec73, and the outline at a core of 377.136 x
+94.50 um in a die of 381.456 x 98.82 um (52% starting utilization of the frozen netlist; the implementation
+plan's section RTL freeze).
 
-The build folder that held the databases of runs `vt-swap-2` and `rev-b-1` was lost between working
-sessions, so the flow ran again from a clean build folder (run record flow-8). At eight threads it repeated
-flow-7 exactly through global routing (every recorded figure the same). The tree stage then changed
-(e498067): each gated tree's long first net is cut into two halves with a first buffer each, which at
-global route lowered the latest leaf input slew from 250 to 135 ps and the clock pins over 70 ps at SS from
-5 to 2, with setup +57.4 ps (+22.3 ps at 1,111 ps) against flow-7's +55.1 ps (+22.2 ps) and SLVT 4.4%
-against 5.1%. Run `flow-8` is that tree through detailed routing, which ended at zero markers after 41 passes (2 h 17
-min at fourteen threads). The build folder was lost
-once more before the next working session, and the same commands rebuilt flow-8 with every figure the same
-through detailed routing (zero markers after 41 passes again). The ECO stage of 5776f3c ran on it (run
-`eco-5`): flow-8's routed wires read setup -16.8 ps and hold -20.4 ps before the repair (flow-7: -41.9 and
--14.0 ps), 86 slew misses, all on four broadcast nets of the context cache's sequence numbers, and 23
-clock pins over 68 ps at SS, whose leaf wires are now the cause. The ECO stage now splits those broadcast
-nets by location (bc2af44: 0 misses left on estimates; run `eco-6`, whose routing was stopped) and times
-the nets that it makes on placement estimates merged into the routed SPEF, since `read_spef` alone left
-them with no wire (880b55f). Run `eco-7` also split the slow clock leaves into twins in the ECO stage:
-routed, the twins' nets took 2 to 4 times their estimated wire, hold read -122 ps and setup -153.6 ps
-before the vt_swap stage, and 10 clock pins stayed over 60 ps at TT, so the stage leaves that split out
-(5c8c033; run record eco-7). The vt_swap stage's delay cells for hold, which had never run, stopped on
-their own lookup there and are fixed in 5c8c033. Run `eco-8` (the ECO stage of 5c8c033, routed to zero
-markers, then the vt_swap stage) reads hold +12.8 ps SS and +4.1 ps FF and 11 pins over the Liberty slew
-limit (86 before the ECO) on its routed wires, but setup -325.9 ps, and -151.3 ps after 150 SLVT twins:
-two nets of the send-queue table, `u_sq_table.index_bus[1]` and `net11619`, came out of the ECO's routing
-with four times their wire (as in eco-7), and every one of the 30 worst endpoints lies behind them (run
-record eco-8). Its final stage was stopped, so eco-8 has no final database and no sign-off figure. Revision
-A is not signed off, and revision B's rounds have not run on flow-8; `eco/round_2.tcl` has run once, in a
-scratch trial on flow-8's routed database at 1,111 ps (setup -54.8 to +9.0 ps on the routed wires of the
-cells it did not touch, 203 cells sized and 99 hold cells; run record rev-b-1, section Round 2 tried).
-The figures below for `vt-swap-2`, `eco-1` and
-`rev-b-1` are those of the databases that were lost, made by the flows their rows name.
+Revision A (run `detour-1`, record `runs/detour-1.rst`), signed off by `signoff/symi_de.toml` at abe955f:
+SIGNOFF FAIL in the full run, with 26 checks passed; slack and electrical failed only because their pending rows still stood with nothing failing under them, and the one check left open is clocks. Setup +13.5 ps and hold +12.8 ps at SS and +4.1 ps at FF in both modes, zero
+router markers, DRC, LVS, routing, static IR, the bench on the routed netlist and electrical (slew,
+capacitance and fanout at every corner) pass there; the slack and electrical rows were taken out of
+`signoff/pending`, since nothing failed under them. Clock-pin slew at the typical corner stays open, 71.759 ps against 60 ps on 9 of 21,518 pins behind the send-queue table's leaf buffers, in `signoff/pending` with eight recorded attempts; its cure needs the tree stage and so a new routed database. Revision A is therefore not signed off. The project's own checks pass on its final
+database (`make checks`: utilization 52.0%, SLVT 4.6%, port registers -44.4 ps slow and -22.7 ps fast against the 45 ps window, scan flush 16 of 16 chains, reset 8 of 8). What made it:
 
-Revision A's final database was run `vt-swap-2`: run `eco-1`'s ECO database through the new vt_swap stage,
+- The ECO stage's incremental global route had put two send-queue nets round the crowded send-queue window
+  on M6 and M7 (run `eco-8`: `u_sq_table.index_bus[1]` 51 to 250 um of wire, `net11619` 66 to 234 um),
+  and every one of the 30 worst paths ran through them (-151.3 ps after vt_swap). The new detour stage
+  (832784e) routes again, alone, each net whose extracted capacitance the ECO's routing more than doubled
+  by over 3 fF: eight nets, back to 16.3 and 24.2 fF (11.1 and 14.8 fF before the ECO), zero markers in its
+  fourth routing session (the first three stopped on DRT-1231 at untouched flops of the send-queue table).
+- The constraints count port budgets from the register nearest the mean clock arrival, chosen when the SDC
+  is read. The vt_swap and final stages read it before the SPEF, which chose a register 31 ps early and
+  hid -28.9 ps on the `tx_desc_ready` input paths; they now read the parasitics first (abe955f), and
+  vt_swap's 201 SLVT twins took the routed wires from -28.9 to +13.5 ps without routing anything.
+
+Revision B has not been signed off on this line. Round 1 (`eco/round_1.tcl`, SLVT twins at 1,111 ps)
+ran on revision A's new final database: -24.5 ps (95 endpoints) to -6.7 ps on one endpoint
+(`u_sq_table.in_flight[200]_reg/D`), 368 cells swapped, none added, SLVT 5.0% (build/flow900, the round's
+own report; no sign-off).
+
+Earlier history: the build folder that held runs `vt-swap-2` and `rev-b-1` was lost between working
+sessions, and the flow ran again from a clean build folder, repeating flow-7 exactly through global
+routing at eight threads (run record flow-8). The tree stage then changed (e498067; run `flow-8`), and
+flow-8 was rebuilt once more with every figure the same through detailed routing. Runs `eco-5` to `eco-8`
+on it are recorded in `runs/`. The figures below for `vt-swap-2`, `eco-1` and `rev-b-1` are those of the
+databases that were lost, made by the flows their rows name.
+
+Revision A's earlier final database was run `vt-swap-2` (lost): run `eco-1`'s ECO database through the new vt_swap stage,
 which swaps SLVT twins on the extracted routed wires (they keep every wire, so nothing is routed again),
 then the final stage, GDS and views (run record vt-swap-2). Its full sign-off (configuration and pending
 rows of 6f538d4) left two checks open, each in `signoff/pending` with its cause and attempts:
@@ -103,7 +102,7 @@ and sequence numbers, and the pending table's per-destination lists, which with 
 ## Targets
 
 Slack figures are at the slow corner. Figures that involve the macros rest on their typical-only views and
-are estimates. Run `flow-7` is the frozen netlist through the flow of fa4d87d to detailed routing, and its
+are estimates. Run `detour-1` is revision A's final database on flow-8's line (run `flow-8`'s routed database through the ECO stage of 5c8c033, the detour stage of 832784e and the vt_swap, final, GDS and views stages of abe955f), signed off in full by the configuration of abe955f with the pending rows of that commit; `runs/detour-1.rst`. Run `flow-7` is the frozen netlist through the flow of fa4d87d to detailed routing, and its
 final stage, GDS and views by the flow of 3d3b8fa with the ECO repair left out; it was signed off in full by
 the configuration of 3d3b8fa (`runs/flow-7.rst`). Run `eco-1` is flow-7's routed database through the
 ECO stage, final stage, GDS and views of e6d6494, signed off in full by the configuration of e6d6494 with
@@ -119,27 +118,27 @@ is the frozen netlist through the flow of 69b31fd, with four sign-off checks on 
 | Doorbell to first beat (core cycles) | at most 10 | 9 | 09fec73, sign-off of `flow-3` (`test=latency`) | met |
 | Line and branch coverage | at least 90% each | 100%, 99.0% | 09fec73, sign-off of `flow-3`, and in CI | met |
 | Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 09fec73, sign-off of `flow-3`, and in CI | met |
-| Bench on the synthesized and routed netlists | every run passes | 24 of 24 (sign-off gatesim on `vt-swap-2`'s routed netlist) | 6f538d4, sign-off of `vt-swap-2` | met |
-| Netlist against the RTL (sign-off rtl) | pass | pass on `vt-swap-2`'s routed database (7 of 7 items) and on `eco-1`'s (21,525 of 21,599 registers' next states and every output proved, 64 random runs of 20,000 cycles, scan_en = 0); fail on `flow-3` (6,569 registers) | 6f538d4, sign-off of `vt-swap-2`; e6d6494, sign-off of `eco-1` | met |
+| Bench on the synthesized and routed netlists | every run passes | 24 of 24 (sign-off gatesim on `detour-1`'s routed netlist) | abe955f, sign-off of `detour-1` | met |
+| Netlist against the RTL (sign-off rtl) | pass | pass on `detour-1`'s routed database (7 of 7 items; 74 of 66,256 compare points rest on 20,000 random cycles, as sign-off notes) and on `vt-swap-2`'s (lost); fail on `flow-3` (6,569 registers) | abe955f, sign-off of `detour-1`; 6f538d4, sign-off of `vt-swap-2` | met |
 | Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -26.7 ps (TNS -0.67 ns) | 09fec73, run `place-9` | met |
 | Setup and hold after the tree and repair | at least 0 | `flow-6`: +34.8 ps (-3.2 at 1,111 ps), hold +11.1 ps slow, +1.3 ps fast; `flow-7`: +11.3 ps (-26.7), hold +15.4, +4.6 ps | f016b00, run `flow-6`; fa4d87d, run `flow-7` | met at 1,149 ps |
 | Setup and hold on global-route wires | at least 0, about 40 ps of setup margin | `flow-8`: +57.4 ps (+22.3 ps at 1,111 ps), hold +14.1 ps slow, +4.6 ps fast, SLVT 4.4%; `flow-7`: +55.1 ps (+22.2 ps at 1,111 ps), hold +14.5 ps slow, +3.6 ps fast; `flow-6`: +46.6 ps (+13.8 ps), hold +17.0, +6.0 ps | e498067, run `flow-8`; fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
-| Setup and hold, routed and extracted, both modes | at least 0 | `vt-swap-2`: setup +10.254 ps, hold +0.08 ps (FF), with 88 SLVT twins on the routed wires; `eco-1`: setup -24.453 ps (2 endpoints), hold +0.08 ps; `flow-7` with the ECO left out: -41.937 ps (18 endpoints), hold -14.0 ps FF; `flow-8` routed, before the ECO: -16.8 ps, hold -20.4 ps; after the ECO of 5c8c033 and the vt_swap stage: -151.3 ps, hold +12.8 ps SS, +4.1 ps FF (stage figures, not sign-off's) | 6f538d4, sign-off of `vt-swap-2`; e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7`; 843f49b, run `eco-5`; 5c8c033, run `eco-8` | met on `vt-swap-2` (lost); missed on `eco-8` |
+| Setup and hold, routed and extracted, both modes | at least 0 | `detour-1`: setup +13.5 ps, hold +12.8 ps SS, +4.1 ps FF, in func and shift (201 SLVT twins on the routed wires; -24.5 ps at 1,111 ps on 95 endpoints, 469 instances on their paths, in the final stage); `eco-8` before the detour stage: -151.3 ps after vt_swap (stage figure); `vt-swap-2` (lost): +10.254 ps, hold +0.08 ps | abe955f, sign-off of `detour-1`; 5c8c033, run `eco-8`; 6f538d4, sign-off of `vt-swap-2` | met |
 | Global routing overflow | none | none on `flow-8`, `flow-7` and `flow-6` (M2 55%, M3 44%, M4 50%) | e498067, run `flow-8`; fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
-| Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | routing stage at zero markers after 41 passes on `flow-8` (2 h 17 min at 14 threads; 2 h 38 min when rebuilt) and after 22 passes on `flow-7` (2 h 4 min at 12 threads); the ECO's routing at zero after 12 passes (59 min at 7 threads), and on `flow-8` after 22 (`eco-7`) and 14 (`eco-8`) passes in its third session at 14 threads, the first two stopping on DRT-1231 at the same three pins; sign-off routing, drc and lvs (metal traced to the cells' pins, no device deck) pass | e498067, run `flow-8`; fa4d87d, run `flow-7`; e6d6494, run `eco-1`; 880b55f and 5c8c033, runs `eco-7` and `eco-8`; 6f538d4, sign-off of `vt-swap-2` | met |
-| Static IR drop per rail | at most 3% | 1.86% (13.0 mV) on `vt-swap-2`; VDD 1.86% at `u_pending.u_bank_1`, VSS 0.93% on `eco-1` (flow-5: 3.15% VDD) | fa4d87d's grid, sign-off of `vt-swap-2` and of `eco-1` | met |
-| Power on the workload run (estimate) | reported | 102.0 mW (73.2 mW of it in the macros, with the specification's macro figures added) | 6f538d4, sign-off of `vt-swap-2` | measured |
-| Clock-pin slew at the typical corner | at most 60 ps | 69.952 ps on 12 of 21,518 pins, behind five BUFx6f leaf buffers of the send-queue table, on `vt-swap-2` as on `eco-1` (`flow-7` with the ECO left out: 68.8 ps on 9 pins); `flow-8`'s tree on global-route wires: 2 pins over 70 ps at SS, worst 73.3 ps (flow-7's tree: 5, worst 83.4 ps), and on its routed wires 18, worst 91.8 ps (tree report at SS; not yet signed off); after the ECO, 10 pins over 60 ps at TT (the vt_swap stage's count) with the leaves as built (`eco-8`) and with the ECO's leaf twins (`eco-7`) | 6f538d4, sign-off of `vt-swap-2`; e498067, runs `flow-8` and `eco-5`; 880b55f and 5c8c033, runs `eco-7` and `eco-8` | missed |
-| Port registers from the mean clock arrival (sign-off) | 57.5 ps at 1,149 ps | 30.6 ps (worst corner) on `vt-swap-2`; 30.6 ps SS, 25.9 ps TT, 23.0 ps FF on `eco-1` | 6f538d4, sign-off of `vt-swap-2` | met |
-| Port registers from the mean clock arrival (own check) | within 45 ps | routed SPEF: -34.0 ps slow, -25.3 ps fast (`flow-5`'s routed wires: 46.5 ps slow, fail) | 6f538d4, `make checks` on `vt-swap-2` | met |
-| Flop insertion delay | about 300 ps (the plan's trunk) | routed SPEF: 461.9 to 665.1 ps slow (mean 530.2), 286.5 to 453.0 ps fast (mean 335.9); global-route wires 466.9 to 635.3 ps slow (`scripts/tree_report.tcl` on flow-7's tree); `flow-8`'s tree on global-route wires 468.1 to 626.1 ps, mean 539.0 | 6f538d4, `make checks` on `vt-swap-2`; run `clock-2`; e498067, run `flow-8` | open |
-| Slew, capacitance and fanout (electrical) | within the Liberty limits at every corner | `vt-swap-2`: 69 pins over 0.32 ns at SS (83 TT, 100 FF), worst 0.573 ns behind the ECO's BUFx24 load_slew buffers; `eco-1`: 74 pins; `flow-7` with the ECO left out: 33 pins, worst 0.336 ns; `flow-8` routed, before the ECO: 86 pins on four broadcast nets, worst 0.362 ns (the ECO stage's own count); after the ECO of 5c8c033 with the broadcast nets split: 11 pins at SS (the vt_swap stage's count) | 6f538d4, sign-off of `vt-swap-2`; e6d6494, sign-off of `eco-1`; 3d3b8fa, sign-off of `flow-7`; 843f49b, run `eco-5`; 5c8c033, run `eco-8` | missed |
-| Cells as placed | about 95,000, at most 190,000 | 97,350 before the tree, 103,145 routed, 103,314 after the ECO (sign-off size check passes) | fa4d87d, run `flow-7`; e6d6494, run `eco-1` | met |
-| Starting utilization | 52% | 52.0% | 6f538d4, `make checks` on `vt-swap-2` | met |
-| SLVT share | at most 32%, aim 28% | 5.1% on revision A's final database (`make check-slvt`); 5,318 of the 102,922 cells of LEF class CORE in the vt_swap stage's count | 6f538d4, `make checks` on `vt-swap-2` | met |
-| Scan shift through every chain | 16 chains | 16 of 16 on the routed netlist, 21,518 flops | 6f538d4, `make checks` on `vt-swap-2` | met |
-| Control outputs known after reset (four-state) | all | 8 of 8 | 6f538d4, `make checks` on `vt-swap-2` | met |
-| Structure, crossings, equivalence, constraints, exceptions, power grid, macros, placement | pass | pass | 6f538d4, sign-off of `vt-swap-2` | met |
+| Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | `detour-1`: sign-off routing, drc and lvs pass (metal traced to the cells' pins, no device deck); the routing stage at zero markers after 41 passes on `flow-8` (2 h 17 min at 14 threads; 2 h 38 min when rebuilt); the ECO's routing at zero after 14 passes in its third session (`eco-8`) and the detour stage's at zero after 8 passes in its fourth, the sessions before stopping on DRT-1231 at untouched send-queue flops | abe955f, sign-off of `detour-1`; e498067, run `flow-8`; 5c8c033, run `eco-8`; 832784e, run `detour-1` | met |
+| Static IR drop per rail | at most 3% | sign-off ir passes on `detour-1`; 1.86% (13.0 mV) on `vt-swap-2` (lost) | abe955f, sign-off of `detour-1`; 6f538d4, sign-off of `vt-swap-2` | met |
+| Power on the workload run (estimate) | reported | 102.21 mW (with the specification's macro figures added) | abe955f, sign-off of `detour-1` | measured |
+| Clock-pin slew at the typical corner | at most 60 ps | `detour-1`: 71.759 ps on 9 of 21,518 pins (`u_sq_table.g_queue[249].producer_q[10]_reg/CLK`), func and shift, behind the send-queue table's BUFx6f leaves; `vt-swap-2` (lost): 69.952 ps on 12 pins; `flow-8`'s tree on global-route wires: 2 pins over 70 ps at SS, on its routed wires 18 (tree report at SS); with the ECO's leaf twins (`eco-7`): 10 pins over 60 ps at TT | abe955f, sign-off of `detour-1`; 6f538d4, sign-off of `vt-swap-2`; e498067, runs `flow-8` and `eco-5`; 880b55f, run `eco-7` | missed |
+| Port registers from the mean clock arrival (sign-off) | 57.5 ps at 1,149 ps | sign-off clocks passes its port-skew items on `detour-1`; 30.6 ps (worst corner) on `vt-swap-2` (lost) | abe955f, sign-off of `detour-1`; 6f538d4, sign-off of `vt-swap-2` | met |
+| Port registers from the mean clock arrival (own check) | within 45 ps | routed SPEF: -44.4 ps slow, -22.7 ps fast | abe955f, `make checks` on `detour-1` | met |
+| Flop insertion delay | about 300 ps (the plan's trunk) | routed SPEF: 438.8 to 664.2 ps slow (mean 518.8), 269.6 to 435.2 ps fast (mean 323.3); `vt-swap-2` (lost): 461.9 to 665.1 ps slow | abe955f, `make checks` on `detour-1`; 6f538d4, `make checks` on `vt-swap-2` | open |
+| Slew, capacitance and fanout (electrical) | within the Liberty limits at every corner | `detour-1`: sign-off electrical passes at every corner (13 of 14 items; the 14th failed only on the pending row then still listed); `eco-8` before the detour stage: 11 pins at SS (stage count); `vt-swap-2` (lost): 69 pins over 0.32 ns at SS | abe955f, sign-off of `detour-1`; 5c8c033, run `eco-8`; 6f538d4, sign-off of `vt-swap-2` | met |
+| Cells as placed | about 95,000, at most 190,000 | 97,350 before the tree (`flow-7`); 103,892 in `detour-1`'s final stage (taps and fill not counted; sign-off size passes) | fa4d87d, run `flow-7`; abe955f, run `detour-1` | met |
+| Starting utilization | 52% | 52.0% | abe955f, `make checks` on `detour-1` | met |
+| SLVT share | at most 32%, aim 28% | 4.6% on revision A's final database (4,793 of 103,892 placed cells, `make check-slvt`); 5.0% after revision B's round 1 (stage count) | abe955f, `make checks` on `detour-1` | met |
+| Scan shift through every chain | 16 chains | 16 of 16 on the routed netlist, 21,518 flops | abe955f, `make checks` on `detour-1` | met |
+| Control outputs known after reset (four-state) | all | 8 of 8 | abe955f, `make checks` on `detour-1` | met |
+| Structure, crossings, equivalence, constraints, exceptions, power grid, macros, placement | pass | pass | abe955f, sign-off of `detour-1` | met |
 
 The runs are recorded in `runs/`. What is still open stands in `signoff/pending`.
 
