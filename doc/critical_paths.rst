@@ -8,6 +8,26 @@ slack at 1,149 ps and between 3 and 9 ps at 1,111 ps, so revision A has margin a
 none before detailed routing. The ports and the macros are less critical, with the exception of the
 ``tx_desc_ready`` input and the pending banks' read data.
 
+Revision A's current final database is run ``detour-1`` (flow-8's routed database through the ECO stage
+of 5c8c033, the detour stage of 832784e and the vt_swap and final stages of abe955f). Its sign-off reads
++13.5 ps of setup at 1,149 ps. The final stage's report (``reports/final_timing_1149.txt``) gives two
+worst groups at +13.5 ps:
+
+- ``cmd_valid_reg`` to ``u_sq_table.in_flight[200]_reg``: 1,060 ps of data path at SS after a clock
+  arrival of 500.1 ps, against 434.9 ps at the capturing register (65 ps later launch, 42.6 ps of it given
+  back as reconvergence pessimism). It runs through 21 stages, among them a NOR2x1 and an AO21x1 at
+  about 100 ps of slew, an OA222x2, an AND5x2, two AND4x1 and two BUFx24 stages on 11 and 37 loads
+  (97.8 ps for the second), most of them already SLVT.
+- ``u_ctx_cache.d2_select[64]_reg`` to ``u_ctx_cache.g_way[0].set_refs[57]_reg``, the context cache's
+  reference counts.
+
+At 1,111 ps the same database fails 95 endpoints (WNS -24.5 ps, 469 instances on their paths). Revision
+B's round 1 on it (run rev-b-2, SLVT twins on the same wires) leaves one endpoint, ``in_flight[200]``, at
+-6.7 ps, the next at +0.1 ps. What limits both groups is logic depth behind wide fanout on the send-queue
+and context-cache state and the later arrival of the launching registers' clock; a faster grade would need
+the ``in_flight`` update and the ``set_refs`` update pipelined or restructured, or gated trees that arrive
+with the trunk's taps. The paragraphs below describe earlier runs.
+
 On run ``eco-1``'s routed and extracted wires (flow-7's routed database through the ECO stage of e6d6494,
 signed off in full; see the run record of flow-7) the worst paths ended in the context cache's ``set_refs``
 registers: 2 endpoints failed at 1,149 ps, worst -24.5 ps from ``u_ctx_cache.d2_select[121]_reg`` to
