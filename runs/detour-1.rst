@@ -157,8 +157,15 @@ lvs, parasitics, corners, power, macros, gatesim, ir, drc, mutants, routing, rtl
 points rest on 20,000 random cycles, as it notes), exceptions, constrained, sdc, goals and record. The
 worst setup slack per mode and corner in the timing reports: func +13.5 ps SS; hold +12.8 ps SS, +10.0 ps
 TT, +4.1 ps FF in both modes. The slack and electrical rows are taken out of ``signoff/pending``; clocks
-stays there with this run's figure. A run of ``--only slack,electrical,clocks`` with the rows as committed
-after this run is recorded below if it finished before the work landed.
+stays there with this run's figure. With the two rows removed (b119210), ``signoff run signoff/symi_de.toml --only
+slack,electrical,clocks --out build/signoff/rows -j 3`` gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 785 s
+   PASS  slack        36 of 36 items passed, 790 s
+
+Its clocks check had not finished when the work landed (in the full run it took 3,610 s).
 
 The project's own checks (``make checks THREADS=2`` at abe955f): utilization 52.0%, SLVT 4.6% (4,793 of
 103,892), port registers -44.4 ps slow and -22.7 ps fast against the 45 ps window, flop insertion 438.8 to

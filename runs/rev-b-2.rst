@@ -55,3 +55,21 @@ round's report (``reports/round_1.txt``), 678 s:
 The touched and added counts are the round's own; ``make eco-count`` has not run on this line. The worst
 paths left end at the send-queue table's ``in_flight`` registers, as on rev-b-1; round 2 (sizing, with the
 touched nets routed again) aims at them.
+
+Round 2 (``make build/flow900/round_2.odb THREADS=10`` at a83a1fa)
+-----------------------------------------------------------------
+
+Sizing at 1,111 ps with a setup margin of 30 ps on round 1's extracted wires, changed nets on placement
+estimates (``eco/round_2.tcl``, constraints read after the parasitics). Its report before routing
+(``reports/round_2.txt``):
+
+.. code-block:: text
+
+   start    setup WNS     -6.7 ps  TNS       -6.7 ps  hold WNS    12.8 ps slow     4.1 ps fast  SLVT 5161 of 103500 (4.99%)
+   sized    setup WNS     30.4 ps  TNS        0.0 ps  hold WNS    12.8 ps slow     4.1 ps fast  SLVT 5183 of 103500 (5.01%)
+   changed  82 masters changed, 0 cells added, 56 cells with new outlines, places or instances
+   rerouted 412 nets of 56 changed cells and 89 neighbours
+
++30.4 ps is on estimates for the 412 rerouted nets; the ECO stage's record (run eco-8) shows how far a
+reroute can move such a figure. Its routing had not ended when the work landed, so round 2 has no routed
+figure, and the rounds' counts (``make eco-count``) have not run.

@@ -40,7 +40,7 @@ database (`make checks`: utilization 52.0%, SLVT 4.6%, port registers -44.4 ps s
 Revision B has not been signed off on this line. Round 1 (`eco/round_1.tcl`, SLVT twins at 1,111 ps)
 ran on revision A's new final database: -24.5 ps (95 endpoints) to -6.7 ps on one endpoint
 (`u_sq_table.in_flight[200]_reg/D`), 368 cells swapped, none added, SLVT 5.0% (build/flow900, the round's
-own report; no sign-off).
+own report; no sign-off). Round 2 (`eco/round_2.tcl`, sizing) then read +30.4 ps on its estimates with 82 cells sized and none added, and its 412 nets were being routed when this landed (run record rev-b-2).
 
 Earlier history: the build folder that held runs `vt-swap-2` and `rev-b-1` was lost between working
 sessions, and the flow ran again from a clean build folder, repeating flow-7 exactly through global
