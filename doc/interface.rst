@@ -244,7 +244,9 @@ on their way from the buffer to the port. It fetches at most four descriptors be
 and it holds at most 8 held descriptors in all, so that at least 56 slots are left for released
 descriptors. A read never spans the release index: it holds only released or only held descriptors, and a
 read of released descriptors ends at the release index. One queue may have many reads in flight, so a single
-queue alone can reach the full rate. Among queues with work, prefetching is round-robin.
+queue alone can reach the full rate. Among queues with work, prefetching is round-robin in two levels. The
+groups of 16 queues (queue number bits 8:4) take turns, and within a group its queues take turns, so queues
+that share a group share its turn.
 
 Context port
 ------------
@@ -282,7 +284,8 @@ Context port
 
 Each fill read gets exactly one response, and responses come back in request order. A writeback gets no
 response. The memory behind the port must complete requests in order, so a fill that follows a writeback of
-the same context returns the written data. The engine keeps at most one fill in flight.
+the same context returns the written data. The engine keeps at most one fill in flight. ``ctx_rsp_ready`` is
+high from the cycle in which a fill request is presented until its response is taken.
 
 .. list-table:: Context word
    :header-rows: 1
@@ -375,7 +378,8 @@ host's bytes 0 to 31 with its low 168 bits replaced as follows.
 
 Each descriptor of a destination takes the context's sequence number and then advances it by one, modulo
 2\ :sup:`24`. The pending index is one of 256 and is unique among descriptors not yet completed. When all
-256 are in use, dispatch waits.
+256 are in use, dispatch waits. It also waits while every free index lies in the bank (index modulo 4) of the
+newest pending index of the next descriptor's destination.
 
 Completions carry the pending index in bits 7:0. Other bits are ignored. A completion retires the oldest
 uncompleted descriptor of its destination and must name it. A completion that names a descriptor that is not

@@ -217,7 +217,8 @@ Every decision uses the register values at the start of the cycle, unless a bypa
      - descriptor bank (beat 0), context data memory, free bitmap, tail and count of the way
      - free bitmap (index taken), D2 register
      - Stalls without reading while no free index lies outside the tail's bank (only when the list is not
-       empty). The fill response waits while D1 reads the context data memory
+       empty). Also stalls in a cycle in which the fill tracker writes a fill into the context data memory or
+       reads a victim from it for a writeback
    * - D2 stamp
      - sequence number flops
      - beat 0 output register, sequence number plus one, reference count minus one, pending bank of the
@@ -266,8 +267,10 @@ The interface specification leaves the following open. Each is a decision, and t
 #. A fill response with no fill outstanding is a protocol error, which the RTL should flag.
 #. The tag memory is written in the cycle after the miss, and the compare takes the written tag by
    bypass. This is the fix of the second counterexample below.
-#. The fill response is held off (``ctx_rsp_ready`` low) in the cycles in which D1 reads the context
-   data memory, because the memory is single-port. D1 reads at most every second cycle.
+#. The fill response is taken into a register as soon as it is valid, and the fill tracker writes it into
+   the context data memory in the next cycle. The memory is single-port, so D1 waits in that cycle and in
+   the cycle in which the tracker reads a dirty victim for its writeback. D1 reads at most every second
+   cycle.
 #. A pending entry holds the way and the next index. The new entry is written with no valid next, and
    the count tells where a list ends.
 #. A completion read waits one cycle when D2 writes its bank for another entry. The specification states
