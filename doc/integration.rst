@@ -337,7 +337,8 @@ Reset the block with its neighbours in this order:
 
 #. Start ``clk`` and ``host_clk``.
 #. Drive ``rst_n`` low for at least four ``clk`` cycles, together with the resets of the host DMA block, the
-   context memory and the transport engine. The block closes its ports by the third rising ``clk`` edge.
+   context memory and the transport engine. The block completes no transfer at its DMA, context and transport
+   ports on or after the third rising ``clk`` edge that follows the fall.
    ``db_ready`` is low from the eighth ``host_clk`` edge after ``rst_n`` falls until the core has left reset.
 #. Before ``rst_n`` rises, the DMA block, the context memory and the transport engine must discard every
    request and completion that they hold, and they must return nothing for them afterwards, because the

@@ -45,16 +45,20 @@ Each reset passes through a synchronizer in its own domain. The domain is in res
 reset is asserted. Both clocks must run during reset.
 
 The doorbell FIFO spans both domains, so a reset at either port clears it on both sides in one handshake and
-its two pointers are always cleared together. The domain whose reset port falls closes its ports by the
-third rising edge of its clock and asks the other domain to clear its side of the FIFO. The request is
-latched, so a low pulse that a single rising edge samples starts the whole sequence. The other domain answers
-once its side is cleared, and the requesting domain then clears its own state. It leaves reset only when its
-reset port has risen and the answer has ended. ``db_ready`` is closed before any state is cleared and opens
-last.
+its two pointers are always cleared together. The domain whose reset port falls completes no transfer at its
+ports on or after the third rising edge of its clock that follows the fall, and asks the other domain to clear
+its side of the FIFO. The request is latched, so a low pulse that a single rising edge samples starts the
+whole sequence. The other domain answers once its side is cleared, and the requesting domain then clears its
+own state. It leaves reset only when its reset port has risen and the answer has ended. ``db_ready`` is closed
+before any state is cleared and opens last. Each domain leaves its reset whatever the other reset port does,
+so the core leaves reset while ``host_rst_n`` is held low. ``db_ready`` stays low until both domains are out
+of reset.
 
 All other ports belong to one domain. A valid or ready output is low in every cycle in which its domain is in
-reset, so no transfer completes at a port while the logic behind it is in reset. A transfer that you offer in
-the first cycle after the internal reset ends is taken normally.
+reset, so no transfer completes at a port while the logic behind it is in reset. Once raised,
+``dma_req_valid``, ``ctx_req_valid`` and ``tx_desc_valid`` stay high, with their data unchanged, until the
+transfer, unless ``rst_n`` falls. A transfer that you offer in the first cycle after the internal reset ends
+is taken normally.
 
 Doorbell stream
 ---------------
@@ -78,8 +82,9 @@ Doorbell stream
      - in
      - Last word of a packet
 
-The stream carries packets of one or two 64-bit words. The first word is the header. A packet takes
-effect when its last word is accepted, in the order in which packets arrive. A packet whose length differs
+The stream carries packets of one or two 64-bit words. The first word is the header. Packets take effect in
+the order in which they arrive, each within 32 core cycles of the ``host_clk`` edge that accepts its last
+word, or, behind a set-context-base packet, of the end of that packet's drain. A packet whose length differs
 from its opcode's length, or whose opcode is not listed, is dropped whole. A packet that names a queue at or
 above ``NUM_QUEUES`` is dropped.
 
@@ -93,7 +98,7 @@ above ``NUM_QUEUES`` is dropped.
    * - 59:57
      - reserved, ignored
    * - 56
-     - hold (doorbell only)
+     - hold (doorbell only, ignored in other packets)
    * - 55:41
      - reserved, ignored
    * - 40:32
@@ -101,7 +106,7 @@ above ``NUM_QUEUES`` is dropped.
    * - 31:16
      - reserved, ignored
    * - 15:0
-     - producer index (doorbell only)
+     - producer index (doorbell only, ignored in other packets)
 
 .. list-table:: Packets
    :header-rows: 1
@@ -235,9 +240,9 @@ DMA read port
 
 A read covers one to four consecutive descriptors of one queue and never crosses the end of the ring. Its
 response is two beats for each descriptor, in address order, with ``dma_rsp_last`` on the final beat. Beat 0
-of a descriptor holds its bytes 0 to 31 (byte ``n`` in bits ``8n+7:8n``) and beat 1 its bytes 32 to 63. The
-beats of one read are contiguous, but reads may complete in any order. A descriptor with ``dma_rsp_err`` on
-either beat is still dispatched, with its error bit set.
+of a descriptor holds its bytes 0 to 31 (byte ``n`` in bits ``8n+7:8n``) and beat 1 its bytes 32 to 63. No
+beat of another read comes between the beats of one read, though idle cycles may. Reads may complete in any
+order. A descriptor with ``dma_rsp_err`` on either beat is still dispatched, with its error bit set.
 
 The engine has at most 64 reads in flight and at most 64 descriptors buffered, and up to four more may be
 on their way from the buffer to the port. It fetches at most four descriptors beyond a queue's release index,
@@ -317,8 +322,9 @@ and tried again later. A hit on a way that released descriptors of another queue
 way is marked held too.
 
 Each miss costs a context-port read, plus a write when the victim was written to. Fills are served one at a
-time. With a fill latency of ``L`` core cycles, every descriptor missing and every victim dirty, the engine
-still completes one miss every ``L + 16`` cycles.
+time. With a fill latency of ``L`` core cycles, from the transfer of the fill request to the cycle in which
+its response is valid, every descriptor missing and every victim dirty, the engine still completes one miss
+every ``L + 16`` cycles.
 
 Descriptor output and completions
 ---------------------------------
@@ -381,17 +387,19 @@ Each descriptor of a destination takes the context's sequence number and then ad
 256 are in use, dispatch waits. It also waits while every free index lies in the bank (index modulo 4) of the
 newest pending index of the next descriptor's destination.
 
-Completions carry the pending index in bits 7:0. Other bits are ignored. A completion retires the oldest
-uncompleted descriptor of its destination and must name it. A completion that names a descriptor that is not
-the oldest of its destination, or an index that is not in use, is ignored.
+Completions carry the pending index in bits 7:0. Other bits are ignored. A descriptor may be completed as soon
+as its beat 0 has been transferred. A completion retires the oldest uncompleted descriptor of its destination
+and must name it. A completion that names a descriptor that is not the oldest of its destination, or an index
+that is not in use, is ignored.
 
 Ordering
 ~~~~~~~~
 
-Descriptors of one queue leave in ring order. Descriptors of one destination leave in the order in which the
-engine dispatches them, and their sequence numbers follow that order. Queues of different destinations are
-independent, so a miss or a held queue does not delay other destinations. Among descriptors that are ready
-in the same cycle, the oldest fetched leaves first.
+Descriptors of one queue leave in ring order, and in the order of their reads across a write-queue packet.
+Descriptors of one destination leave in the order in which the engine dispatches them, and their sequence
+numbers follow that order. Queues of different destinations are independent, so a miss or a held queue does
+not delay other destinations. Among descriptors that are ready in the same cycle, the one whose read was
+issued first leaves first.
 
 A descriptor is ready when both its beats have arrived, the one before it in its queue has left, its context
 is in the cache and filled, and it is released.
@@ -446,18 +454,23 @@ Reset of one domain
    * - ``rst_n`` alone
      - Clears every queue, the context base, the cache, the pending table and the descriptor buffer. The
        doorbell FIFO is emptied on both sides. ``db_ready`` is low from the eighth ``host_clk`` edge after
-       ``rst_n`` falls until the core has left reset, and a word offered then is taken within 16
-       ``host_clk`` edges after ``rst_n`` rises. The DMA, context and transport sides must be reset with
-       the core. Each discards every request and completion that it holds before ``rst_n`` rises and
-       returns nothing for them afterwards, because the engine's tags and pending indices start again from
-       reset. Hold ``rst_n`` low for at least four ``clk`` cycles, so that the engine's ports are closed
-       before it rises. A shorter pulse still clears the engine and the FIFO, but a transfer at those ports
-       may then complete after ``rst_n`` has risen. Doorbells are taken as soon as ``db_ready`` opens, and
-       prefetching starts 256 core cycles after the core leaves reset
+       ``rst_n`` falls until the core has left reset, and a word offered then is taken within 16 ``host_clk``
+       edges after ``rst_n`` rises. ``dma_rsp_ready`` is high in every cycle in which the core's ports are
+       open, so its rise marks the end of a core reset. After a pulse of at least four ``clk`` cycles, with
+       ``host_clk`` at 500 MHz, it rises at most 17 ``clk`` cycles after ``rst_n`` rises. The DMA, context and
+       transport sides must be reset with the core. Each discards every request and completion that it holds
+       before ``rst_n`` rises and returns nothing for them afterwards, because the engine's tags and pending
+       indices start again from reset. Hold ``rst_n`` low for at least four ``clk`` cycles, so that the
+       engine's ports are closed before it rises. A shorter pulse still clears the engine and the FIFO, but a
+       transfer at those ports may then complete after ``rst_n`` has risen. Doorbells are taken as soon as
+       ``db_ready`` opens, and prefetching starts 256 core cycles after the core leaves reset
    * - ``host_rst_n`` alone
      - Empties the doorbell FIFO on both sides and drops a partial packet. Core state is kept, and packets
        that had fully crossed take effect. ``db_ready`` is low while the host domain is in reset and opens
        within 16 ``host_clk`` edges after ``host_rst_n`` rises
+
+A reset at either port ends the packet in progress. When ``db_ready`` opens again, the first word offered must
+be a header.
 
 Scan
 ----

@@ -210,9 +210,10 @@ is discarded and costs only power. Held descriptors may take at most 8 of
 the 64 slots, so that 56 slots are always left for released traffic. A slot is taken when its read is issued
 and freed when its descriptor is dispatched, so at one descriptor every two cycles the 56 slots cover 112
 cycles: a DMA round trip of up to 100 cycles plus 12 cycles of the block's own stages. Slots are taken one a
-cycle just before the request goes out, and a read of ``n`` descriptors is issued at least ``2n`` cycles
-after the one before it, so that responses never queue at a host with a fixed latency. A released slot then
-lives about 102.5 cycles. No separate limit on reads in flight per queue is needed. A read of released
+cycle just before the request goes out, and a read is issued at least two cycles for each of its own
+descriptors after the one before it, so that responses never queue at a host whose latency from request to
+last beat is fixed. A released slot then lives about 102.5 cycles. No separate limit on reads in flight per
+queue is needed. A read of released
 descriptors ends at the release index, so that a read is either wholly released or wholly held. Two loops
 must close in one cycle: the reference count update for back-to-back hits on one entry (select, add or
 subtract, zero detect) and the sequence number increment.
