@@ -343,8 +343,10 @@ Reset the block with its neighbours in this order:
 #. Before ``rst_n`` rises, the DMA block, the context memory and the transport engine must discard every
    request and completion that they hold, and they must return nothing for them afterwards, because the
    block's tags and pending indices start again from reset.
-#. Release ``rst_n``. A doorbell offered after that is taken within 16 ``host_clk`` edges, and prefetching
-   starts 256 core cycles after the core leaves reset.
+#. Release ``rst_n``. A doorbell offered after that is taken within 16 ``host_clk`` edges. With
+   ``NUM_QUEUES`` at 256, prefetching starts once a walk has cleared the fetch indices, 256 core cycles
+   after the core leaves reset plus one for each write-queue packet taken meanwhile. With more queues it
+   starts at once.
 
 A shorter ``rst_n`` pulse still clears the block and the FIFO, but a transfer at the DMA, context or
 transport ports may then complete after ``rst_n`` has risen. ``host_rst_n`` may be applied alone. It empties

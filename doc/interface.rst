@@ -463,7 +463,9 @@ Reset of one domain
        indices start again from reset. Hold ``rst_n`` low for at least four ``clk`` cycles, so that the
        engine's ports are closed before it rises. A shorter pulse still clears the engine and the FIFO, but a
        transfer at those ports may then complete after ``rst_n`` has risen. Doorbells are taken as soon as
-       ``db_ready`` opens, and prefetching starts 256 core cycles after the core leaves reset
+       ``db_ready`` opens. With ``NUM_QUEUES`` at 256, prefetching starts once a walk has cleared the fetch
+       indices, 256 core cycles after the core leaves reset plus one for each write-queue packet taken
+       meanwhile. With more queues it starts at once
    * - ``host_rst_n`` alone
      - Empties the doorbell FIFO on both sides and drops a partial packet. Core state is kept, and packets
        that had fully crossed take effect. ``db_ready`` is low while the host domain is in reset and opens

@@ -245,7 +245,7 @@ detect in a single cycle, which the back-to-back hit cover exercises.
 Decisions
 ---------
 
-The interface specification leaves the following open. Each is a decision, and the models check it.
+The interface specification leaves the following open. Each is a decision, and the models check it unless the item says otherwise.
 
 #. One miss is served at a time. The fill tracker is busy from victim choice to the fill response, and
    it sends the writeback, when the victim is dirty, before the fill. This meets the one fill in flight
@@ -270,7 +270,8 @@ The interface specification leaves the following open. Each is a decision, and t
 #. The fill response is taken into a register as soon as it is valid, and the fill tracker writes it into
    the context data memory in the next cycle. The memory is single-port, so D1 waits in that cycle and in
    the cycle in which the tracker reads a dirty victim for its writeback. D1 reads at most every second
-   cycle.
+   cycle. The pipeline model still holds the fill response off while D1 reads the memory, so it does not
+   check this decision.
 #. A pending entry holds the way and the next index. The new entry is written with no valid next, and
    the count tells where a list ends.
 #. A completion read waits one cycle when D2 writes its bank for another entry. The specification states
