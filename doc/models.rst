@@ -245,7 +245,8 @@ detect in a single cycle, which the back-to-back hit cover exercises.
 Decisions
 ---------
 
-The interface specification leaves the following open. Each is a decision, and the models check it unless the item says otherwise.
+The interface specification leaves the following open. Each is a decision, and the models check it unless
+the item says otherwise.
 
 #. One miss is served at a time. The fill tracker is busy from victim choice to the fill response, and
    it sends the writeback, when the victim is dirty, before the fill. This meets the one fill in flight
