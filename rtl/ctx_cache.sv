@@ -16,6 +16,7 @@ module ctx_cache (
     input  logic [15:0]  lookup_context,
     input  logic [2:0]   lookup_count,
     input  logic         lookup_held,
+    input  logic         lookup_return,
 
     // lookup result, one per accepted request, in request order
     output logic         lookup_done,
@@ -129,7 +130,10 @@ module ctx_cache (
 
     // Read the set's tags in L0. A lookup is decided in L1 and applied in L2,
     // so the next one is taken no earlier than L2, and not while the tag
-    // memory is being written.
+    // memory is being written. A return gives back the references of a read
+    // that was stopped before it was issued. It always hits, because a way
+    // with references is never evicted, and it passes during a base change,
+    // whose drain waits for it.
     logic        l1_valid;
     logic        tag_write_valid;
     logic [4:0]  tag_write_set;
@@ -139,7 +143,7 @@ module ctx_cache (
     logic [4:0]  tag_address;
     logic [45:0] tag_read;
 
-    assign lookup_ready = !l1_valid && !tag_write_valid && !base_busy;
+    assign lookup_ready = !l1_valid && !tag_write_valid && (!base_busy || lookup_return);
     assign lookup_take = lookup_valid && lookup_ready;
     assign tag_select = lookup_take || tag_write_valid;
     assign tag_address = tag_write_valid ? tag_write_set : lookup_context[4:0];
@@ -156,6 +160,7 @@ module ctx_cache (
     logic [15:0] l1_context;
     logic [2:0]  l1_count;
     logic        l1_held;
+    logic        l1_return;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -174,6 +179,7 @@ module ctx_cache (
             l1_context <= lookup_context;
             l1_count <= lookup_count;
             l1_held <= lookup_held;
+            l1_return <= lookup_return;
             l1_set_select <= 32'd1 << lookup_context[4:0];
         end
     end
@@ -245,9 +251,10 @@ module ctx_cache (
         assign way_evictable[w] = !way_present[w] || way_filled[w] && zero && |(l1_set_select & set_empty);
         assign way_hit[w] = way_present[w] && way_tag[w] == l1_tag;
 
-        // Add the lookup's count and take off a dispatch of this cycle
+        // Add the lookup's count, or take off a return's, and take off a dispatch of this cycle
         assign dispatched = d2_valid && d2_entry == entry;
-        assign way_sum[w] = refs_read + {4'd0, l1_count} - {6'd0, dispatched};
+        assign way_sum[w] = (l1_return ? refs_read - {4'd0, l1_count} : refs_read + {4'd0, l1_count})
+                          - {6'd0, dispatched};
     end
 
     // Choose a hit, else a free way, else the least recently used evictable way
@@ -280,7 +287,8 @@ module ctx_cache (
     assign held_allowed = way_held_allowed[target_way];
 
     assign grant_hit = l1_valid && hit && (!l1_held || held_allowed);
-    assign grant_miss = l1_valid && !hit && track_state == TRACK_IDLE && victim_found && (!l1_held || held_allowed);
+    assign grant_miss = l1_valid && !l1_return && !hit && track_state == TRACK_IDLE && victim_found
+                     && (!l1_held || held_allowed);
     assign grant = grant_hit || grant_miss;
     assign grant_entry = {l1_set, target_way};
     assign writeback_needed = way_present[victim_way] && way_filled[victim_way] && way_dirty[victim_way];
@@ -290,7 +298,7 @@ module ctx_cache (
         if (!rst_n) begin
             lookup_done <= 1'b0;
         end else begin
-            lookup_done <= l1_valid;
+            lookup_done <= l1_valid && !l1_return;
         end
     end
 
@@ -334,6 +342,8 @@ module ctx_cache (
     logic       l2_miss;
     logic       l2_hit;
     logic       l2_held;
+    logic       l2_return;
+    logic       l2_emptied;
     logic       l2_writeback;
     logic [6:0] l2_entry;
     logic [6:0] l2_sum;
@@ -355,6 +365,7 @@ module ctx_cache (
         if (l1_valid) begin
             l2_hit <= hit;
             l2_held <= l1_held;
+            l2_return <= l1_return;
             l2_writeback <= writeback_needed;
             l2_entry <= grant_entry;
             l2_sum <= way_sum[target_way];
@@ -365,6 +376,7 @@ module ctx_cache (
     // Take off a dispatch of the L2 cycle too
     assign l2_dispatched = d2_valid && d2_entry == l2_entry;
     assign l2_refs = l2_sum - {6'd0, l2_dispatched};
+    assign l2_emptied = l2_grant && l2_return && l2_refs == 7'd0;
 
     // Make the granted way the most recently used of its set
 
@@ -450,7 +462,7 @@ module ctx_cache (
             end else begin
                 if (granted) begin
                     refs[e] <= l2_refs;
-                    held[e] <= l2_hit && held[e] || l2_held;
+                    held[e] <= (l2_hit && held[e] || l2_held) && !l2_emptied;
                 end else if (released) begin
                     refs[e] <= d2_left;
                     if (d2_zero) begin
@@ -540,7 +552,7 @@ module ctx_cache (
     // Wake blocked queues after a way may have become usable
     logic freed_next;
 
-    assign freed_next = sequence_store || held_cleared || |(list_empty & ~empty_before) || base_apply;
+    assign freed_next = sequence_store || held_cleared || l2_emptied || |(list_empty & ~empty_before) || base_apply;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -21,12 +21,20 @@ module prefetcher (
     input  logic [8:0]   release_queue,
     input  logic [15:0]  release_index,
 
+    // reads stopped by a disable or a context base change
+    input  logic         disable_valid,
+    input  logic [8:0]   disable_queue,
+    input  logic         pause_valid,
+
     // fetch index write
     output logic         commit_valid,
     input  logic         commit_ready,
     output logic [8:0]   commit_queue,
     output logic [15:0]  commit_fetch,
     output logic         commit_drained,
+    output logic         commit_rewind,
+    output logic [3:0]   rewind_pending,
+    output logic [3:0][8:0] rewind_queue,
 
     // pick finished without a read
     output logic         finish_valid,
@@ -44,6 +52,7 @@ module prefetcher (
     output logic [15:0]  lookup_context,
     output logic [2:0]   lookup_count,
     output logic         lookup_held,
+    output logic         lookup_return,
     input  logic         lookup_done,
     input  logic         lookup_granted,
     input  logic [6:0]   lookup_entry,
@@ -112,8 +121,12 @@ module prefetcher (
     logic        valid_3;
     logic        pick_taken;
 
-    // Take a pick only when stage 2 is sure to be free for it next cycle
-    assign pick_ready = !valid_1 && !(valid_2 && valid_3);
+    // Take a pick only when stage 2 is sure to be free for it next cycle, and
+    // not while stopped reads are still being given back, because the state
+    // read would then miss their fetch index rewind
+    logic flushing;
+
+    assign pick_ready = !valid_1 && !(valid_2 && valid_3) && !flushing;
     assign pick_taken = pick_valid && pick_ready;
 
     always_ff @(posedge clk) begin
@@ -121,6 +134,25 @@ module prefetcher (
             valid_1 <= 1'b0;
         end else begin
             valid_1 <= pick_taken;
+        end
+    end
+
+    // Mark reads of a disabled queue, or every read after a base change, as
+    // stopped. A stopped read is given back instead of being issued.
+    logic dead_1;
+    logic dead_2;
+    logic dead_3;
+    logic dead_4;
+    logic stop_pick;
+    logic stop_1;
+
+    assign stop_pick = pause_valid || disable_valid && disable_queue == pick_queue;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            dead_1 <= 1'b0;
+        end else begin
+            dead_1 <= pick_taken && stop_pick;
         end
     end
 
@@ -157,17 +189,28 @@ module prefetcher (
     logic        s2_leave;
     logic        s3_leave;
 
+    logic        s2_cancel;
+    logic        stop_2;
+
     assign release_hit_1 = release_valid && release_queue == queue_1;
     assign touch_hit_1 = touch_valid && touch_queue == queue_1;
     assign release_hit_2 = release_valid && release_queue == queue_2;
     assign touch_hit_2 = touch_valid && touch_queue == queue_2;
-    assign s2_leave = valid_2 && (!valid_3 || s3_leave);
+    assign stop_1 = pause_valid || disable_valid && disable_queue == queue_1;
+    assign stop_2 = pause_valid || disable_valid && disable_queue == queue_2;
+    assign s2_leave = valid_2 && !dead_2 && (!valid_3 || s3_leave);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             valid_2 <= 1'b0;
+            dead_2 <= 1'b0;
         end else begin
-            valid_2 <= valid_1 || valid_2 && !s2_leave;
+            valid_2 <= valid_1 || valid_2 && !s2_leave && !s2_cancel;
+            if (valid_1) begin
+                dead_2 <= dead_1 || stop_1;
+            end else if (valid_2) begin
+                dead_2 <= dead_2 || stop_2;
+            end
         end
     end
 
@@ -257,14 +300,23 @@ module prefetcher (
     logic        release_hit_3;
     logic        touch_hit_3;
 
+    logic        stop_3;
+
     assign release_hit_3 = release_valid && release_queue == queue_3;
     assign touch_hit_3 = touch_valid && touch_queue == queue_3;
+    assign stop_3 = pause_valid || disable_valid && disable_queue == queue_3;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             valid_3 <= 1'b0;
+            dead_3 <= 1'b0;
         end else begin
             valid_3 <= s2_leave || valid_3 && !s3_leave;
+            if (s2_leave) begin
+                dead_3 <= stop_2;
+            end else if (valid_3) begin
+                dead_3 <= dead_3 || stop_3;
+            end
         end
     end
 
@@ -322,6 +374,8 @@ module prefetcher (
     logic       valid_4;
     logic       s3_idle;
     logic       head_refused;
+    logic       finish_head;
+    logic       s4_cancel;
     logic       s3_to_4;
 
     // Room for held descriptors, registered and capped at one read. It lags a
@@ -344,12 +398,14 @@ module prefetcher (
     assign held_count_next = minimum(held_raw_3, held_room_read);
     assign count = released_count_3 + held_count_next;
 
-    // A refusal at the head of the result queue reports first. The count is
-    // zero when the read is empty, or all held with no held room, which
-    // keeps the give-back off the sizing path.
-    assign s3_idle = valid_3 && (empty_3 || lead_count_3 == 3'd0 && held_room_read == 3'd0) && !head_refused;
-    assign s3_to_4 = valid_3 && count != 3'd0 && !valid_4;
+    // A refusal at the head of the result queue reports first, then stopped
+    // reads from stage 4 down. The count is zero when the read is empty, or all
+    // held with no held room, which keeps the give-back off the sizing path.
+    assign s3_idle = valid_3 && (dead_3 || empty_3 || lead_count_3 == 3'd0 && held_room_read == 3'd0)
+                  && !finish_head && !s4_cancel;
+    assign s3_to_4 = valid_3 && !dead_3 && count != 3'd0 && !valid_4;
     assign s3_leave = s3_idle || s3_to_4;
+    assign s2_cancel = valid_2 && dead_2 && !finish_head && !s4_cancel && !s3_idle;
 
 
     // Stage 4: lookup request
@@ -366,15 +422,24 @@ module prefetcher (
     logic        touch_hit_4;
     logic [2:0]  outstanding;
     logic        lookup_taken;
+    logic        stop_4;
 
     assign release_hit_4 = release_valid && release_queue == queue_4;
     assign touch_hit_4 = touch_valid && touch_queue == queue_4;
+    assign stop_4 = pause_valid || disable_valid && disable_queue == queue_4;
+    assign s4_cancel = valid_4 && dead_4 && !finish_head;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             valid_4 <= 1'b0;
+            dead_4 <= 1'b0;
         end else begin
-            valid_4 <= s3_to_4 || valid_4 && !lookup_taken;
+            valid_4 <= s3_to_4 || valid_4 && !lookup_taken && !s4_cancel;
+            if (s3_to_4) begin
+                dead_4 <= stop_3;
+            end else if (valid_4) begin
+                dead_4 <= dead_4 || stop_4;
+            end
         end
     end
 
@@ -411,15 +476,20 @@ module prefetcher (
         end
     end
 
-    // Once raised, the request stays up: only this stage fills the result queue
-    assign lookup_valid = valid_4 && outstanding != 3'd4;
-    assign lookup_taken = lookup_valid && lookup_ready;
-    assign lookup_context = context_4;
-    assign lookup_count = count_4;
-    assign lookup_held = held_4 != 3'd0;
+    // Give back the references of a stopped read at the head ahead of a new
+    // lookup. Only a lookup from this stage fills the result queue.
+    logic return_valid;
+    logic return_taken;
+
+    assign lookup_valid = return_valid || valid_4 && !dead_4 && outstanding != 3'd4;
+    assign lookup_return = return_valid;
+    assign lookup_taken = lookup_valid && lookup_ready && !return_valid;
+    assign return_taken = return_valid && lookup_ready;
+    assign lookup_held = !return_valid && held_4 != 3'd0;
 
     // Outstanding lookups, oldest at the head
     logic [8:0]  queue_f    [4];
+    logic [15:0] context_f  [4];
     logic [2:0]  first_held_f [4];
     logic [15:0] fetch_f    [4];
     logic [15:0] fetch_end_f [4];
@@ -434,6 +504,8 @@ module prefetcher (
     logic [6:0]  entry_f    [4];
     logic        filled_f   [4];
     logic        due_f      [4];
+    logic        dead_f     [4];
+    logic        rewind_f   [4];
     logic [1:0]  head;
     logic [1:0]  tail;
     logic [1:0]  answer;
@@ -493,6 +565,7 @@ module prefetcher (
         logic        push_clk;
         logic        answer_clk;
         logic [8:0]  queue_q;
+        logic [15:0] context_q;
         logic [15:0] fetch_q;
         logic [15:0] fetch_end_q;
         logic [41:0] address_q;
@@ -518,6 +591,7 @@ module prefetcher (
 
         always_ff @(posedge push_clk) begin
             queue_q <= queue_4;
+            context_q <= context_4;
             fetch_q <= fetch_4;
             fetch_end_q <= fetch_4 + {13'd0, count_4};
             address_q <= address_4;
@@ -532,6 +606,7 @@ module prefetcher (
         end
 
         assign queue_f[e] = queue_q;
+        assign context_f[e] = context_q;
         assign fetch_f[e] = fetch_q;
         assign fetch_end_f[e] = fetch_end_q;
         assign address_f[e] = address_q;
@@ -541,6 +616,9 @@ module prefetcher (
         assign granted_f[e] = granted_q;
         assign entry_f[e] = entry_q;
     end
+
+    assign lookup_context = return_valid ? context_f[head] : context_4;
+    assign lookup_count = return_valid ? count_f[head] : count_4;
 
     // Free slot candidate, found one cycle ahead. Both outcomes of this
     // cycle's allocation are searched, and the allocation picks one at the end.
@@ -592,6 +670,44 @@ module prefetcher (
         end
     end
 
+    // Count the open slots up to four, so that a read starts taking slots only
+    // when all of them are free and can never be stopped halfway. The count
+    // lags a cycle, which is safe because the cycle before a read's first
+    // slot allocates nothing.
+    function automatic logic [3:0] at_least(input logic [63:0] bits);
+        logic [63:0][3:0] node;
+        logic [3:0]       left;
+        logic [3:0]       right;
+        logic [3:0]       sum;
+        for (int s = 0; s < 64; s++) begin
+            node[s] = {3'd0, bits[s]};
+        end
+        for (int width = 64; width > 1; width = width / 2) begin
+            for (int n = 0; n < width / 2; n++) begin
+                left = node[2*n];
+                right = node[2*n+1];
+                for (int k = 0; k < 4; k++) begin
+                    sum[k] = left[k] || right[k];
+                    for (int i = 0; i < k; i++) begin
+                        sum[k] = sum[k] || left[i] && right[k-1-i];
+                    end
+                end
+                node[n] = sum;
+            end
+        end
+        at_least = node[0];
+    endfunction
+
+    logic [3:0] open_at_least;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            open_at_least <= '0;
+        end else begin
+            open_at_least <= at_least(open_now);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             candidate_valid <= 1'b0;
@@ -622,20 +738,65 @@ module prefetcher (
     logic [3:0]  elapsed;
     logic        pace_start;
 
+    logic        open_enough;
+    logic        dead_pop;
+
     assign head_answered = outstanding != 3'd0 && answered_f[head];
     assign head_refused = head_answered && !granted_f[head];
     assign head_granted = head_answered && granted_f[head];
+    assign finish_head = head_refused && !dead_f[head];
     assign last_step = {1'b0, step} == count_f[head] - 3'd1;
+    assign open_enough = open_at_least[2'(count_f[head] - 3'd1)];
 
     // Start taking the slots of a read only when its request can go out as
     // soon as they are all taken, so that no slot waits for the pacing below
-    assign pace_start = step != 2'd0 || !request_valid && elapsed >= {1'b0, count_f[head]};
-    assign alloc_valid = head_granted && !due_f[head] && candidate_valid && pace_start && (!last_step || !request_valid);
-    assign pop = head_refused || alloc_valid && last_step;
+    assign pace_start = step != 2'd0 || !request_valid && elapsed >= {1'b0, count_f[head]} && open_enough;
+    assign alloc_valid = head_granted && !dead_f[head] && !due_f[head] && candidate_valid && pace_start
+                      && (!last_step || !request_valid);
+
+    // Drop a stopped read at the head once answered and rewound, giving its
+    // references back in the same cycle when it was granted
+    assign return_valid = head_granted && dead_f[head] && !rewind_f[head];
+    assign dead_pop = head_answered && dead_f[head] && !rewind_f[head] && (!granted_f[head] || return_taken);
+    assign pop = finish_head || alloc_valid && last_step || dead_pop;
+
+    // Stop every read that is not yet taking slots. The oldest stopped read of
+    // each queue rewinds the queue's fetch index to its own first descriptor.
+    logic [1:0] place_f [4];
+    logic [3:0] entry_stop;
+    logic [3:0] entry_first;
+    logic       push_stop;
+    logic       push_first;
+
+    always_comb begin
+        for (int e = 0; e < 4; e++) begin
+            place_f[e] = 2'(e) - head;
+            entry_stop[e] = {1'b0, place_f[e]} < outstanding && !dead_f[e]
+                         && (pause_valid || disable_valid && disable_queue == queue_f[e])
+                         && !(place_f[e] == 2'd0 && (step != 2'd0 || alloc_valid || finish_head));
+        end
+        for (int e = 0; e < 4; e++) begin
+            entry_first[e] = entry_stop[e];
+            for (int a = 0; a < 4; a++) begin
+                if (a != e && entry_stop[a] && place_f[a] < place_f[e] && queue_f[a] == queue_f[e]) begin
+                    entry_first[e] = 1'b0;
+                end
+            end
+        end
+        push_stop = lookup_taken && stop_4;
+        push_first = push_stop;
+        for (int a = 0; a < 4; a++) begin
+            if (entry_stop[a] && queue_f[a] == queue_4) begin
+                push_first = 1'b0;
+            end
+        end
+    end
 
     // Write the fetch index back as soon as a grant comes in, so that the
     // queue can be picked again while its slots are still being allocated.
-    // A grant that finds the port busy waits as due, and due ones go first.
+    // A grant that finds the port busy waits as due, and due ones and rewinds
+    // go first. Reads of one queue are contiguous, so a rewind and a due write
+    // of the same queue carry the same index.
     logic       due_any;
     logic [1:0] due_entry;
     logic [1:0] commit_entry;
@@ -645,40 +806,63 @@ module prefetcher (
         due_any = 1'b0;
         due_entry = '0;
         for (int e = 3; e >= 0; e--) begin
-            if (due_f[e]) begin
+            if (due_f[e] || rewind_f[e]) begin
                 due_any = 1'b1;
                 due_entry = 2'(e);
             end
         end
     end
 
-    assign grant_now = lookup_done && lookup_granted;
+    assign grant_now = lookup_done && lookup_granted && !dead_f[answer];
     assign commit_entry = due_any ? due_entry : answer;
     assign commit_valid = due_any || grant_now;
     assign commit_queue = queue_f[commit_entry];
-    assign commit_fetch = fetch_end_f[commit_entry];
-    assign commit_drained = drained_f[commit_entry] && !touched_f[commit_entry];
+    assign commit_rewind = due_any && rewind_f[due_entry];
+    assign commit_fetch = commit_rewind ? fetch_f[due_entry] : fetch_end_f[commit_entry];
+    assign commit_drained = !commit_rewind && drained_f[commit_entry] && !touched_f[commit_entry];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             for (int e = 0; e < 4; e++) begin
                 due_f[e] <= 1'b0;
+                dead_f[e] <= 1'b0;
+                rewind_f[e] <= 1'b0;
             end
         end else begin
             if (due_any && commit_ready) begin
                 due_f[due_entry] <= 1'b0;
+                rewind_f[due_entry] <= 1'b0;
             end
-            if (grant_now && (due_any || !commit_ready)) begin
+            if (grant_now && (due_any || !commit_ready) && !entry_stop[answer]) begin
                 due_f[answer] <= 1'b1;
+            end
+            for (int e = 0; e < 4; e++) begin
+                if (entry_stop[e]) begin
+                    due_f[e] <= 1'b0;
+                    dead_f[e] <= 1'b1;
+                    rewind_f[e] <= entry_first[e];
+                end
+            end
+            if (lookup_taken) begin
+                dead_f[tail] <= push_stop;
+                rewind_f[tail] <= push_first;
             end
         end
     end
 
-    // Give the pick back on a refusal or when there is nothing to read
-    assign finish_valid = head_refused || s3_idle;
-    assign finish_queue = head_refused ? queue_f[head] : queue_3;
-    assign finish_drained = !head_refused && empty_3 && !touched_3;
-    assign finish_block = head_refused && !woken_f[head];
+    for (genvar e = 0; e < 4; e++) begin : g_rewind
+        assign rewind_pending[e] = rewind_f[e];
+        assign rewind_queue[e] = queue_f[e];
+    end
+
+    assign flushing = valid_2 && dead_2 || valid_3 && dead_3 || valid_4 && dead_4
+                   || rewind_f[0] || rewind_f[1] || rewind_f[2] || rewind_f[3];
+
+    // Give the pick back on a refusal, a stopped read or when there is nothing to read
+    assign finish_valid = finish_head || s4_cancel || s3_idle || s2_cancel;
+    assign finish_queue = finish_head ? queue_f[head] : s4_cancel ? queue_4 : s3_idle ? queue_3 : queue_2;
+    assign finish_drained = !finish_head && !s4_cancel && s3_idle && !dead_3 && empty_3 && !touched_3;
+    assign finish_block = finish_head && !woken_f[head];
 
     // Mark a descriptor held when its index is at or beyond the release index.
     // The buffer applies a release announced in this same cycle.
@@ -705,21 +889,22 @@ module prefetcher (
         end
     end
 
-    // Track promised held descriptors until their slots are taken
+    // Track promised held descriptors until their slots are taken or their read is stopped
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             sized_held <= '0;
             promised_held <= '0;
         end else begin
             sized_held <= s3_to_4 ? held_count_next : 3'd0;
-            promised_held <= promised_held + {3'd0, sized_held} - (pop ? {3'd0, held_f[head]} : 6'd0);
+            promised_held <= promised_held + {3'd0, sized_held} - (pop ? {3'd0, held_f[head]} : 6'd0)
+                           - (s4_cancel ? {3'd0, held_4} : 6'd0);
         end
     end
 
-    // Pace the requests at the rate of the response port. A read of n
-    // descriptors goes out at least 2n cycles after the one before it, so its
-    // beats start after the last beat of that read at any fixed round trip,
-    // and a host of constant latency never has to queue a response.
+    // Pace the requests at the rate of the response port. A read goes out at
+    // least two cycles for each of its own descriptors after the one before
+    // it, so a host whose latency from request to last beat is fixed never
+    // has to queue a response.
     logic [3:0] elapsed_next;
     logic [1:0] request_count_next;
     logic       request_open;

@@ -30,6 +30,10 @@ module sq_table #(
     output logic [2:0]  release_count,
     output logic [15:0] release_index,
 
+    // disable, which stops the queue's reads not yet issued
+    output logic        disable_valid,
+    output logic [8:0]  disable_queue,
+
     // prefetch pick, state word and fetch index the cycle after it is taken
     output logic        pick_valid,
     input  logic        pick_ready,
@@ -45,6 +49,9 @@ module sq_table #(
     input  logic [8:0]  commit_queue,
     input  logic [15:0] commit_fetch,
     input  logic        commit_drained,
+    input  logic        commit_rewind,
+    input  logic [3:0]  rewind_pending,
+    input  logic [3:0][8:0] rewind_queue,
 
     // pick finished without a read
     input  logic        finish_valid,
@@ -217,9 +224,19 @@ module sq_table #(
     assign new_enabled = update_enable || update_enabled && !update_disable;
 
     logic write_queue_accepted;
+    logic rewind_hit;
     logic [NUM_QUEUES-1:0] update_select;
 
-    assign write_queue_accepted = update_valid && update_write_queue && !update_enabled && !update_in_flight;
+    // Drop a write-queue packet while a stopped read still has to rewind the
+    // queue's fetch index, since the rewind would land on the new ring
+    always_comb begin
+        rewind_hit = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+            rewind_hit = rewind_hit || rewind_pending[k] && rewind_queue[k] == update_queue;
+        end
+    end
+
+    assign write_queue_accepted = update_valid && update_write_queue && !update_enabled && !update_in_flight && !rewind_hit;
     assign index_write = update_valid && (update_doorbell || update_enable || update_disable) || write_queue_accepted;
     assign update_select = combine(update_group, update_member);
 
@@ -253,6 +270,8 @@ module sq_table #(
 
     assign touch_valid = update_valid && (update_doorbell || update_enable);
     assign touch_queue = update_queue;
+    assign disable_valid = update_valid && update_disable;
+    assign disable_queue = update_queue;
 
     // Load per-queue indices through one clock gate per queue, so that the
     // shared write buses need no hold multiplexer in every flop.
@@ -350,7 +369,8 @@ module sq_table #(
     logic [NUM_QUEUES-1:0] flight_clear;
     logic [NUM_QUEUES-1:0] block_set;
 
-    assign work_set = touch_valid ? update_select : '0;
+    // A rewind gives the queue back descriptors that a drained read had taken
+    assign work_set = (touch_valid ? update_select : '0) | (commit_taken && commit_rewind ? decode(commit_queue) : '0);
     assign work_clear = (finish_valid && finish_drained ? decode(finish_queue) : '0)
                       | (commit_taken && commit_drained ? decode(commit_queue) : '0);
     assign flight_set = pick_taken ? combine(pick_group, pick_member) : '0;

@@ -169,6 +169,11 @@ module symi_de #(
     logic [8:0]  commit_queue;
     logic [15:0] commit_fetch;
     logic        commit_drained;
+    logic        commit_rewind;
+    logic [3:0]  rewind_pending;
+    logic [3:0][8:0] rewind_queue;
+    logic        disable_valid;
+    logic [8:0]  disable_queue;
     logic        finish_valid;
     logic [8:0]  finish_queue;
     logic        finish_drained;
@@ -200,6 +205,8 @@ module symi_de #(
         .release_base     (release_base),
         .release_count    (release_count),
         .release_index    (release_index),
+        .disable_valid    (disable_valid),
+        .disable_queue    (disable_queue),
         .pick_valid       (pick_valid),
         .pick_ready       (pick_ready),
         .pick_queue       (pick_queue),
@@ -212,6 +219,9 @@ module symi_de #(
         .commit_queue     (commit_queue),
         .commit_fetch     (commit_fetch),
         .commit_drained   (commit_drained),
+        .commit_rewind    (commit_rewind),
+        .rewind_pending   (rewind_pending),
+        .rewind_queue     (rewind_queue),
         .finish_valid     (finish_valid),
         .finish_queue     (finish_queue),
         .finish_drained   (finish_drained),
@@ -225,6 +235,7 @@ module symi_de #(
     logic [15:0]  lookup_context;
     logic [2:0]   lookup_count;
     logic         lookup_held;
+    logic         lookup_return;
     logic         lookup_done;
     logic         lookup_granted;
     logic [6:0]   lookup_entry;
@@ -267,11 +278,17 @@ module symi_de #(
         .release_valid       (release_valid),
         .release_queue       (release_queue),
         .release_index       (release_index),
+        .disable_valid       (disable_valid),
+        .disable_queue       (disable_queue),
+        .pause_valid         (base_write),
         .commit_valid        (commit_valid),
         .commit_ready        (commit_ready),
         .commit_queue        (commit_queue),
         .commit_fetch        (commit_fetch),
         .commit_drained      (commit_drained),
+        .commit_rewind       (commit_rewind),
+        .rewind_pending      (rewind_pending),
+        .rewind_queue        (rewind_queue),
         .finish_valid        (finish_valid),
         .finish_queue        (finish_queue),
         .finish_drained      (finish_drained),
@@ -283,6 +300,7 @@ module symi_de #(
         .lookup_context      (lookup_context),
         .lookup_count        (lookup_count),
         .lookup_held         (lookup_held),
+        .lookup_return       (lookup_return),
         .lookup_done         (lookup_done),
         .lookup_granted      (lookup_granted),
         .lookup_entry        (lookup_entry),
@@ -385,6 +403,7 @@ module symi_de #(
         .lookup_context    (lookup_context),
         .lookup_count      (lookup_count),
         .lookup_held       (lookup_held),
+        .lookup_return     (lookup_return),
         .lookup_done       (lookup_done),
         .lookup_granted    (lookup_granted),
         .lookup_entry      (lookup_entry),
