@@ -140,8 +140,9 @@ above ``NUM_QUEUES`` is dropped.
 Changing the context base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A set-context-base packet pauses prefetching and waits until no read is in flight and no descriptor is
-buffered or pending. The engine then writes every cached context whose sequence number has moved since its
+A set-context-base packet pauses prefetching. Reads that the DMA read port has not yet presented are
+dropped and made again after the new base applies, while a read already presented stays until it is
+taken. The packet then waits until no read is in flight and no descriptor is buffered or pending. The engine then writes every cached context whose sequence number has moved since its
 fill back to the old base, invalidates every way, and applies the new base. The doorbell stream is held
 meanwhile, so completions for every dispatched descriptor must return before later packets take effect. You
 need not disable the queues first. Held descriptors are an exception, because the doorbell that would
@@ -154,7 +155,7 @@ Queue packets
 A write-queue packet is dropped while the queue is enabled. Reads that a queue issued before a write-queue
 packet are not affected, and their descriptors leave with the ring index and destination that they were
 fetched with. A write-queue packet that arrives within 16 core cycles of the disable of its queue may find a
-read still being issued, and is then dropped whole. After reset every queue is disabled with all indices at
+read still being issued, and is then dropped whole. Outside that window the packet takes effect. After reset every queue is disabled with all indices at
 zero, its state word is unknown until written, and the context base is zero. The queue field of a
 set-context-base header is ignored.
 
@@ -190,8 +191,10 @@ everything up to its producer index. A doorbell that repeats the current produce
 releases.
 
 Disabling a queue releases everything that has been posted, so its buffered descriptors and those of its
-reads in flight still leave, and their slots and context references return as they do. Descriptors that
-were posted but not fetched wait in the ring. A later write-queue packet clears the indices, so they are
+reads in flight still leave, and their slots and context references return as they do. A read of the queue
+that the DMA read port has not yet presented is dropped, unless it is being issued within the 16 core cycles
+of section Queue packets. Descriptors that were posted but not read wait in the ring, and the fetch index
+points at the first of them. A later write-queue packet clears the indices, so they are
 never fetched, and the next doorbell counts from zero in the new ring.
 Doorbells to a disabled queue update its indices, and prefetching resumes when the queue is enabled.
 

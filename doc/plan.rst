@@ -233,8 +233,12 @@ requesting domain's state cleared. Because the request is latched, a reset pulse
 still clears both pointers together, and the FIFO can never replay old words. ``db_ready`` closes before
 either pointer is cleared and opens last.
 
-A set-context-base packet drains the cache before the new base applies. The context cache stops taking
-lookups, waits until every reference count and pending list is empty, writes each dirty way back to the old
+A set-context-base packet drains the cache before the new base applies. The prefetcher drops every read
+that the DMA read port has not presented, gives back the context references of those already granted and
+rewinds each queue's fetch index to the first descriptor not read. A disable does the same for the reads of
+its queue, and a write-queue packet for that queue is dropped until the rewind is written. A read that has
+started to take its slots is never dropped, because slots are taken only when all of them are free. The
+context cache stops taking lookups, waits until every reference count and pending list is empty, writes each dirty way back to the old
 base, invalidates every way and then loads the new base. The host interface takes no further packet until
 this is done.
 
@@ -245,9 +249,11 @@ The block is planned at about 95,000 placed cells with ``NUM_QUEUES`` at 256, an
 that, 190,000 cells. The first estimate of 50,000 cells left out the per-queue indices and flags of the
 send-queue table, the reference counts, flags and sequence numbers of the context cache, and the
 per-destination lists of the pending table. With the logic that reads and loads them, these structures take
-about 58,000 of the 89,290 cells of the frozen netlist.
+about 58,000 of the 89,290 cells of the netlist of the first RTL freeze. The table counts that netlist. The
+stop of unissued reads at a disable or a set-context-base packet added 558 cells, in the prefetcher, the
+context cache and the send-queue table (89,848 cells).
 
-The table counts the frozen netlist by unit. A logic cell is counted to the unit whose registers both feed it
+The table counts by unit. A logic cell is counted to the unit whose registers both feed it
 and take its result, or else to the one unit that it reaches, which leaves 423 cells between units and ports.
 
 .. list-table::
@@ -291,7 +297,7 @@ and take its result, or else to the one unit that it reaches, which leaves 423 c
      - 10,180
      - 13,770
    * - Prefetcher
-     - Four read entries of 106 bits
+     - Four read entries of 106 bits (124 with the stop of unissued reads)
      - 1,327
      - 12
      - 4,287
