@@ -216,7 +216,10 @@ puts "cts: $moved clock gates moved onto one of their registers"
 # slew up to 171 ps at the typical corner on flow-5). Cut a leaf whose
 # registers span more than leaf_span um into groups of equal count, each
 # with its own buffer on the same input net, so that depth stays the same.
-set leaf_span 40.0
+# At 40 um the leaves of the send-queue table kept four to six registers
+# 29 to 44 um apart, and their far clock pins read 70 to 92 ps on routed
+# wires at the slow corner (run record eco-5), so the span is 25 um.
+set leaf_span 25.0
 
 # Drive the split groups with BUFx6f
 # Each group holds a few registers within leaf_span. With BUFx12 there,

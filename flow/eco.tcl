@@ -97,6 +97,12 @@ proc read_parasitics {{merge 1}} {
 }
 read_parasitics 0
 
+# Read the constraints again on the routed wires. The port budgets count
+# from the register nearest the mean clock arrival, which is chosen when the
+# SDC is read, and open_stage read it on wire estimates.
+read_constraints
+set_propagated_clock [all_clocks]
+
 proc eco_slack {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slow [sta::time_sta_ui [sta::worst_slack_scene slow min]]
