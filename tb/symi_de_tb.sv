@@ -22,6 +22,9 @@ module symi_de_tb;
   localparam int WAYS = 4;
   localparam int WRITE_AFTER_DISABLE = 24;
 
+  // A disabled queue, or the engine after a context-base packet, presents no read first shown later than this.
+  localparam int STOP_WINDOW = 16;
+
   // packet opcodes
   localparam int OP_DOORBELL = 1;
   localparam int OP_CONTEXT_BASE = 2;
@@ -33,6 +36,8 @@ module symi_de_tb;
   localparam logic [1:0] NOTE_RULE = 2'd0;
   localparam logic [1:0] NOTE_DROP = 2'd1;
   localparam logic [1:0] NOTE_APPLY = 2'd2;
+  // A late packet is taken however soon it follows the disable, and the stop checks judge what comes next.
+  localparam logic [1:0] NOTE_LATE = 2'd3;
 
   // clocks and resets
   real clk_period = 1.149;
@@ -254,6 +259,17 @@ module symi_de_tb;
   fetched_t    q_fetched [QUEUE_SPACE][$];
   int          old_fetched = 0;
   longint      q_disabled_at [QUEUE_SPACE];
+  longint      q_written_at [QUEUE_SPACE];
+  longint      q_presented_at [QUEUE_SPACE];
+
+  // ring of each queue before its last write-queue packet
+  bit          old_valid [QUEUE_SPACE];
+  logic [63:0] old_base [QUEUE_SPACE];
+  int          old_size [QUEUE_SPACE];
+  int          old_dest [QUEUE_SPACE];
+  int          old_epoch [QUEUE_SPACE];
+  logic [15:0] old_fetch [QUEUE_SPACE];
+  logic [15:0] old_producer [QUEUE_SPACE];
   logic [63:0] context_base_seen = 64'd0;
   logic [63:0] sw_context_base = 64'd0;
 
@@ -490,11 +506,11 @@ module symi_de_tb;
         record_indices(queue, 1'b0);
       end
       OP_WRITE_QUEUE: begin
-        if (note == NOTE_DROP || (note == NOTE_RULE && q_enabled[queue])) begin
+        if (note == NOTE_DROP || ((note == NOTE_RULE || note == NOTE_LATE) && q_enabled[queue])) begin
           dropped_packets++;
           return;
         end
-        if (q_enabled[queue] || cycle - q_disabled_at[queue] < WRITE_AFTER_DISABLE)
+        if (note != NOTE_LATE && (q_enabled[queue] || cycle - q_disabled_at[queue] < WRITE_AFTER_DISABLE))
           fail($sformatf("bench sequence: write-queue to queue %0d while enabled (%0b) or %0d cycles after its disable", queue,
                          q_enabled[queue], cycle - q_disabled_at[queue]));
 
@@ -506,6 +522,16 @@ module symi_de_tb;
         old_fetched += q_fetched[queue].size();
         if (ahead16(q_release[queue], q_fetch[queue]))
           released_total -= longint'(16'(q_release[queue] - q_fetch[queue]));
+
+        // keep the old ring, which a read already presented may still use
+        old_valid[queue] = q_configured[queue];
+        old_base[queue] = q_base[queue];
+        old_size[queue] = q_size[queue];
+        old_dest[queue] = q_dest[queue];
+        old_epoch[queue] = q_epoch[queue];
+        old_fetch[queue] = q_fetch[queue];
+        old_producer[queue] = q_producer[queue];
+        q_written_at[queue] = cycle;
         base = {second[41:0], 6'd0};
         size_code = int'(second[45:42]);
         q_configured[queue] = 1'b1;
@@ -671,6 +697,17 @@ module symi_de_tb;
   int          response_tag = -1;
   int          response_beat = 0;
   longint      dma_slot_free = 0;
+
+  // read on the request port, from its first cycle until it is taken
+  bit          present_active = 1'b0;
+  longint      present_since = 0;
+  logic [63:0] present_address = 64'd0;
+  logic [1:0]  present_count = 2'd0;
+  logic [5:0]  present_tag = 6'd0;
+
+  // stop checks
+  bit          stop_checks = 1'b0;
+  bit          window_checks = 1'b1;
 
   // In exact mode every read's last beat comes exactly rt_max cycles after its request. A request is taken
   // only when its beats fit behind those already scheduled, assuming four descriptors unless one is shown.
@@ -845,7 +882,11 @@ module symi_de_tb;
       q_fetched[queue].delete();
       q_history[queue].delete();
       q_disabled_at[queue] = LONG_AGO;
+      q_written_at[queue] = LONG_AGO;
+      q_presented_at[queue] = LONG_AGO;
+      old_valid[queue] = 1'b0;
     end
+    present_active = 1'b0;
     dirty_total = 0;
     base_pending = 1'b0;
     dma_slot_free = 0;
@@ -865,23 +906,27 @@ module symi_de_tb;
     int slot;
     int tag;
     int ctx;
-    int round_trip;
     int held_contexts;
     logic [15:0] available;
     logic [15:0] beyond;
-    fetched_t entry;
     tag = int'(dma_req_tag);
     count = int'(dma_req_count) + 1;
     queue = int'(dma_req_addr[29:21]);
     if (dma_req_addr[5:0] != 6'd0)
       fail($sformatf("DMA address %h not 64-byte aligned", dma_req_addr));
-    if (!q_configured[queue] || dma_req_addr < q_base[queue] || dma_req_addr >= q_base[queue] + 64'(q_size[queue]) * 64)
-      fail($sformatf("DMA read at %h is in no configured ring", dma_req_addr));
     if (read_live[tag])
       fail($sformatf("DMA tag %0d reused while its read is in flight", tag));
     if (live_reads >= 64)
       fail("a 65th DMA read in flight");
-    if (!q_enabled[queue] && cycle - q_disabled_at[queue] > 64)
+
+    // The stop checks judged this read when it was first presented, so a read of the old ring is recorded here.
+    if (stop_checks && old_valid[queue] && old_epoch[queue] != q_epoch[queue] && int'(dma_req_addr[33:30]) == old_epoch[queue]) begin
+      old_ring_request(queue, tag, count);
+      return;
+    end
+    if (!q_configured[queue] || dma_req_addr < q_base[queue] || dma_req_addr >= q_base[queue] + 64'(q_size[queue]) * 64)
+      fail($sformatf("DMA read at %h is in no configured ring", dma_req_addr));
+    if (!stop_checks && !q_enabled[queue] && cycle - q_disabled_at[queue] > 64)
       fail($sformatf("DMA read of queue %0d, disabled since cycle %0d", queue, q_disabled_at[queue]));
     slot = int'((dma_req_addr - q_base[queue]) >> 6);
     if (slot != int'(q_fetch[queue]) % q_size[queue])
@@ -908,12 +953,31 @@ module symi_de_tb;
     end
 
     // record the read and its descriptors
+    ctx = q_dest[queue];
+    read_record(tag, queue, q_fetch[queue], count, q_epoch[queue], ctx);
+    q_fetch[queue] = q_fetch[queue] + 16'(count);
+
+    // held ways of the set
+    if (beyond != 16'd0 && beyond < 16'h8000) begin
+      held_contexts = held_contexts_in_set(ctx % 32);
+      if (held_contexts > held_set_peak)
+        held_set_peak = held_contexts;
+      if (held_contexts >= WAYS)
+        fail($sformatf("held fetch of queue %0d for context %0d leaves %0d contexts of set %0d with held descriptors, every way",
+                       queue, ctx, held_contexts, ctx % 32));
+    end
+  endfunction
+
+  // one read in flight and its descriptors, with the time of its response
+  function automatic void read_record(int tag, int queue, logic [15:0] first, int count, int epoch, int ctx);
+    int round_trip;
+    fetched_t entry;
     read_live[tag] = 1'b1;
     read_queue[tag] = queue;
-    read_index[tag] = q_fetch[queue];
+    read_index[tag] = first;
     read_count[tag] = count;
     read_address[tag] = dma_req_addr;
-    read_epoch[tag] = q_epoch[queue];
+    read_epoch[tag] = epoch;
     read_issued[tag] = cycle;
     round_trip = random_range(rt_min, rt_max);
     read_first_due[tag] = cycle + longint'(round_trip > 2 * count ? round_trip - 2 * count + 1 : 1);
@@ -927,28 +991,39 @@ module symi_de_tb;
     q_reads[queue]++;
     if (live_reads > live_peak)
       live_peak = live_reads;
-    ctx = q_dest[queue];
     for (int number = 0; number < count; number++) begin
       entry.first_beat = 1'b0;
       entry.arrived = 1'b0;
-      entry.epoch = 4'(q_epoch[queue]);
+      entry.epoch = 4'(epoch);
       entry.dest = 16'(ctx);
-      entry.index = q_fetch[queue] + 16'(number);
+      entry.index = first + 16'(number);
       q_fetched[queue].push_back(entry);
     end
-    q_fetch[queue] = q_fetch[queue] + 16'(count);
     context_buffered[ctx] += count;
     fetched_total += count;
+  endfunction
 
-    // held ways of the set
-    if (beyond != 16'd0 && beyond < 16'h8000) begin
-      held_contexts = held_contexts_in_set(ctx % 32);
-      if (held_contexts > held_set_peak)
-        held_set_peak = held_contexts;
-      if (held_contexts >= WAYS)
-        fail($sformatf("held fetch of queue %0d for context %0d leaves %0d contexts of set %0d with held descriptors, every way",
-                       queue, ctx, held_contexts, ctx % 32));
-    end
+  // A read of the ring before a write-queue packet continues that ring in order. Its descriptors were released
+  // and left unfetched when the packet came, so they count as released again.
+  function automatic void old_ring_request(int queue, int tag, int count);
+    int slot;
+    logic [15:0] available;
+    if (dma_req_addr < old_base[queue] || dma_req_addr >= old_base[queue] + 64'(old_size[queue]) * 64)
+      fail($sformatf("DMA read at %h is in neither ring of queue %0d", dma_req_addr, queue));
+    slot = int'((dma_req_addr - old_base[queue]) >> 6);
+    if (slot != int'(old_fetch[queue]) % old_size[queue])
+      fail($sformatf("queue %0d read of its old ring starts at slot %0d, expected index %0d (slot %0d)", queue, slot,
+                     old_fetch[queue], int'(old_fetch[queue]) % old_size[queue]));
+    if (slot + count > old_size[queue])
+      fail($sformatf("queue %0d read of %0d at slot %0d of its old ring crosses the ring end", queue, count, slot));
+    available = old_producer[queue] - old_fetch[queue];
+    if (available >= 16'h8000 || int'(available) < count)
+      fail($sformatf("queue %0d read of %0d from index %0d of its old ring passes its producer index %0d", queue, count,
+                     old_fetch[queue], old_producer[queue]));
+    read_record(tag, queue, old_fetch[queue], count, old_epoch[queue], old_dest[queue]);
+    old_fetch[queue] = old_fetch[queue] + 16'(count);
+    old_fetched += count;
+    released_total += count;
   endfunction
 
   // A read holds only released or only held descriptors, in some index state that the engine may still see.
@@ -1105,6 +1180,58 @@ module symi_de_tb;
     end
   endfunction
 
+  // Judge each DMA read in the cycle that first presents it, and hold it to that form until it is taken.
+  function automatic void request_watch();
+    if (dma_req_valid !== 1'b1) begin
+      if (present_active && stop_checks)
+        fail($sformatf("DMA read at %h withdrawn after %0d cycles before it was taken", present_address, cycle - present_since));
+      present_active = 1'b0;
+      return;
+    end
+    if (!present_active) begin
+      present_active = 1'b1;
+      present_since = cycle;
+      present_address = dma_req_addr;
+      present_count = dma_req_count;
+      present_tag = dma_req_tag;
+      q_presented_at[int'(dma_req_addr[29:21])] = cycle;
+      if (stop_checks)
+        presented_read_check();
+    end else if (stop_checks && (dma_req_addr !== present_address || dma_req_count !== present_count || dma_req_tag !== present_tag)) begin
+      fail($sformatf("DMA read at %h of %0d (tag %0d) changed to %h of %0d (tag %0d) before it was taken", present_address,
+                     int'(present_count) + 1, present_tag, dma_req_addr, int'(dma_req_count) + 1, dma_req_tag));
+    end
+    if (dma_req_ready === 1'b1)
+      present_active = 1'b0;
+  endfunction
+
+  // A read first presented after the window of a disable or a context-base packet, or of an old ring after a
+  // write-queue packet, breaks the stop rules.
+  function automatic void presented_read_check();
+    int queue;
+    int epoch;
+    int slot;
+    string pending_step;
+    queue = int'(dma_req_addr[29:21]);
+    epoch = int'(dma_req_addr[33:30]);
+    slot = q_configured[queue] ? int'(((dma_req_addr - q_base[queue]) >> 6) % 64'(q_size[queue])) : -1;
+    if (old_valid[queue] && epoch != q_epoch[queue] && epoch == old_epoch[queue]) begin
+      slot = int'((dma_req_addr - old_base[queue]) >> 6);
+      fail($sformatf("queue %0d read slot %0d of its old ring, %0d cycles after a write-queue packet that came %0d cycles after its disable",
+                     queue, slot, cycle - q_written_at[queue], q_written_at[queue] - q_disabled_at[queue]));
+    end else if (window_checks && !q_enabled[queue] && cycle - q_disabled_at[queue] > STOP_WINDOW) begin
+      fail($sformatf("queue %0d presented a DMA read at slot %0d, %0d cycles after its disable, outside the %0d-cycle window",
+                     queue, slot, cycle - q_disabled_at[queue], STOP_WINDOW));
+    end
+    if (window_checks && base_pending && cycle - base_accepted_at > STOP_WINDOW && (!base_drained_ever || dirty_total > 0)) begin
+      pending_step = "drained";
+      if (base_drained_ever)
+        pending_step = "wrote its dirty contexts back";
+      fail($sformatf("queue %0d presented a DMA read at slot %0d, %0d cycles after a set-context-base packet, before the engine %s",
+                     queue, slot, cycle - base_accepted_at, pending_step));
+    end
+  endfunction
+
   // context memory, in order
   function automatic void context_port();
     logic [63:0] offset;
@@ -1218,7 +1345,8 @@ module symi_de_tb;
     bit drained;
     if (!base_pending)
       return;
-    drained = live_reads == 0 && buffered_now == 0 && pending_total == 0 && !fill_busy && !tx_second && cycle > base_accepted_at;
+    drained = live_reads == 0 && !present_active && buffered_now == 0 && pending_total == 0 && !fill_busy && !tx_second &&
+              cycle > base_accepted_at;
     if (drained && !base_drained_now)
       base_drained_since = cycle;
     base_drained_now = drained;
@@ -1446,6 +1574,7 @@ module symi_de_tb;
       tx_cpl_data <= {random32(), random32()};
     end else begin
       dma_response();
+      request_watch();
       if (dma_req_valid && dma_req_ready)
         dma_request();
       context_port();
@@ -1526,7 +1655,7 @@ module symi_de_tb;
     configure_words(queue, size_code, dest);
   endtask
 
-  function automatic void configure_words(int queue, int size_code, int dest);
+  function automatic void configure_words(int queue, int size_code, int dest, logic [1:0] note = NOTE_APPLY);
     sw_epoch[queue] = (sw_epoch[queue] + 1) % 15;
     sw_base[queue] = ring_base(queue, sw_epoch[queue]);
     sw_size[queue] = 1 << (size_code == 0 ? 1 : size_code);
@@ -1534,7 +1663,7 @@ module symi_de_tb;
     sw_producer[queue] = 16'd0;
     context_prepare(sw_context_base, dest);
     db_queue.push_back({1'b0, NOTE_RULE, 1'b0, header(OP_WRITE_QUEUE, queue, 1'b0, 16'd0)});
-    db_queue.push_back({1'b0, NOTE_APPLY, 1'b1, {2'(random32()), 16'(dest), 4'(size_code), sw_base[queue][47:6]}});
+    db_queue.push_back({1'b0, note, 1'b1, {2'(random32()), 16'(dest), 4'(size_code), sw_base[queue][47:6]}});
   endfunction
 
   task automatic enable_queue(int queue);
@@ -3488,6 +3617,327 @@ module symi_de_tb;
     drain("queues rewritten", 3000);
   endtask
 
+  // stop rules: a disable or a context-base packet stops the reads of what it covers
+
+  // queues and contexts of the stop runs, in the upper half of the queues at 512
+  function automatic int stop_queue_number();
+    return NUM_QUEUES - 3;
+  endfunction
+
+  function automatic int filler_queue();
+    return NUM_QUEUES - 5;
+  endfunction
+
+  function automatic int other_queue(int number);
+    return NUM_QUEUES - 80 + number;
+  endfunction
+
+  task automatic stop_setup();
+    stop_checks = 1'b1;
+    rt_min = 20;
+    rt_max = 40;
+    cpl_min = 10;
+    cpl_max = 40;
+    ctx_latency = 12;
+    set_context_base(CONTEXT_BASE_A);
+  endtask
+
+  // wait until a read of the queue is on the request port
+  task automatic wait_presented(int queue, int limit);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    while (!(present_active && int'(present_address[29:21]) == queue)) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        fail($sformatf("queue %0d: no DMA read presented within %0d cycles (fetch %0d, producer %0d)", queue, limit, q_fetch[queue],
+                       q_producer[queue]));
+    end
+  endtask
+
+  // disable a queue and wait until its packet is taken
+  task automatic stop_queue(int queue);
+    longint deadline;
+    disable_queue(queue);
+    deadline = cycle + 200;
+    while (q_enabled[queue]) begin
+      @(posedge host_clk);
+      if (cycle > deadline)
+        fail($sformatf("bench: disable of queue %0d not taken within 200 cycles", queue));
+    end
+  endtask
+
+  // Send a new ring so that it is taken about the given number of core cycles after the disable. Its two words
+  // take two or three host edges.
+  task automatic write_after(int queue, int after, int size_code, int dest);
+    while (cycle < q_disabled_at[queue] + longint'(after) - 4)
+      @(posedge clk);
+    configure_words(queue, size_code, dest, NOTE_LATE);
+    sw_disable_sent[queue] = 1'b0;
+    while (q_written_at[queue] < q_disabled_at[queue])
+      @(posedge host_clk);
+  endtask
+
+  // wait until every descriptor posted on the new ring of a queue has arrived
+  task automatic wait_new_ring(int queue, int limit);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    while (q_arrived[queue] != sw_producer[queue]) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        fail($sformatf("queue %0d: write-queue %0d cycles after its disable lost, %0d of the %0d descriptors posted on its new ring fetched within %0d cycles",
+                       queue, q_written_at[queue] - q_disabled_at[queue], q_fetch[queue], sw_producer[queue], limit));
+    end
+  endtask
+
+  // Busy queue, no stall
+  // A queue reading at full rate is disabled after 8 to 36 of its 60 descriptors and written 20 to 50 cycles
+  // later. No read of its old ring may follow the write-queue packet, and its new ring is read from index 0.
+  // This run judges the old ring alone, and the stalled runs judge the window of the disable itself.
+  task automatic run_stop_clear();
+    int queue;
+    int gap;
+    logic [15:0] start;
+    stop_setup();
+    window_checks = 1'b0;
+    queue = stop_queue_number();
+    configure(queue, 7, 16'h0700);
+    enable_queue(queue);
+    post(queue, 1, 1'b0);
+    drain("stop_clear warm-up", 3000);
+    for (int trial = 0; trial < 8; trial++) begin
+      gap = 20 + (30 * trial) / 7;
+      start = q_fetch[queue];
+      post(queue, 60, 1'b0);
+      for (int wait_count = 0; 16'(q_fetch[queue] - start) < 16'(8 + 4 * trial); wait_count++) begin
+        @(posedge clk);
+        if (wait_count > 2000)
+          fail($sformatf("queue %0d: only %0d of 60 descriptors read within 2000 cycles", queue, 16'(q_fetch[queue] - start)));
+      end
+      stop_queue(queue);
+      write_after(queue, gap, 7, 16'h0700 + (trial + 1) % 2);
+      wait_cycles(30);
+      $display("stop_clear: trial %0d, queue %0d written %0d cycles after its disable, %0d of 60 read, the last presented %0d cycles after the disable",
+               trial, queue, q_written_at[queue] - q_disabled_at[queue], 16'(old_fetch[queue] - start), q_presented_at[queue] - q_disabled_at[queue]);
+      enable_queue(queue);
+      post(queue, 8, 1'b0);
+      wait_new_ring(queue, 2000);
+      drain("stop_clear trial", 5000);
+    end
+    $display("stop_clear: busy queue written 20 to 50 cycles after its disable 8 times, no read of its old ring after the packet");
+  endtask
+
+  // Case 1: disable with the request port stalled
+  // The first read of 20 released descriptors waits at the port while the engine looks up the next ones. Only
+  // that read may leave after the disable. The other 16 descriptors wait in the ring with the fetch index at the
+  // first of them, so the enable reads exactly those.
+  task automatic run_stop_port();
+    int queue;
+    int settle;
+    int stall;
+    int presented;
+    logic [15:0] first;
+    stop_setup();
+    queue = stop_queue_number();
+    configure(queue, 7, 16'h0700);
+    enable_queue(queue);
+    post(queue, 1, 1'b0);
+    drain("stop_port warm-up", 3000);
+    for (int trial = 0; trial < 4; trial++) begin
+      settle = trial == 0 ? 10 : trial == 1 ? 100 : random_range(10, 100);
+      stall = trial == 0 ? 20 : trial == 1 ? 100 : random_range(20, 100);
+      first = q_fetch[queue];
+      dma_ready_pct = 0;
+      post(queue, 20, 1'b0);
+      wait_presented(queue, 500);
+      presented = int'(present_count) + 1;
+      wait_cycles(settle);
+      stop_queue(queue);
+      wait_cycles(stall);
+      dma_ready_pct = 100;
+
+      // the presented read leaves alone
+      for (int wait_count = 0; q_out[queue] != first + 16'(presented); wait_count++) begin
+        @(posedge clk);
+        if (wait_count > 1000)
+          fail($sformatf("queue %0d: the read presented at its disable did not leave within 1000 cycles", queue));
+      end
+      wait_cycles(100);
+      $display("stop_port: trial %0d, disable %0d cycles after the first read was presented, port held %0d cycles more; read of %0d left, fetch index %0d",
+               trial, settle, stall, presented, q_fetch[queue]);
+
+      // the rest wait in the ring
+      enable_queue(queue);
+      for (int wait_count = 0; q_out[queue] != sw_producer[queue]; wait_count++) begin
+        @(posedge clk);
+        if (wait_count > 2000)
+          fail($sformatf("queue %0d: descriptors %0d to %0d, left in the ring at its disable, not all read within 2000 cycles of the enable (fetch %0d)",
+                         queue, first + 16'(presented), sw_producer[queue] - 16'd1, q_fetch[queue]));
+      end
+      drain("stop_port trial", 3000);
+    end
+    $display("stop_port: 4 disables with the request port stalled, only the presented read left each time");
+  endtask
+
+  // Case 2: write-queue while the request port is still stalled
+  // As in case 1, and 60 cycles after the disable a new ring and destination are written. Only the presented read
+  // of the old ring may leave, and the new ring is read from index 0 after the enable.
+  task automatic run_stop_write();
+    int queue;
+    int settle;
+    int stall;
+    stop_setup();
+    queue = stop_queue_number();
+    configure(queue, 7, 16'h0700);
+    enable_queue(queue);
+    post(queue, 1, 1'b0);
+    drain("stop_write warm-up", 3000);
+    for (int trial = 0; trial < 2; trial++) begin
+      settle = trial == 0 ? 40 : random_range(10, 100);
+      stall = trial == 0 ? 100 : random_range(70, 100);
+      dma_ready_pct = 0;
+      post(queue, 20, 1'b0);
+      wait_presented(queue, 500);
+      wait_cycles(settle);
+      stop_queue(queue);
+      write_after(queue, 60, 7, 16'h0701 - trial);
+      while (cycle < q_disabled_at[queue] + longint'(stall))
+        @(posedge clk);
+      dma_ready_pct = 100;
+      wait_cycles(150);
+      $display("stop_write: trial %0d, write-queue %0d cycles after the disable, port held until %0d cycles after it; old ring read to index %0d",
+               trial, q_written_at[queue] - q_disabled_at[queue], stall, old_fetch[queue]);
+      enable_queue(queue);
+      post(queue, 3, 1'b0);
+      wait_new_ring(queue, 2000);
+      drain("stop_write trial", 3000);
+    end
+    $display("stop_write: 2 write-queue packets behind a stalled request port, the old ring read no further");
+  endtask
+
+  // Case 3: write-queue while a read waits for a slot
+  // Another queue's descriptors fill the 64 slots behind a stalled transport engine, so reads of the disabled
+  // queue wait for slots. Its write-queue packet 60 cycles after the disable must take effect. The other queue
+  // posts 64 at a time from index 0, so its reads are whole and never split at the ring end.
+  task automatic run_stop_slots();
+    int queue;
+    int filler;
+    int gap;
+    logic [15:0] first;
+    stop_setup();
+    queue = stop_queue_number();
+    filler = filler_queue();
+    configure(filler, 7, 16'h0710);
+    enable_queue(filler);
+    configure(queue, 7, 16'h0700);
+    enable_queue(queue);
+    post(filler, 64, 1'b0);
+    post(queue, 1, 1'b0);
+    drain("stop_slots warm-up", 3000);
+    for (int trial = 0; trial < 2; trial++) begin
+      gap = trial == 0 ? 60 : random_range(20, 100);
+      tx_ready_pct = 0;
+      post(filler, 64, 1'b0);
+      wait_delivered(filler, 3000);
+      first = q_fetch[queue];
+      post(queue, 20, 1'b0);
+      wait_cycles(60);
+      $display("stop_slots: trial %0d, %0d descriptors buffered, queue %0d read %0d of its 20", trial, buffered_now, queue,
+               16'(q_fetch[queue] - first));
+      stop_queue(queue);
+      write_after(queue, gap, 7, 16'h0701 - trial);
+      wait_cycles(20);
+      tx_ready_pct = 100;
+      enable_queue(queue);
+      post(queue, 3, 1'b0);
+      wait_new_ring(queue, 5000);
+      $display("stop_slots: trial %0d, write-queue %0d cycles after the disable taken, new ring read from index 0", trial,
+               q_written_at[queue] - q_disabled_at[queue]);
+      drain("stop_slots trial", 5000);
+    end
+  endtask
+
+  // Case 4: write-queue while every tag is in use
+  // Sixty-five other queues post one descriptor each with a DMA latency of 1,500 cycles, so 64 reads hold every
+  // tag and the 65th waits. The queue's reads wait behind them, and its write-queue packet 60 cycles after the
+  // disable must take effect.
+  task automatic run_stop_tags();
+    int queue;
+    logic [15:0] first;
+    stop_setup();
+    queue = stop_queue_number();
+    for (int number = 0; number < 65; number++) begin
+      configure(other_queue(number), 3, 16'h0720 + number % 8);
+      enable_queue(other_queue(number));
+      post(other_queue(number), 1, 1'b0);
+    end
+    configure(queue, 7, 16'h0700);
+    enable_queue(queue);
+    post(queue, 1, 1'b0);
+    drain("stop_tags warm-up", 5000);
+    rt_min = 1500;
+    rt_max = 1500;
+    for (int number = 0; number < 65; number++)
+      post(other_queue(number), 1, 1'b0);
+    for (int wait_count = 0; live_reads < 64; wait_count++) begin
+      @(posedge clk);
+      if (wait_count > 3000)
+        fail($sformatf("bench: only %0d reads in flight, short of the 64 tags", live_reads));
+    end
+    rt_min = 20;
+    rt_max = 40;
+    first = q_fetch[queue];
+    post(queue, 20, 1'b0);
+    wait_cycles(60);
+    $display("stop_tags: 64 reads hold every tag, queue %0d read %0d of its 20", queue, 16'(q_fetch[queue] - first));
+    stop_queue(queue);
+    write_after(queue, 60, 7, 16'h0701);
+    wait_cycles(20);
+    enable_queue(queue);
+    post(queue, 3, 1'b0);
+    wait_new_ring(queue, 5000);
+    $display("stop_tags: write-queue %0d cycles after the disable taken, new ring read from index 0", q_written_at[queue] - q_disabled_at[queue]);
+    drain("stop_tags", 5000);
+  endtask
+
+  // Case 5: context-base packet with the request port stalled
+  // Forty descriptors are posted and the first read waits at the port when the packet comes. Only that read may
+  // leave before the engine has drained and written its contexts back, and the rest are read after the new base
+  // applies.
+  task automatic run_stop_base();
+    int queue;
+    int settle;
+    int stall;
+    logic [63:0] base;
+    stop_setup();
+    queue = stop_queue_number();
+    configure(queue, 7, 16'h0700);
+    enable_queue(queue);
+    post(queue, 1, 1'b0);
+    drain("stop_base warm-up", 3000);
+    for (int trial = 0; trial < 3; trial++) begin
+      settle = trial == 0 ? 10 : trial == 1 ? 60 : random_range(10, 60);
+      stall = trial == 0 ? 32 : trial == 1 ? 100 : random_range(32, 100);
+      base = trial % 2 == 0 ? CONTEXT_BASE_B : CONTEXT_BASE_A;
+      foreach (contexts_used[position])
+        context_prepare(base, contexts_used[position]);
+      dma_ready_pct = 0;
+      post(queue, 40, 1'b0);
+      wait_presented(queue, 500);
+      wait_cycles(settle);
+      set_context_base(base);
+      while (!base_pending)
+        @(posedge host_clk);
+      while (cycle < base_accepted_at + longint'(stall))
+        @(posedge clk);
+      dma_ready_pct = 100;
+      drain("stop_base trial", 5000);
+      if (base_pending)
+        fail($sformatf("context base %h not applied after the engine drained", base));
+      $display("stop_base: trial %0d, context base %h sent %0d cycles after the first read was presented, port held %0d cycles more; 40 descriptors out",
+               trial, base, settle, stall);
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -3502,6 +3952,12 @@ module symi_de_tb;
       "cpl_b2b": run_cpl_b2b();
       "thrash": run_thrash();
       "config": run_config();
+      "stop_clear": run_stop_clear();
+      "stop_port": run_stop_port();
+      "stop_write": run_stop_write();
+      "stop_slots": run_stop_slots();
+      "stop_tags": run_stop_tags();
+      "stop_base": run_stop_base();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
