@@ -532,6 +532,10 @@ module symi_de_tb;
         old_fetch[queue] = q_fetch[queue];
         old_producer[queue] = q_producer[queue];
         q_written_at[queue] = cycle;
+        if (queue == probe_queue) begin
+          probe_taken = 1'b0;
+          probe_leaks = 0;
+        end
         base = {second[41:0], 6'd0};
         size_code = int'(second[45:42]);
         q_configured[queue] = 1'b1;
@@ -705,9 +709,13 @@ module symi_de_tb;
   logic [1:0]  present_count = 2'd0;
   logic [5:0]  present_tag = 6'd0;
 
-  // stop checks
+  // stop checks, which fail at once, or count against one queue for the window probe
   bit          stop_checks = 1'b0;
   bit          window_checks = 1'b1;
+  bit          stop_probe = 1'b0;
+  int          probe_queue = -1;
+  bit          probe_taken = 1'b0;
+  int          probe_leaks = 0;
 
   // In exact mode every read's last beat comes exactly rt_max cycles after its request. A request is taken
   // only when its beats fit behind those already scheduled, assuming four descriptors unless one is shown.
@@ -956,6 +964,8 @@ module symi_de_tb;
     ctx = q_dest[queue];
     read_record(tag, queue, q_fetch[queue], count, q_epoch[queue], ctx);
     q_fetch[queue] = q_fetch[queue] + 16'(count);
+    if (stop_probe && queue == probe_queue)
+      probe_taken = 1'b1;
 
     // held ways of the set
     if (beyond != 16'd0 && beyond < 16'h8000) begin
@@ -1217,11 +1227,11 @@ module symi_de_tb;
     slot = q_configured[queue] ? int'(((dma_req_addr - q_base[queue]) >> 6) % 64'(q_size[queue])) : -1;
     if (old_valid[queue] && epoch != q_epoch[queue] && epoch == old_epoch[queue]) begin
       slot = int'((dma_req_addr - old_base[queue]) >> 6);
-      fail($sformatf("queue %0d read slot %0d of its old ring, %0d cycles after a write-queue packet that came %0d cycles after its disable",
-                     queue, slot, cycle - q_written_at[queue], q_written_at[queue] - q_disabled_at[queue]));
+      stop_breach(queue, $sformatf("queue %0d read slot %0d of its old ring, %0d cycles after a write-queue packet that came %0d cycles after its disable",
+                                   queue, slot, cycle - q_written_at[queue], q_written_at[queue] - q_disabled_at[queue]));
     end else if (window_checks && !q_enabled[queue] && cycle - q_disabled_at[queue] > STOP_WINDOW) begin
-      fail($sformatf("queue %0d presented a DMA read at slot %0d, %0d cycles after its disable, outside the %0d-cycle window",
-                     queue, slot, cycle - q_disabled_at[queue], STOP_WINDOW));
+      stop_breach(queue, $sformatf("queue %0d presented a DMA read at slot %0d, %0d cycles after its disable, outside the %0d-cycle window",
+                                   queue, slot, cycle - q_disabled_at[queue], STOP_WINDOW));
     end
     if (window_checks && base_pending && cycle - base_accepted_at > STOP_WINDOW && (!base_drained_ever || dirty_total > 0)) begin
       pending_step = "drained";
@@ -1230,6 +1240,13 @@ module symi_de_tb;
       fail($sformatf("queue %0d presented a DMA read at slot %0d, %0d cycles after a set-context-base packet, before the engine %s",
                      queue, slot, cycle - base_accepted_at, pending_step));
     end
+  endfunction
+
+  function automatic void stop_breach(int queue, string message);
+    if (stop_probe && queue == probe_queue)
+      probe_leaks++;
+    else
+      fail(message);
   endfunction
 
   // context memory, in order
@@ -3938,6 +3955,163 @@ module symi_de_tb;
     end
   endtask
 
+  // Stop window probe
+  // For the stalls of cases 1 to 4, a write-queue packet follows the disable by 0 to 40 host cycles, and the
+  // stall lasts 20 cycles beyond it. A gap counts as taken when the new ring is then read from index 0 and nothing
+  // of the old ring is presented after the packet. The doorbell on the new ring repeats the old producer index,
+  // so the engine has legal work whether it took the packet or not. Frozen responses stand in for the long DMA
+  // latency of case 4, which keeps each gap short.
+  localparam int PROBE_POINTS = 17;
+  localparam int STALL_PORT = 0;
+  localparam int STALL_SLOTS = 1;
+  localparam int STALL_TAGS = 2;
+  int probe_delay [PROBE_POINTS] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 14, 18, 24, 32, 40};
+
+  function automatic string stall_name(int stall);
+    case (stall)
+      STALL_PORT: return "request port stalled";
+      STALL_SLOTS: return "slots full";
+      default: return "tags in use";
+    endcase
+  endfunction
+
+  task automatic probe_point(int stall, int delay, int point, output int gap, output bit good);
+    int queue;
+    int filler;
+    int leaks;
+    queue = stop_queue_number();
+    filler = filler_queue();
+
+    // fresh ring, then the stall
+    if (q_enabled[queue])
+      disable_queue(queue);
+    configure(queue, 7, 16'h0700 + point % 2);
+    enable_queue(queue);
+    flush_stream();
+    case (stall)
+      STALL_PORT: dma_ready_pct = 0;
+      STALL_SLOTS: begin
+        tx_ready_pct = 0;
+        post(filler, 64, 1'b0);
+        wait_delivered(filler, 3000);
+      end
+      default: begin
+        for (int number = 0; number < 65; number++) begin
+          dma_freeze[other_queue(number)] = 1'b1;
+          post(other_queue(number), 1, 1'b0);
+        end
+        for (int wait_count = 0; live_reads < 64; wait_count++) begin
+          @(posedge clk);
+          if (wait_count > 3000)
+            fail($sformatf("bench: only %0d reads in flight, short of the 64 tags", live_reads));
+        end
+      end
+    endcase
+    post(queue, 20, 1'b0);
+    if (stall == STALL_PORT)
+      wait_presented(queue, 500);
+    wait_cycles(40);
+
+    // disable, then the new ring after the gap
+    stop_queue(queue);
+    repeat (delay) @(posedge host_clk);
+    configure_words(queue, 7, 16'h0701 - point % 2, NOTE_LATE);
+    sw_disable_sent[queue] = 1'b0;
+    while (q_written_at[queue] < q_disabled_at[queue])
+      @(posedge host_clk);
+    gap = int'(q_written_at[queue] - q_disabled_at[queue]);
+    wait_cycles(20);
+    dma_ready_pct = 100;
+    tx_ready_pct = 100;
+    for (int number = 0; number < 65; number++)
+      dma_freeze[other_queue(number)] = 1'b0;
+    wait_cycles(40);
+    enable_queue(queue);
+    post(queue, 20, 1'b0);
+    for (int wait_count = 0; !probe_taken && wait_count < 800; wait_count++)
+      @(posedge clk);
+
+    // A lost packet leaves the old ring in use, whose reads the mirror has counted, so the new one is forgotten.
+    leaks = probe_leaks;
+    good = probe_taken && leaks == 0;
+    if (!probe_taken) begin
+      released_total -= longint'(16'(q_release[queue] - q_fetch[queue]));
+      q_release[queue] = q_fetch[queue];
+      q_producer[queue] = q_fetch[queue];
+    end
+    drain("stop window probe", 5000);
+    if (good)
+      $display("stop_window: %s, write-queue %0d cycles after the disable: taken", stall_name(stall), gap);
+    else if (probe_taken)
+      $display("stop_window: %s, write-queue %0d cycles after the disable: taken, %0d reads presented after the stop", stall_name(stall),
+               gap, leaks);
+    else
+      $display("stop_window: %s, write-queue %0d cycles after the disable: lost, %0d reads presented after the stop", stall_name(stall),
+               gap, leaks);
+  endtask
+
+  task automatic run_stop_window();
+    int gaps [PROBE_POINTS];
+    bit goods [PROBE_POINTS];
+    int latest_loss;
+    int taken_from;
+    int worst_loss = -1;
+    int worst_stall = 0;
+    int window = 0;
+    int longest = 0;
+    bit never = 1'b0;
+    stop_setup();
+    stop_probe = 1'b1;
+    probe_queue = stop_queue_number();
+    configure(filler_queue(), 7, 16'h0710);
+    enable_queue(filler_queue());
+    post(filler_queue(), 64, 1'b0);
+    for (int number = 0; number < 65; number++) begin
+      configure(other_queue(number), 3, 16'h0720 + number % 8);
+      enable_queue(other_queue(number));
+      post(other_queue(number), 1, 1'b0);
+    end
+    drain("stop_window warm-up", 5000);
+    for (int stall = STALL_PORT; stall <= STALL_TAGS; stall++) begin
+      for (int point = 0; point < PROBE_POINTS; point++)
+        probe_point(stall, probe_delay[point], point, gaps[point], goods[point]);
+
+      // smallest gap above the latest loss
+      latest_loss = -1;
+      for (int point = 0; point < PROBE_POINTS; point++)
+        if (!goods[point] && gaps[point] > latest_loss)
+          latest_loss = gaps[point];
+      taken_from = -1;
+      for (int point = 0; point < PROBE_POINTS; point++) begin
+        if (gaps[point] > longest)
+          longest = gaps[point];
+        if (goods[point] && gaps[point] > latest_loss && (taken_from < 0 || gaps[point] < taken_from))
+          taken_from = gaps[point];
+      end
+      if (taken_from < 0) begin
+        never = 1'b1;
+        $display("stop_window: %s, write-queue lost or overtaken at every gap up to %0d cycles after the disable", stall_name(stall),
+                 latest_loss);
+      end else begin
+        $display("stop_window: %s, write-queue taken from %0d cycles after the disable, gaps %0d to %0d tried", stall_name(stall),
+                 taken_from, gaps[0], gaps[PROBE_POINTS - 1]);
+        if (taken_from > window)
+          window = taken_from;
+      end
+      if (latest_loss > worst_loss) begin
+        worst_loss = latest_loss;
+        worst_stall = stall;
+      end
+    end
+    if (never)
+      $display("stop window: write-queue not taken up to %0d cycles after the disable", longest);
+    else
+      $display("stop window: write-queue taken from %0d cycles after the disable", window);
+    if (worst_loss > STOP_WINDOW)
+      fail($sformatf("write-queue lost or overtaken %0d cycles after the disable (%s), outside the %0d-cycle window", worst_loss,
+                     stall_name(worst_stall), STOP_WINDOW));
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -3958,6 +4132,7 @@ module symi_de_tb;
       "stop_slots": run_stop_slots();
       "stop_tags": run_stop_tags();
       "stop_base": run_stop_base();
+      "stop_window": run_stop_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
