@@ -130,3 +130,20 @@ name = "*"
 modes = ["shift"]
 input_ns = [0, 4.0]
 output_ns = [0, 4.0]
+
+# stop rules of a disable or a context-base packet behind a stalled request
+# port, full slots or busy tags, and the window of a write-queue packet
+[[extra_bench]]
+top = "symi_de_tb"
+files = ["tb/symi_de_tb.sv"]
+plusargs = [
+  "+test=stop_clear",
+  "+test=stop_port",
+  "+test=stop_write",
+  "+test=stop_slots",
+  "+test=stop_tags",
+  "+test=stop_base",
+  "+test=stop_window",
+  "+test=stop_port +period_ns=1.111",
+  "+test=stop_window +period_ns=1.111"
+]
