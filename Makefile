@@ -202,6 +202,16 @@ signoff: flow
 	$(MAKE) signoff900 || status=1; \
 	exit $$status
 
+# Stop runs at 512 queues, on a build-folder copy of the RTL whose
+# NUM_QUEUES default is 512, at the core periods of both revisions
+BENCH_512_OUT ?= build/bench512
+BENCH_512_PERIODS ?= 1.149 1.111
+BENCH_512_JOBS ?= 4
+
+.PHONY: bench-512
+bench-512:
+	QUEUES=512 PERIODS="$(BENCH_512_PERIODS)" OUT=$(BENCH_512_OUT) BENCH_JOBS=$(BENCH_512_JOBS) bash scripts/bench_queues.sh
+
 # Checks that run on every landing
 .PHONY: ci model-tool picture picture-routed
 ci:

@@ -72,6 +72,8 @@ step "detour stage's net list on its cases" \
     tests/cases/detour/run.sh good
 step_fails "detour stage's net list on an unreadable SPEF" \
     tests/cases/detour/run.sh bad
+step "stop runs at 512 queues" \
+    make bench-512 BENCH_512_OUT=build/ci/bench512
 
 # Collect the function checks
 if wait "$function_pid"; then

@@ -1,9 +1,10 @@
 // Symi-DE top-level testbench
 
-module symi_de_tb;
+module symi_de_tb #(
+  parameter int NUM_QUEUES = 256
+);
 
   // sizes and address plan
-  localparam int NUM_QUEUES = 256;
   localparam int QUEUE_SPACE = 512;
   localparam int CONTEXTS = 65536;
   localparam logic [63:0] RING_REGION = 64'h0000_1000_0000_0000;
@@ -4168,7 +4169,7 @@ module symi_de_tb;
     core_models_reset();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    $display("symi_de_tb: test %s, clk %0.3f ns, host_clk 2.000 ns", test_name, clk_period);
+    $display("symi_de_tb: test %s, clk %0.3f ns, host_clk 2.000 ns, %0d queues", test_name, clk_period, NUM_QUEUES);
     reset_both();
     run_test();
     if (!failed) begin
