@@ -118,6 +118,7 @@ is the frozen netlist through the flow of 69b31fd, with four sign-off checks on 
 | Doorbell to first beat (core cycles) | at most 10 | 9 | 09fec73, sign-off of `flow-3` (`test=latency`) | met |
 | Line and branch coverage | at least 90% each | 100%, 99.0% | 09fec73, sign-off of `flow-3`, and in CI | met |
 | Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 09fec73, sign-off of `flow-3`, and in CI | met |
+| Stop runs: no read after the window of a disable or a context-base packet, behind a stalled request port, full slots or busy tags (`stop_` runs of the extra bench) | every run passes at 256 and 512 queues; a write-queue packet taken from at most 16 cycles after the disable | `stop_clear` passes; `stop_port`, `stop_write`, `stop_slots`, `stop_tags` and `stop_base` fail, and the write-queue packet is lost or overtaken at every gap up to 75 cycles after the disable (`stop_window`). Coverage and mutants, which run them, fail in CI while they do | 09fec73's RTL with the bench of 4986c91, `make bench-512` and the stop runs | missed |
 | Bench on the synthesized and routed netlists | every run passes | 24 of 24 (sign-off gatesim on `detour-1`'s routed netlist) | abe955f, sign-off of `detour-1` | met |
 | Netlist against the RTL (sign-off rtl) | pass | pass on `detour-1`'s routed database (7 of 7 items; 74 of 66,256 compare points rest on 20,000 random cycles, as sign-off notes) and on `vt-swap-2`'s (lost); fail on `flow-3` (6,569 registers) | abe955f, sign-off of `detour-1`; 6f538d4, sign-off of `vt-swap-2` | met |
 | Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -26.7 ps (TNS -0.67 ns) | 09fec73, run `place-9` | met |
@@ -146,7 +147,7 @@ The runs are recorded in `runs/`. What is still open stands in `signoff/pending`
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants beside the flow through scan stitching (without the timing-driven placement passes), early sign-off and the floorplan and scan check on the stitched database, and the starting-utilization and four-state reset checks with their bad inputs |
+| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants beside the flow through scan stitching (without the timing-driven placement passes), early sign-off and the floorplan and scan check on the stitched database, the starting-utilization and four-state reset checks with their bad inputs, and the stop runs at 512 queues |
 | `make synth`, `floorplan`, `scan`, `global_place`, `stitch`, `place`, `clock_tree`, `cts`, `global_route`, `route`, `eco`, `detour`, `vt_swap`, `final`, `gds`, `views` | Flow stages, each saving its database under `build/flow/` and rerun only when the content of its inputs changes. `eco` is the repair on the routed wires, with the touched nets routed again; `detour` routes again, alone, the nets whose extracted capacitance the ECO's routing more than doubled (by over 3 fF); `vt_swap` swaps SLVT twins, which keep every wire, on the extracted routed wires of the ECO's database and routes nothing (`VT_SWAP_MARGIN`, default 10 ps). `SETUP_REPAIR=0`, `HOLD_REPAIR=0`, `GR_REPAIR=0` and `ECO_REPAIR=0` leave repairs out and `ROUTE_ITERATIONS=N` caps detailed routing, for trials |
 | `make signoff` | The whole flow to GDS and views, then `signoff run signoff/symi_de.toml`, the project's own checks and revision B (`make signoff900`). It takes hours and runs outside CI |
 | `make eco-rounds`, `eco-count`, `flow900`, `signoff900` | Revision B in `build/flow900`: each `eco/round_N.tcl` applied to a copy of the previous round's database, starting from revision A's `build/flow/final.odb` (`REV_A_DB`), the count of touched and added cells against revision A, final, GDS and views at 1,111 ps, and `signoff run signoff/symi_de_900.toml` |
@@ -156,6 +157,7 @@ The runs are recorded in `runs/`. What is still open stands in `signoff/pending`
 | `make model` | Runs the two Murphi protocol models (outside CI, installs Debian's `rumur` if missing) |
 | `make picture`, `make picture-routed` | Rebuild `doc/place.png` from the placement picture and `doc/layout.png` from the routed one (ImageMagick) |
 | `make check-bench-cases` | Builds the bench on each bad RTL copy in `tests/cases/bench` and requires its run to fail with the expected message (about 12 minutes, outside CI) |
+| `make bench-512` | Builds the bench on a copy of the RTL in `build/bench512` whose `NUM_QUEUES` is 512, and runs every `stop_` run of the sign-off's extra bench at 1.149 and 1.111 ns (about 2 minutes) |
 | `signoff run signoff/symi_de.toml` | The project's sign-off, all checks |
 
 Set `THREADS` (default 8) to pin the thread count of the OpenROAD stages, since results repeat exactly only
