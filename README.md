@@ -9,100 +9,47 @@ cycles. The block is one flat ASAP7 level, `symi_de`, with 13 SRAM macros. Revis
 
 ![Routed block of revision A, run detour-1](doc/layout.png)
 
-Routed block of revision A (run `detour-1`: the frozen netlist through the flow of e498067 to detailed
-routing at zero markers (run `flow-8`), the ECO stage of 5c8c033 (run `eco-8`), the detour stage of 832784e
-and the vt_swap, final, GDS and views stages of abe955f): context data memories at the west end, descriptor
-banks along the north edge, pending banks along the south edge, send-queue state memories at the east
-end. `doc/place.png` is the placement of run `place-9`.
+Routed block of revision A as last signed off (run `detour-1`, the netlist of the first RTL freeze at
+09fec73): context data memories at the west end, descriptor banks along the north edge, pending banks along
+the south edge, send-queue state memories at the east end. `doc/place.png` is the placement of run
+`place-9`.
 
-Status: RTL frozen. The RTL is frozen at the sources of 09fec73, and the outline at a core of 377.136 x
-94.50 um in a die of 381.456 x 98.82 um (52% starting utilization of the frozen netlist; the implementation
-plan's section RTL freeze).
+## Status
 
-Revision A (run `detour-1`, record `runs/detour-1.rst`), signed off by `signoff/symi_de.toml` at abe955f:
-SIGNOFF FAIL in the full run, with 26 checks passed; slack and electrical failed only because their pending rows still stood with nothing failing under them, and the one check left open is clocks. Setup +13.5 ps and hold +12.8 ps at SS and +4.1 ps at FF in both modes, zero
-router markers, DRC, LVS, routing, static IR, the bench on the routed netlist and electrical (slew,
-capacitance and fanout at every corner) pass there; the slack and electrical rows were taken out of
-`signoff/pending`, since nothing failed under them. Clock-pin slew at the typical corner stays open, 71.759 ps against 60 ps on 9 of 21,518 pins behind the send-queue table's leaf buffers, in `signoff/pending` with eight recorded attempts; its cure needs the tree stage and so a new routed database. Revision A is therefore not signed off. The project's own checks pass on its final
-database (`make checks`: utilization 52.0%, SLVT 4.6%, port registers -44.4 ps slow and -22.7 ps fast against the 45 ps window, scan flush 16 of 16 chains, reset 8 of 8). What made it:
+RTL. The flow builds the RTL of 6693be3. At a disable or a set-context-base packet it drops every read that
+the DMA read port has not presented, rewinds the fetch index to the first descriptor not read, and takes a
+write-queue packet outside the specification's 16-cycle window. This adds 1,084 cells to the netlist of the
+first RTL freeze (09fec73), 90,374 synthesized. The bench's twelve runs pass, and the stop cases of the
+interface specification (sections Release and hold, Queue packets and Changing the context base) are bench
+runs of their own.
 
-- The ECO stage's incremental global route had put two send-queue nets round the crowded send-queue window
-  on M6 and M7 (run `eco-8`: `u_sq_table.index_bus[1]` 51 to 250 um of wire, `net11619` 66 to 234 um),
-  and every one of the 30 worst paths ran through them (-151.3 ps after vt_swap). The new detour stage
-  (832784e) routes again, alone, each net whose extracted capacitance the ECO's routing more than doubled
-  by over 3 fF: eight nets, back to 16.3 and 24.2 fF (11.1 and 14.8 fF before the ECO), zero markers in its
-  fourth routing session (the first three stopped on DRT-1231 at untouched flops of the send-queue table).
-- The constraints count port budgets from the register nearest the mean clock arrival, chosen when the SDC
-  is read. The vt_swap and final stages read it before the SPEF, which chose a register 31 ps early and
-  hid -28.9 ps on the `tx_desc_ready` input paths; they now read the parasitics first (abe955f), and
-  vt_swap's 201 SLVT twins took the routed wires from -28.9 to +13.5 ps without routing anything.
+Revision A. The mended RTL is being laid out again through the whole flow (run `flow-9`, record
+`runs/flow-9.rst`), with the gated-tree leaves cut at a span of 25 um in place of 40, which is the tree-stage
+cure that the clock-pin slew miss called for. Nothing of it is signed off yet, so revision A is not signed
+off. The last full sign-off, of run `detour-1` on the old netlist (`runs/detour-1.rst`), read SIGNOFF FAIL
+with one check open: clock-pin slew of 71.759 ps against 60 ps at the typical corner on 9 of 21,518 pins.
+Setup (+13.5 ps), hold (+4.1 ps at FF), electrical, routing, DRC, LVS, IR and the bench on the routed
+netlist passed there. Its layout figures in the table below describe the old netlist, and the new run's
+will replace them.
 
-Revision B has not been signed off on this line. Round 1 (`eco/round_1.tcl`, SLVT twins at 1,111 ps)
-ran on revision A's new final database: -24.5 ps (95 endpoints) to -6.7 ps on one endpoint
-(`u_sq_table.in_flight[200]_reg/D`), 368 cells swapped, none added, SLVT 5.0% (build/flow900, the round's
-own report; no sign-off). Round 2 (`eco/round_2.tcl`, sizing) then read +30.4 ps on its estimates with 82 cells sized and none added, and its 412 nets were being routed when this landed (run record rev-b-2).
+Revision B. It is made by the ECO rounds of `eco/` on revision A's final database, so it waits for the new
+one. Its last rounds ran on run `detour-1` (`runs/rev-b-2.rst`), and it has not been signed off.
 
-Earlier history: the build folder that held runs `vt-swap-2` and `rev-b-1` was lost between working
-sessions, and the flow ran again from a clean build folder, repeating flow-7 exactly through global
-routing at eight threads (run record flow-8). The tree stage then changed (e498067; run `flow-8`), and
-flow-8 was rebuilt once more with every figure the same through detailed routing. Runs `eco-5` to `eco-8`
-on it are recorded in `runs/`. The figures below for `vt-swap-2`, `eco-1` and `rev-b-1` are those of the
-databases that were lost, made by the flows their rows name.
-
-Revision A's earlier final database was run `vt-swap-2` (lost): run `eco-1`'s ECO database through the new vt_swap stage,
-which swaps SLVT twins on the extracted routed wires (they keep every wire, so nothing is routed again),
-then the final stage, GDS and views (run record vt-swap-2). Its full sign-off (configuration and pending
-rows of 6f538d4) left two checks open, each in `signoff/pending` with its cause and attempts:
-
-- clocks: clock-pin slew 69.952 ps against 60 ps at the typical corner on 12 of 21,518 pins, behind five
-  BUFx6f leaves of the send-queue table's gated trees; port skew passes.
-- electrical: slew over 0.32 ns on 69 pins at SS (83 TT, 100 FF), worst 0.573 ns, behind two BUFx24
-  load_slew buffers that the ECO's `repair_design` put on broadcast nets on placement estimates.
-
-Setup and hold now pass in sign-off (the slack row was taken out of `signoff/pending`): the vt_swap stage
-took setup from -24.5 ps on 2 endpoints to +10.3 ps with 88 twins, and hold stays at +0.1 ps at FF in the
-final stage. Routing, DRC, LVS, the RTL comparison, static IR, the bench on the routed netlist and the rest
-pass there. The full run read SIGNOFF FAIL only because the slack row was still listed with nothing failing
-under it; with the row removed, `signoff run --only slack` passes (setup +10.254 ps, hold +0.08 ps). The
-project's own checks pass on it (`make checks`: utilization 52.0%, SLVT 5.1%, port registers -34.0 and
--25.3 ps, scan flush 16 of 16 chains, reset 8 of 8).
-
-What runs `eco-4`, `vt-swap-1` and `vt-swap-2` showed (their records in `runs/`):
-
-- The ECO stage's repair judges the nets that it touches on placement estimates, and its routed setup came
-  out 36 to 77 ps below them whatever its margin (eco-1 -24.5 ps, eco-2 -36.9 ps, eco-4 -25.1 ps). SLVT
-  twins judged on the extracted routed wires do not have that error, and need no routing.
-- Run `eco-4` (the ECO of 576fa4c: slow-net drivers sized up to BUFx24 in place, margins 40 and 12 ps)
-  routed to zero markers, but read 348 pins over the Liberty slew limit against eco-1's 108, and -0.5 ps
-  of hold at FF. The ECO stage went back to eco-1's margins without the sizing (6f538d4).
-- SLVT twins of the leaf buffers behind the slow clock pins left 12 of 13 over 57 ps at TT: the slew comes
-  from the long first net below each send-queue gate (run `clock-2`), and its cure belongs to the tree
-  stage, which revision A has frozen with its database.
-- Where hold is left under 0 ps, the vt_swap stage puts a delay cell in front of the endpoint and routes
-  its nets in sessions of their own; on revision A's final database no endpoint needed one.
-
-Revision B: round 1 (run `rev-b-1`, SLVT twins on revision A's routed wires at 1,111 ps, nothing routed;
-392 cells touched, 0 added, SLVT 5.5%, `make eco-count` passes) reached -17.4 ps on 10 endpoints, all
-`in_flight` registers of the send-queue table. Its full sign-off by `signoff/symi_de_900.toml` read SIGNOFF
-FAIL: slack (setup -17.426 ps, hold +0.08 ps), clocks and electrical as revision A (the same wires), and
-power and ir, since the workload bench runs `clk` at 1.149 ns where the configuration signs off 1.111 ns
-(`power.workload` must pass the bench revision B's period; not yet changed). frozen, routing, DRC, LVS and
-the RTL comparison pass. A round 2 that sizes 44 cells and adds 3 hold cells (+23.3 ps on estimates, 364
-nets rerouted) was tried from an uncommitted script; its routing was killed for lack of memory beside the
-sign-off runs, so it has no routed figure. `eco/round_2.tcl` (691941d) is that round written again from its
-record, and has not run. Each configuration now passes the workload bench its own period (0f8058f), which
-is what failed power and ir; not yet run. Revision B's open items stand in `signoff/pending` with rev-b-1's
-figures.
+Open items stand in `signoff/pending`, a row for each failing item with its figure. The keys name only the
+failing items (for example `symi_de:clocks:slew/*/TT`). They have not yet been run against a database of
+the mended RTL.
 
 The planned size is about 95,000 placed cells at 256 queues, with a ceiling of 190,000. The first estimate
 of 50,000 left out the send-queue table's per-queue indices and flags, the context cache's reference counts
 and sequence numbers, and the pending table's per-destination lists, which with their logic take about
-58,000 of the frozen netlist's 89,290 cells (the implementation plan's section Size).
+58,000 of the 89,290 cells of the first freeze's netlist (the implementation plan's section Size).
 
 ## Targets
 
 Slack figures are at the slow corner. Figures that involve the macros rest on their typical-only views and
-are estimates. Run `detour-1` is revision A's final database on flow-8's line (run `flow-8`'s routed database through the ECO stage of 5c8c033, the detour stage of 832784e and the vt_swap, final, GDS and views stages of abe955f), signed off in full by the configuration of abe955f with the pending rows of that commit; `runs/detour-1.rst`. Run `flow-7` is the frozen netlist through the flow of fa4d87d to detailed routing, and its
+are estimates. The function figures are those of the mended RTL. Every layout figure comes from a run on
+the netlist of the first RTL freeze (09fec73) and describes that netlist, until run `flow-9` of the mended
+RTL replaces it. Run `detour-1` is revision A's final database on flow-8's line (run `flow-8`'s routed database through the ECO stage of 5c8c033, the detour stage of 832784e and the vt_swap, final, GDS and views stages of abe955f), signed off in full by the configuration of abe955f with the pending rows of that commit; `runs/detour-1.rst`. Run `flow-7` is the frozen netlist through the flow of fa4d87d to detailed routing, and its
 final stage, GDS and views by the flow of 3d3b8fa with the ECO repair left out; it was signed off in full by
 the configuration of 3d3b8fa (`runs/flow-7.rst`). Run `eco-1` is flow-7's routed database through the
 ECO stage, final stage, GDS and views of e6d6494, signed off in full by the configuration of e6d6494 with
@@ -113,12 +60,12 @@ is the frozen netlist through the flow of 69b31fd, with four sign-off checks on 
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Sustained rate, all queues (cycles per descriptor) | at most 2.0 | 2.0 at an exact 100-cycle DMA round trip | 09fec73, sign-off of `flow-3` (`test=workload`) | met |
-| Sustained rate, one queue and with 8 held descriptors | at most 2.0 | 2.0, 2.0 | 09fec73, sign-off of `flow-3` | met |
-| Doorbell to first beat (core cycles) | at most 10 | 9 | 09fec73, sign-off of `flow-3` (`test=latency`) | met |
-| Line and branch coverage | at least 90% each | 100%, 99.0% | 09fec73, sign-off of `flow-3`, and in CI | met |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 09fec73, sign-off of `flow-3`, and in CI | met |
-| Stop runs: no read after the window of a disable or a context-base packet, behind a stalled request port, full slots or busy tags (`stop_` runs of the extra bench) | every run passes at 256 and 512 queues; a write-queue packet taken from at most 16 cycles after the disable | `stop_clear` passes; `stop_port`, `stop_write`, `stop_slots`, `stop_tags` and `stop_base` fail, and the write-queue packet is lost or overtaken at every gap up to 75 cycles after the disable (`stop_window`). Coverage and mutants, which run them, fail in CI while they do | 09fec73's RTL with the bench of 4986c91, `make bench-512` and the stop runs | missed |
+| Sustained rate, all queues (cycles per descriptor) | at most 2.0 | 2.0 at an exact 100-cycle DMA round trip | e5603aa (mended RTL), sign-off function checks (`test=workload`) | met |
+| Sustained rate, one queue and with 8 held descriptors | at most 2.0 | 2.0, 2.0 | e5603aa, own bench runs `one_queue` and `held_rate` | met |
+| Doorbell to first beat (core cycles) | at most 10 | 9 | e5603aa, sign-off function checks (`test=latency`) | met |
+| Line and branch coverage | at least 90% each | 100%, 99.2% with the stop runs (99.8%, 98.9% by the twelve runs alone) | e5603aa, sign-off function checks, and in CI | met |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | e5603aa, sign-off function checks, and in CI | met |
+| Stop runs: no read after the window of a disable or a context-base packet, behind a stalled request port, full slots or busy tags (`stop_` runs of the extra bench) | every run passes at 256 and 512 queues; a write-queue packet taken from at most 16 cycles after the disable | all seven pass at 256 queues (sign-off coverage and mutants runs) and 512 queues at 1.149 and 1.111 ns (`make bench-512`); write-queue taken from 6 cycles after the disable (`stop_window`). On the RTL before the mend, the five cases failed and no gap up to 75 cycles was taken | e5603aa, sign-off function checks and `make bench-512` | met |
 | Bench on the synthesized and routed netlists | every run passes | 24 of 24 (sign-off gatesim on `detour-1`'s routed netlist) | abe955f, sign-off of `detour-1` | met |
 | Netlist against the RTL (sign-off rtl) | pass | pass on `detour-1`'s routed database (7 of 7 items; 74 of 66,256 compare points rest on 20,000 random cycles, as sign-off notes) and on `vt-swap-2`'s (lost); fail on `flow-3` (6,569 registers) | abe955f, sign-off of `detour-1`; 6f538d4, sign-off of `vt-swap-2` | met |
 | Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -26.7 ps (TNS -0.67 ns) | 09fec73, run `place-9` | met |
