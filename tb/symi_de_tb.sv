@@ -712,7 +712,6 @@ module symi_de_tb #(
 
   // stop checks, which fail at once, or count against one queue for the window probe
   bit          stop_checks = 1'b0;
-  bit          window_checks = 1'b1;
   bit          stop_probe = 1'b0;
   int          probe_queue = -1;
   bit          probe_taken = 1'b0;
@@ -1230,11 +1229,11 @@ module symi_de_tb #(
       slot = int'((dma_req_addr - old_base[queue]) >> 6);
       stop_breach(queue, $sformatf("queue %0d read slot %0d of its old ring, %0d cycles after a write-queue packet that came %0d cycles after its disable",
                                    queue, slot, cycle - q_written_at[queue], q_written_at[queue] - q_disabled_at[queue]));
-    end else if (window_checks && !q_enabled[queue] && cycle - q_disabled_at[queue] > STOP_WINDOW) begin
+    end else if (!q_enabled[queue] && cycle - q_disabled_at[queue] > STOP_WINDOW) begin
       stop_breach(queue, $sformatf("queue %0d presented a DMA read at slot %0d, %0d cycles after its disable, outside the %0d-cycle window",
                                    queue, slot, cycle - q_disabled_at[queue], STOP_WINDOW));
     end
-    if (window_checks && base_pending && cycle - base_accepted_at > STOP_WINDOW && (!base_drained_ever || dirty_total > 0)) begin
+    if (base_pending && cycle - base_accepted_at > STOP_WINDOW && (!base_drained_ever || dirty_total > 0)) begin
       pending_step = "drained";
       if (base_drained_ever)
         pending_step = "wrote its dirty contexts back";
@@ -3709,14 +3708,13 @@ module symi_de_tb #(
 
   // Busy queue, no stall
   // A queue reading at full rate is disabled after 8 to 36 of its 60 descriptors and written 20 to 50 cycles
-  // later. No read of its old ring may follow the write-queue packet, and its new ring is read from index 0.
-  // This run judges the old ring alone, and the stalled runs judge the window of the disable itself.
+  // later. No read of it may be presented more than 16 cycles after the disable, none of its old ring after the
+  // write-queue packet, and its new ring is read from index 0.
   task automatic run_stop_clear();
     int queue;
     int gap;
     logic [15:0] start;
     stop_setup();
-    window_checks = 1'b0;
     queue = stop_queue_number();
     configure(queue, 7, 16'h0700);
     enable_queue(queue);
@@ -3741,7 +3739,7 @@ module symi_de_tb #(
       wait_new_ring(queue, 2000);
       drain("stop_clear trial", 5000);
     end
-    $display("stop_clear: busy queue written 20 to 50 cycles after its disable 8 times, no read of its old ring after the packet");
+    $display("stop_clear: busy queue written 20 to 50 cycles after its disable 8 times, no read presented outside the window or of its old ring after the packet");
   endtask
 
   // Case 1: disable with the request port stalled
