@@ -131,13 +131,15 @@ modes = ["shift"]
 input_ns = [0, 4.0]
 output_ns = [0, 4.0]
 
-# stop rules of a disable or a context-base packet behind a stalled request
-# port, full slots or busy tags, and the window of a write-queue packet
+# stop rules of a disable or a context-base packet, with busy queues or behind
+# a stalled request port, full slots or busy tags, and the window of a
+# write-queue packet
 [[extra_bench]]
 top = "symi_de_tb"
 files = ["tb/symi_de_tb.sv"]
 plusargs = [
   "+test=stop_clear",
+  "+test=stop_busy",
   "+test=stop_port",
   "+test=stop_write",
   "+test=stop_slots",
@@ -145,5 +147,6 @@ plusargs = [
   "+test=stop_base",
   "+test=stop_window",
   "+test=stop_port +period_ns=1.111",
+  "+test=stop_busy +period_ns=1.111",
   "+test=stop_window +period_ns=1.111"
 ]

@@ -3742,6 +3742,75 @@ module symi_de_tb #(
     $display("stop_clear: busy queue written 20 to 50 cycles after its disable 8 times, no read presented outside the window or of its old ring after the packet");
   endtask
 
+  // Several busy queues, no stall
+  // Six queues in six groups read long posts at the normal pace of the ports, so the reads of each take turns
+  // with those of five others. One of them is disabled at a point between its reads that moves from trial to
+  // trial, and written 17 to 50 cycles later. No read of it may be presented more than 16 cycles after the
+  // disable, none of its old ring after the write-queue packet, its new ring is read from index 0, and
+  // everything released drains.
+  localparam int BUSY_OTHERS = 5;
+  localparam int BUSY_TRIALS = 8;
+
+  function automatic int busy_queue(int number);
+    return stop_queue_number() - 16 * (number + 1);
+  endfunction
+
+  task automatic run_stop_busy();
+    int queue;
+    int gap;
+    int settle;
+    int last;
+    string side;
+    logic [15:0] start;
+    stop_setup();
+    queue = stop_queue_number();
+    for (int number = 0; number < BUSY_OTHERS; number++) begin
+      configure(busy_queue(number), 7, 16'h0740 + number);
+      enable_queue(busy_queue(number));
+      post(busy_queue(number), 1, 1'b0);
+    end
+    configure(queue, 7, 16'h0700);
+    enable_queue(queue);
+    post(queue, 1, 1'b0);
+    drain("stop_busy warm-up", 3000);
+    for (int trial = 0; trial < BUSY_TRIALS; trial++) begin
+      gap = STOP_WINDOW + 1 + (33 * trial) / (BUSY_TRIALS - 1);
+      settle = (13 * trial) % 41;
+      start = q_fetch[queue];
+
+      // load every queue, then stop one mid-stream
+      for (int number = 0; number < BUSY_OTHERS; number++)
+        post(busy_queue(number), 100, 1'b0);
+      post(queue, 100, 1'b0);
+      for (int wait_count = 0; 16'(q_fetch[queue] - start) < 16'(8 + 4 * trial); wait_count++) begin
+        @(posedge clk);
+        if (wait_count > 3000)
+          fail($sformatf("queue %0d: only %0d of 100 descriptors read within 3000 cycles", queue, 16'(q_fetch[queue] - start)));
+      end
+      wait_cycles(settle);
+      stop_queue(queue);
+
+      // write it again, well outside the window
+      write_after(queue, gap, 7, 16'h0700 + (trial + 1) % 2);
+      if (q_written_at[queue] - q_disabled_at[queue] <= STOP_WINDOW)
+        fail($sformatf("bench: write-queue to queue %0d only %0d cycles after its disable", queue, q_written_at[queue] - q_disabled_at[queue]));
+      wait_cycles(30);
+      last = int'(q_presented_at[queue] - q_disabled_at[queue]);
+      side = last < 0 ? "before" : "after";
+      $display("stop_busy: trial %0d, queue %0d disabled %0d cycles after reading %0d descriptors and written %0d cycles later, %0d of 100 read, the last read presented %0d cycles %s the disable",
+               trial, queue, settle, 8 + 4 * trial, q_written_at[queue] - q_disabled_at[queue], 16'(old_fetch[queue] - start),
+               last < 0 ? -last : last, side);
+
+      // read the new ring from index 0, then drain everything
+      enable_queue(queue);
+      post(queue, 8, 1'b0);
+      wait_new_ring(queue, 3000);
+      drain("stop_busy trial", 6000);
+    end
+    $display("stop_busy: %0d busy queues, one written 17 to 50 cycles after its disable %0d times, no read presented outside the window or of its old ring after the packet",
+             BUSY_OTHERS + 1, BUSY_TRIALS);
+  endtask
+
   // Case 1: disable with the request port stalled
   // The first read of 20 released descriptors waits at the port while the engine looks up the next ones. Only
   // that read may leave after the disable. The other 16 descriptors wait in the ring with the fetch index at the
@@ -4126,6 +4195,7 @@ module symi_de_tb #(
       "thrash": run_thrash();
       "config": run_config();
       "stop_clear": run_stop_clear();
+      "stop_busy": run_stop_busy();
       "stop_port": run_stop_port();
       "stop_write": run_stop_write();
       "stop_slots": run_stop_slots();
