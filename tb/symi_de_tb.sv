@@ -242,6 +242,9 @@ module symi_de_tb #(
     logic [3:0]  epoch;
     logic [15:0] dest;
     logic [15:0] index;
+    logic        after_base;
+    logic [15:0] base_gap;
+    logic [63:0] table_base;
   } fetched_t;
 
   // queue state as the packets sent so far define it
@@ -300,6 +303,7 @@ module symi_de_tb #(
   bit          context_listed [CONTEXTS];
   bit          context_resident [CONTEXTS];
   bit          context_idle_seen [CONTEXTS];
+  logic [63:0] context_table [CONTEXTS];
 
   // pending indices in use
   bit pending_busy [256];
@@ -709,6 +713,9 @@ module symi_de_tb #(
   logic [63:0] present_address = 64'd0;
   logic [1:0]  present_count = 2'd0;
   logic [5:0]  present_tag = 6'd0;
+  bit          present_after_base = 1'b0;
+  longint      present_base_gap = 0;
+  logic [63:0] present_table_base = 64'd0;
 
   // stop checks, which fail at once, or count against one queue for the window probe
   bit          stop_checks = 1'b0;
@@ -1007,6 +1014,9 @@ module symi_de_tb #(
       entry.epoch = 4'(epoch);
       entry.dest = 16'(ctx);
       entry.index = first + 16'(number);
+      entry.after_base = present_after_base;
+      entry.base_gap = 16'(present_base_gap);
+      entry.table_base = present_table_base;
       q_fetched[queue].push_back(entry);
     end
     context_buffered[ctx] += count;
@@ -1204,6 +1214,7 @@ module symi_de_tb #(
       present_address = dma_req_addr;
       present_count = dma_req_count;
       present_tag = dma_req_tag;
+      present_after_base = 1'b0;
       q_presented_at[int'(dma_req_addr[29:21])] = cycle;
       if (stop_checks)
         presented_read_check();
@@ -1239,6 +1250,14 @@ module symi_de_tb #(
         pending_step = "wrote its dirty contexts back";
       fail($sformatf("queue %0d presented a DMA read at slot %0d, %0d cycles after a set-context-base packet, before the engine %s",
                      queue, slot, cycle - base_accepted_at, pending_step));
+    end
+
+    // The ports show nothing between the last writeback and the new base, so a later read is judged again when
+    // its descriptors leave.
+    if (base_pending && cycle - base_accepted_at > STOP_WINDOW) begin
+      present_after_base = 1'b1;
+      present_base_gap = cycle - base_accepted_at;
+      present_table_base = base_next;
     end
   endfunction
 
@@ -1305,6 +1324,7 @@ module symi_de_tb #(
         context_idle_seen[ctx] = 1'b0;
         fill_busy = 1'b1;
         context_resident[ctx] = 1'b1;
+        context_table[ctx] = context_base_seen;
         fill_ctx = ctx;
         fill_data = stored;
         fill_due = cycle + longint'(ctx_latency) - 1;
@@ -1442,6 +1462,12 @@ module symi_de_tb #(
       fail($sformatf("queue %0d index %0d sent for context %0d before any fill of it", queue, index, ctx));
     if (beat0[31:8] !== expected_sequence[ctx])
       fail($sformatf("queue %0d index %0d context %0d sequence %h, expected %h", queue, index, ctx, beat0[31:8], expected_sequence[ctx]));
+
+    // A read presented after the window of a set-context-base packet must wait for the new base, whose first
+    // lookup of each context misses, so its descriptors leave with a context filled from the new table.
+    if (entry.after_base && context_table[ctx] !== entry.table_base)
+      fail($sformatf("queue %0d index %0d left with context %0d filled from the table at %h, though its read was presented %0d cycles after a set-context-base packet to %h, before the new base applied",
+                     queue, index, ctx, context_table[ctx], entry.base_gap, entry.table_base));
     if (pending_busy[pending])
       fail($sformatf("pending index %0d reused while uncompleted", pending));
 
@@ -3987,7 +4013,7 @@ module symi_de_tb #(
   // Case 5: context-base packet with the request port stalled
   // Forty descriptors are posted and the first read waits at the port when the packet comes. Only that read may
   // leave before the engine has drained and written its contexts back, and the rest are read after the new base
-  // applies.
+  // applies, so their descriptors leave with the context filled again from the new table.
   task automatic run_stop_base();
     int queue;
     int settle;
@@ -4223,6 +4249,7 @@ module symi_de_tb #(
     for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
       completion_hold[ctx] = 1'b0;
       context_listed[ctx] = 1'b0;
+      context_table[ctx] = 64'd0;
       expected_sequence[ctx] = 24'd0;
     end
     for (int tag = 0; tag < 64; tag++) begin
