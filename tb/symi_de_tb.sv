@@ -242,6 +242,9 @@ module symi_de_tb #(
     logic [3:0]  epoch;
     logic [15:0] dest;
     logic [15:0] index;
+    logic        after_base;
+    logic [15:0] base_gap;
+    logic [63:0] table_base;
   } fetched_t;
 
   // queue state as the packets sent so far define it
@@ -300,6 +303,7 @@ module symi_de_tb #(
   bit          context_listed [CONTEXTS];
   bit          context_resident [CONTEXTS];
   bit          context_idle_seen [CONTEXTS];
+  logic [63:0] context_table [CONTEXTS];
 
   // pending indices in use
   bit pending_busy [256];
@@ -709,10 +713,12 @@ module symi_de_tb #(
   logic [63:0] present_address = 64'd0;
   logic [1:0]  present_count = 2'd0;
   logic [5:0]  present_tag = 6'd0;
+  bit          present_after_base = 1'b0;
+  longint      present_base_gap = 0;
+  logic [63:0] present_table_base = 64'd0;
 
   // stop checks, which fail at once, or count against one queue for the window probe
   bit          stop_checks = 1'b0;
-  bit          window_checks = 1'b1;
   bit          stop_probe = 1'b0;
   int          probe_queue = -1;
   bit          probe_taken = 1'b0;
@@ -1008,6 +1014,9 @@ module symi_de_tb #(
       entry.epoch = 4'(epoch);
       entry.dest = 16'(ctx);
       entry.index = first + 16'(number);
+      entry.after_base = present_after_base;
+      entry.base_gap = 16'(present_base_gap);
+      entry.table_base = present_table_base;
       q_fetched[queue].push_back(entry);
     end
     context_buffered[ctx] += count;
@@ -1205,6 +1214,7 @@ module symi_de_tb #(
       present_address = dma_req_addr;
       present_count = dma_req_count;
       present_tag = dma_req_tag;
+      present_after_base = 1'b0;
       q_presented_at[int'(dma_req_addr[29:21])] = cycle;
       if (stop_checks)
         presented_read_check();
@@ -1230,16 +1240,24 @@ module symi_de_tb #(
       slot = int'((dma_req_addr - old_base[queue]) >> 6);
       stop_breach(queue, $sformatf("queue %0d read slot %0d of its old ring, %0d cycles after a write-queue packet that came %0d cycles after its disable",
                                    queue, slot, cycle - q_written_at[queue], q_written_at[queue] - q_disabled_at[queue]));
-    end else if (window_checks && !q_enabled[queue] && cycle - q_disabled_at[queue] > STOP_WINDOW) begin
+    end else if (!q_enabled[queue] && cycle - q_disabled_at[queue] > STOP_WINDOW) begin
       stop_breach(queue, $sformatf("queue %0d presented a DMA read at slot %0d, %0d cycles after its disable, outside the %0d-cycle window",
                                    queue, slot, cycle - q_disabled_at[queue], STOP_WINDOW));
     end
-    if (window_checks && base_pending && cycle - base_accepted_at > STOP_WINDOW && (!base_drained_ever || dirty_total > 0)) begin
+    if (base_pending && cycle - base_accepted_at > STOP_WINDOW && (!base_drained_ever || dirty_total > 0)) begin
       pending_step = "drained";
       if (base_drained_ever)
         pending_step = "wrote its dirty contexts back";
       fail($sformatf("queue %0d presented a DMA read at slot %0d, %0d cycles after a set-context-base packet, before the engine %s",
                      queue, slot, cycle - base_accepted_at, pending_step));
+    end
+
+    // The ports show nothing between the last writeback and the new base, so a later read is judged again when
+    // its descriptors leave.
+    if (base_pending && cycle - base_accepted_at > STOP_WINDOW) begin
+      present_after_base = 1'b1;
+      present_base_gap = cycle - base_accepted_at;
+      present_table_base = base_next;
     end
   endfunction
 
@@ -1306,6 +1324,7 @@ module symi_de_tb #(
         context_idle_seen[ctx] = 1'b0;
         fill_busy = 1'b1;
         context_resident[ctx] = 1'b1;
+        context_table[ctx] = context_base_seen;
         fill_ctx = ctx;
         fill_data = stored;
         fill_due = cycle + longint'(ctx_latency) - 1;
@@ -1443,6 +1462,12 @@ module symi_de_tb #(
       fail($sformatf("queue %0d index %0d sent for context %0d before any fill of it", queue, index, ctx));
     if (beat0[31:8] !== expected_sequence[ctx])
       fail($sformatf("queue %0d index %0d context %0d sequence %h, expected %h", queue, index, ctx, beat0[31:8], expected_sequence[ctx]));
+
+    // A read presented after the window of a set-context-base packet must wait for the new base, whose first
+    // lookup of each context misses, so its descriptors leave with a context filled from the new table.
+    if (entry.after_base && context_table[ctx] !== entry.table_base)
+      fail($sformatf("queue %0d index %0d left with context %0d filled from the table at %h, though its read was presented %0d cycles after a set-context-base packet to %h, before the new base applied",
+                     queue, index, ctx, context_table[ctx], entry.base_gap, entry.table_base));
     if (pending_busy[pending])
       fail($sformatf("pending index %0d reused while uncompleted", pending));
 
@@ -3709,14 +3734,13 @@ module symi_de_tb #(
 
   // Busy queue, no stall
   // A queue reading at full rate is disabled after 8 to 36 of its 60 descriptors and written 20 to 50 cycles
-  // later. No read of its old ring may follow the write-queue packet, and its new ring is read from index 0.
-  // This run judges the old ring alone, and the stalled runs judge the window of the disable itself.
+  // later. No read of it may be presented more than 16 cycles after the disable, none of its old ring after the
+  // write-queue packet, and its new ring is read from index 0.
   task automatic run_stop_clear();
     int queue;
     int gap;
     logic [15:0] start;
     stop_setup();
-    window_checks = 1'b0;
     queue = stop_queue_number();
     configure(queue, 7, 16'h0700);
     enable_queue(queue);
@@ -3741,7 +3765,76 @@ module symi_de_tb #(
       wait_new_ring(queue, 2000);
       drain("stop_clear trial", 5000);
     end
-    $display("stop_clear: busy queue written 20 to 50 cycles after its disable 8 times, no read of its old ring after the packet");
+    $display("stop_clear: busy queue written 20 to 50 cycles after its disable 8 times, no read presented outside the window or of its old ring after the packet");
+  endtask
+
+  // Several busy queues, no stall
+  // Six queues in six groups read long posts at the normal pace of the ports, so the reads of each take turns
+  // with those of five others. One of them is disabled at a point between its reads that moves from trial to
+  // trial, and written 17 to 50 cycles later. No read of it may be presented more than 16 cycles after the
+  // disable, none of its old ring after the write-queue packet, its new ring is read from index 0, and
+  // everything released drains.
+  localparam int BUSY_OTHERS = 5;
+  localparam int BUSY_TRIALS = 8;
+
+  function automatic int busy_queue(int number);
+    return stop_queue_number() - 16 * (number + 1);
+  endfunction
+
+  task automatic run_stop_busy();
+    int queue;
+    int gap;
+    int settle;
+    int last;
+    string side;
+    logic [15:0] start;
+    stop_setup();
+    queue = stop_queue_number();
+    for (int number = 0; number < BUSY_OTHERS; number++) begin
+      configure(busy_queue(number), 7, 16'h0740 + number);
+      enable_queue(busy_queue(number));
+      post(busy_queue(number), 1, 1'b0);
+    end
+    configure(queue, 7, 16'h0700);
+    enable_queue(queue);
+    post(queue, 1, 1'b0);
+    drain("stop_busy warm-up", 3000);
+    for (int trial = 0; trial < BUSY_TRIALS; trial++) begin
+      gap = STOP_WINDOW + 1 + (33 * trial) / (BUSY_TRIALS - 1);
+      settle = (13 * trial) % 41;
+      start = q_fetch[queue];
+
+      // load every queue, then stop one mid-stream
+      for (int number = 0; number < BUSY_OTHERS; number++)
+        post(busy_queue(number), 100, 1'b0);
+      post(queue, 100, 1'b0);
+      for (int wait_count = 0; 16'(q_fetch[queue] - start) < 16'(8 + 4 * trial); wait_count++) begin
+        @(posedge clk);
+        if (wait_count > 3000)
+          fail($sformatf("queue %0d: only %0d of 100 descriptors read within 3000 cycles", queue, 16'(q_fetch[queue] - start)));
+      end
+      wait_cycles(settle);
+      stop_queue(queue);
+
+      // write it again, well outside the window
+      write_after(queue, gap, 7, 16'h0700 + (trial + 1) % 2);
+      if (q_written_at[queue] - q_disabled_at[queue] <= STOP_WINDOW)
+        fail($sformatf("bench: write-queue to queue %0d only %0d cycles after its disable", queue, q_written_at[queue] - q_disabled_at[queue]));
+      wait_cycles(30);
+      last = int'(q_presented_at[queue] - q_disabled_at[queue]);
+      side = last < 0 ? "before" : "after";
+      $display("stop_busy: trial %0d, queue %0d disabled %0d cycles after reading %0d descriptors and written %0d cycles later, %0d of 100 read, the last read presented %0d cycles %s the disable",
+               trial, queue, settle, 8 + 4 * trial, q_written_at[queue] - q_disabled_at[queue], 16'(old_fetch[queue] - start),
+               last < 0 ? -last : last, side);
+
+      // read the new ring from index 0, then drain everything
+      enable_queue(queue);
+      post(queue, 8, 1'b0);
+      wait_new_ring(queue, 3000);
+      drain("stop_busy trial", 6000);
+    end
+    $display("stop_busy: %0d busy queues, one written 17 to 50 cycles after its disable %0d times, no read presented outside the window or of its old ring after the packet",
+             BUSY_OTHERS + 1, BUSY_TRIALS);
   endtask
 
   // Case 1: disable with the request port stalled
@@ -3920,7 +4013,7 @@ module symi_de_tb #(
   // Case 5: context-base packet with the request port stalled
   // Forty descriptors are posted and the first read waits at the port when the packet comes. Only that read may
   // leave before the engine has drained and written its contexts back, and the rest are read after the new base
-  // applies.
+  // applies, so their descriptors leave with the context filled again from the new table.
   task automatic run_stop_base();
     int queue;
     int settle;
@@ -4128,6 +4221,7 @@ module symi_de_tb #(
       "thrash": run_thrash();
       "config": run_config();
       "stop_clear": run_stop_clear();
+      "stop_busy": run_stop_busy();
       "stop_port": run_stop_port();
       "stop_write": run_stop_write();
       "stop_slots": run_stop_slots();
@@ -4155,6 +4249,7 @@ module symi_de_tb #(
     for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
       completion_hold[ctx] = 1'b0;
       context_listed[ctx] = 1'b0;
+      context_table[ctx] = 64'd0;
       expected_sequence[ctx] = 24'd0;
     end
     for (int tag = 0; tag < 64; tag++) begin
