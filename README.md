@@ -65,7 +65,7 @@ is the frozen netlist through the flow of 69b31fd, with four sign-off checks on 
 | Doorbell to first beat (core cycles) | at most 10 | 9 | e5603aa, sign-off function checks (`test=latency`) | met |
 | Line and branch coverage | at least 90% each | 100%, 99.2% with the stop runs (99.8%, 98.9% by the twelve runs alone) | e5603aa, sign-off function checks, and in CI | met |
 | Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | e5603aa, sign-off function checks, and in CI | met |
-| Stop runs: no read after the window of a disable or a context-base packet, behind a stalled request port, full slots or busy tags (`stop_` runs of the extra bench) | every run passes at 256 and 512 queues; a write-queue packet taken from at most 16 cycles after the disable | all seven pass at 256 queues (sign-off coverage and mutants runs) and 512 queues at 1.149 and 1.111 ns (`make bench-512`); write-queue taken from 6 cycles after the disable (`stop_window`). On the RTL before the mend, the five cases failed and no gap up to 75 cycles was taken | e5603aa, sign-off function checks and `make bench-512` | met |
+| Stop runs: no read after the window of a disable or a context-base packet, behind a stalled request port, full slots or busy tags, or among busy queues (`stop_` runs of the extra bench) | every run passes at 256 and 512 queues; a write-queue packet taken from at most 16 cycles after the disable | all eight pass at 256 queues (sign-off coverage and mutants runs) and at 512 queues at 1.149 and 1.111 ns (`make bench-512`); write-queue taken from 6 cycles after the disable (`stop_window`), the last read of a disabled queue presented 4 to 7 cycles after the disable (`stop_clear`, `stop_busy`). On the RTL before the mend every run but `stop_window`'s sweep failed, and no gap up to 75 cycles was taken | 838f0fb, `make bench-512`; e5603aa, sign-off function checks | met |
 | Bench on the synthesized and routed netlists | every run passes | 24 of 24 (sign-off gatesim on `detour-1`'s routed netlist) | abe955f, sign-off of `detour-1` | met |
 | Netlist against the RTL (sign-off rtl) | pass | pass on `detour-1`'s routed database (7 of 7 items; 74 of 66,256 compare points rest on 20,000 random cycles, as sign-off notes) and on `vt-swap-2`'s (lost); fail on `flow-3` (6,569 registers) | abe955f, sign-off of `detour-1`; 6f538d4, sign-off of `vt-swap-2` | met |
 | Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -26.7 ps (TNS -0.67 ns) | 09fec73, run `place-9` | met |
