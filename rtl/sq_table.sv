@@ -153,12 +153,27 @@ module sq_table #(
     logic [3:0]  update_offset;
     logic        update_enabled;
     logic        update_in_flight;
+    logic        update_rewind;
     logic [15:0] update_release;
     logic [15:0] new_producer;
     logic [3:0]  new_offset;
     logic        new_enabled;
     logic        index_write;
     logic        forward;
+
+    // Drop a write-queue packet while a stopped read still has to rewind the
+    // queue's fetch index, since the rewind would land on the new ring. The
+    // test is made as the packet is read, so that it stays off the index load.
+    // A disable just ahead of the packet counts as well, because the rewinds
+    // that it starts are marked a cycle later.
+    logic rewind_hit;
+
+    always_comb begin
+        rewind_hit = update_valid && update_disable && update_queue == cmd_queue;
+        for (int k = 0; k < 4; k++) begin
+            rewind_hit = rewind_hit || rewind_pending[k] && rewind_queue[k] == cmd_queue;
+        end
+    end
 
     // Take the values being written when the previous packet names the same
     // queue. The new release index is formed here already: the producer index,
@@ -188,6 +203,7 @@ module sq_table #(
             update_offset <= forward ? new_offset : old_offset;
             update_enabled <= forward ? new_enabled : old_enabled;
             update_in_flight <= old_in_flight;
+            update_rewind <= rewind_hit;
             update_release <= cmd_disable ? (forward ? new_producer : old_producer)
                             : cmd_hold ? cmd_data[15:0] - 16'd15 : cmd_data[15:0];
         end
@@ -224,19 +240,9 @@ module sq_table #(
     assign new_enabled = update_enable || update_enabled && !update_disable;
 
     logic write_queue_accepted;
-    logic rewind_hit;
     logic [NUM_QUEUES-1:0] update_select;
 
-    // Drop a write-queue packet while a stopped read still has to rewind the
-    // queue's fetch index, since the rewind would land on the new ring
-    always_comb begin
-        rewind_hit = 1'b0;
-        for (int k = 0; k < 4; k++) begin
-            rewind_hit = rewind_hit || rewind_pending[k] && rewind_queue[k] == update_queue;
-        end
-    end
-
-    assign write_queue_accepted = update_valid && update_write_queue && !update_enabled && !update_in_flight && !rewind_hit;
+    assign write_queue_accepted = update_valid && update_write_queue && !update_enabled && !update_in_flight && !update_rewind;
     assign index_write = update_valid && (update_doorbell || update_enable || update_disable) || write_queue_accepted;
     assign update_select = combine(update_group, update_member);
 
