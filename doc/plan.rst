@@ -250,8 +250,8 @@ that, 190,000 cells. The first estimate of 50,000 cells left out the per-queue i
 send-queue table, the reference counts, flags and sequence numbers of the context cache, and the
 per-destination lists of the pending table. With the logic that reads and loads them, these structures take
 about 58,000 of the 89,290 cells of the netlist of the first RTL freeze. The table counts that netlist. The
-stop of unissued reads at a disable or a set-context-base packet added 1,084 cells, in the prefetcher, the
-context cache and the send-queue table (90,374 cells).
+stop of unissued reads at a disable or a set-context-base packet added 1,324 cells, in the prefetcher, the
+context cache and the send-queue table (90,614 cells).
 
 The table counts by unit. A logic cell is counted to the unit whose registers both feed it
 and take its result, or else to the one unit that it reaches, which leaves 423 cells between units and ports.

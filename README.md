@@ -16,10 +16,10 @@ the south edge, send-queue state memories at the east end. `doc/place.png` is th
 
 ## Status
 
-RTL. The flow builds the RTL of 6693be3. At a disable or a set-context-base packet it drops every read that
-the DMA read port has not presented, rewinds the fetch index to the first descriptor not read, and takes a
-write-queue packet outside the specification's 16-cycle window. This adds 1,084 cells to the netlist of the
-first RTL freeze (09fec73), 90,374 synthesized. The bench's twelve runs pass, and the stop cases of the
+RTL. The flow builds the RTL of 16df3a3. At a disable or a set-context-base packet it drops every read
+that the DMA read port has not presented, rewinds the fetch index to the first descriptor not read, and
+takes a write-queue packet outside the specification's 16-cycle window. This adds 1,324 cells to the netlist
+of the first RTL freeze (09fec73), 90,614 synthesized. The bench's twelve runs pass, and the stop cases of the
 interface specification (sections Release and hold, Queue packets and Changing the context base) are bench
 runs of their own.
 
