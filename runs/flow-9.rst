@@ -1,0 +1,144 @@
+Run flow-9: the mended RTL laid out again, with gated-tree leaves cut by location
+================================================================================
+
+A disable or a set-context-base packet did not stop the reads that the prefetcher had already chosen, so
+the frozen netlist had to change (the interface specification, sections Release and hold, Queue packets
+and Changing the context base). The mend (6693be3, with 16df3a3) drops every read that the DMA read port
+has not presented, rewinds the fetch index and takes a write-queue packet outside the 16-cycle window. The
+netlist therefore goes through the whole flow again. The build folder was empty at the start of this
+working session, so nothing older could be reused.
+
+The tree stage changes with it. Revision A's one open check on run ``detour-1`` was clock-pin slew at the
+typical corner (71.759 ps against 60 ps on 9 pins), behind send-queue leaf buffers that drove four to six
+registers spread 29 to 44 um apart. The pending row names the tree stage as the place for the cure, and
+this run is the first chance to change it since revision A's tree was frozen.
+
+Stage by stage, all at eight threads (``make place THREADS=8``, then ``make global_route THREADS=8``).
+
+First pass on the RTL of 6693be3
+--------------------------------
+
+Synthesis gave 90,374 cells against the first freeze's 89,290. Placement read -77.2 ps at 1,149 ps and
+-115.2 ps at 1,111 ps (flow-8: -67.5 and -105.5 ps), hold +13.0 ps slow and -14.5 ps fast, 98,986 cells at
+54.9% utilization. Global placement took 1,922 s (flow-8: 3,785 s).
+
+The tree stage cut each gated-tree leaf whose registers spanned more than 25 um (width plus height) into
+groups of equal count, as it did at 40 um before: 775 leaf nets split with 1,683 more leaf buffers (831 at
+40 um in run ``trunk-1``). ``scripts/tree_report.tcl`` on that tree at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - flow-8 (40 um)
+     - flow-9 first pass (25 um, equal counts)
+   * - ``clk`` flop insertion, global-route wires (ps)
+     - 468.1 to 626.1, mean 539.0
+     - 457.7 to 627.5, mean 526.9
+   * - Register clock pins over 70 ps at SS, global-route wires
+     - 2, worst 73.3 ps
+     - 3, worst 93.2 ps (``g_queue[49].producer_q[15]``)
+
+The worst pins hang on one leaf of ``g_queue[49]`` that drove three registers spread over 44.9 x 10.0 um:
+groups of equal count still reach past the span where the registers lie unevenly. The tree stage now
+groups by location instead. Along the wider side, a register starts a new group when it would stretch
+the group past 25 um, which gave 2,498 more leaf buffers.
+
+The repair after that tree read +12.6 ps at 1,149 ps and -22.9 ps at 1,111 ps, hold +10.4 and +1.5 ps,
+105,473 cells, SLVT 6.8% (flow-8: +27.0, -11.0 ps, 103,156 cells, 4.4%). The worst path at 1,111 ps ran
+from the send-queue table's update-stage queue register through the mend's rewind compare and the
+write-queue accept into the enables of the 256 per-queue clock gates::
+
+    Startpoint: disable_queue[0]_reg
+    Endpoint: u_sq_table.g_queue[100].u_index_gate.u_cell
+     24   45.1  131.6   83.4  704.9 v _089274_/Y (INVx4_ASAP7_75t_L)
+      1    0.7   21.6   74.3  779.2 v _092714_/Y (AO222x2_ASAP7_75t_L)
+      1    1.0   20.7   47.3  826.5 v _092715_/Y (OR4x1_ASAP7_75t_L)
+      4    6.4   63.1   62.4  888.9 v _092716_/Y (OR3x1_ASAP7_75t_L)
+    ...
+                             -22.9   slack (VIOLATED)
+
+The compare now reads the incoming packet's queue and is registered with the update stage (16df3a3), so
+the three levels leave that path. This first pass stopped there.
+
+Flow-9 on the RTL of 16df3a3
+----------------------------
+
+Synthesis gave 90,614 cells. Global placement took 1,910 s. Placement read -65.8 ps at 1,149 ps and
+-103.8 ps at 1,111 ps, hold +15.1 ps slow and -13.8 ps fast, 98,863 cells at 54.9% utilization (flow-8:
+-67.5 and -105.5 ps, 97,350 cells).
+
+The tree stage grouped the gated-tree leaves by location: 777 leaf nets split with 2,615 more leaf buffers,
+426 clock gates moved onto their registers, 392 first nets cut into halves and 22 pad buffers in front of
+the taps' register trees. ``scripts/tree_report.tcl`` on ``clock_tree.odb`` at the slow corner, one thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - flow-8 (40 um, equal counts)
+     - flow-9 (25 um, by location)
+   * - ``clk`` flop insertion, placement estimates (ps)
+     - 459.2 to 569.1, mean 522.1
+     - 461.3 to 593.1, mean 523.9
+   * - ``clk`` flop insertion, global-route wires (ps)
+     - 468.1 to 626.1, mean 539.0
+     - 468.1 to 625.5, mean 538.5, 99th percentile 601.7
+   * - Leaf buffers below the gates' first buffers
+     - not reported
+     - 3,705 (3,388 BUFx6f, cell delay mean 26.1 ps)
+   * - Register clock pins over 70 ps at SS, global-route wires
+     - 2, worst 73.3 ps
+     - 0, worst 32.9 ps (``u_prefetcher.g_entry[3].held_q[1]``)
+   * - Memory clock pins, worst (ps)
+     - not reported
+     - 54.2 (``u_desc_buffer.u_bank_1``)
+
+The repair after the tree read +16.6 ps at 1,149 ps and -2.4 ps at 1,111 ps, hold +7.8 ps slow and +0.5 ps
+fast, 106,228 cells at 58.4% utilization, SLVT 3.0% (flow-8: +27.0 and -11.0 ps, hold +11.7 and +0.9 ps,
+103,156 cells, 4.4%). Its worst paths at both periods are the ``ctx_req_ready`` input budgets into
+``ctx_req_addr``; no path of the mend is among them. Stage times: tree 110 s, repair after the tree 540 s.
+
+Global routing had no overflow (M2 55.1%, M3 44.3%, M4 50.3%, M5 22.2%, M6 36.8%, M7 9.1%; 1,368,826 um of
+wire; flow-8: M2 54.7%, 1,361,912 um), so the 2,615 leaf buffers did not crowd the send-queue window out.
+Before its repair it read -25.1 ps and hold -9.5 and -36.0 ps (flow-8: -44.1 ps, -16.9 and -41.8 ps). The
+repair added 224 cells for slew, 16 SLVT twins and 4 cells for setup and 279 hold cells, and read +49.5 ps
+with hold +8.1 and +6.0 ps on its own constraints. The stage report, which reads the constraints again for
+each period, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS at 1,149 ps (ps)
+     - WNS at 1,111 ps (ps)
+     - Hold, slow and fast (ps)
+     - Cells
+     - SLVT share
+   * - placement
+     - -65.8
+     - -103.8
+     - 15.1, -13.8
+     - 98,863
+     - 0%
+   * - repair after the tree
+     - 16.6
+     - -2.4
+     - 7.8, 0.5
+     - 106,228
+     - 3.0%
+   * - global route, after its repair
+     - 60.5
+     - 22.5
+     - 8.1, -9.2
+     - 106,735
+     - 3.0%
+
+The fast hold miss of the stage report (-9.2 ps) is on ``dma_rsp_data`` and ``ctx_rsp_data`` input paths into
+registers clocked about 54 ps after the register at the mean clock arrival, from which the input budgets
+count. The repair read +6.0 ps on the same wires, so the register at the mean moved between the two reads
+of the constraints. The ECO stage, which now reads the constraints on the routed wires, repairs hold there.
+Global routing took 727 s.
+
+With no overflow and setup met at both periods, detailed routing started at 01:23 at fourteen threads with
+no cap on its passes (``make route THREADS=14``).
