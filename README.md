@@ -12,7 +12,7 @@ cycles. The block is one flat ASAP7 level, `symi_de`, with 13 SRAM macros. Revis
 Routed block of revision A as last signed off (run `detour-1`, the netlist of the first RTL freeze at
 09fec73): context data memories at the west end, descriptor banks along the north edge, pending banks along
 the south edge, send-queue state memories at the east end. `doc/place.png` is the placement of run
-`place-9`.
+`flow-9` (the mended RTL).
 
 ## Status
 
