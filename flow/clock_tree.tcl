@@ -214,11 +214,14 @@ puts "cts: $moved clock gates moved onto one of their registers"
 # A gate's registers lie bit by bit across up to 100 um, and the tree
 # builder gave each small gate one leaf buffer for all of them (clock-pin
 # slew up to 171 ps at the typical corner on flow-5). Cut a leaf whose
-# registers span more than leaf_span um into groups of equal count, each
-# with its own buffer on the same input net, so that depth stays the same.
-# At 40 um the leaves of the send-queue table kept four to six registers
-# 29 to 44 um apart, and their far clock pins read 70 to 92 ps on routed
-# wires at the slow corner (run record eco-5), so the span is 25 um.
+# registers span more than leaf_span um (width plus height) into groups by
+# location, each with its own buffer on the same input net, so that depth
+# stays the same. Along the wider side, a register starts a new group when
+# it would stretch the group past leaf_span. Cut into groups of equal count
+# at 40 um, the send-queue table's leaves kept four to six registers 29 to
+# 44 um apart, whose far clock pins read 70 to 92 ps on routed wires at the
+# slow corner (run record eco-5); at 25 um in equal counts, one leaf still
+# spread three registers over 45 um (run record flow-9).
 set leaf_span 25.0
 
 # Drive the split groups with BUFx6f
@@ -245,6 +248,14 @@ proc by_y {a b} {
   return [expr {$ay < $by ? -1 : ($ay > $by ? 1 : 0)}]
 }
 
+# Width plus height in um of the instances' locations
+proc span_of {insts} {
+  set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
 set moved 0
 set split 0
 set added_leaves 0
@@ -265,25 +276,36 @@ foreach name [instance_names clkbuf_* instance] {
   if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
     continue
   }
-  set xs [lmap register $registers { lindex [$register getLocation] 0 }]
-  set ys [lmap register $registers { lindex [$register getLocation] 1 }]
-  set width [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
-  set height [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-  set groups [expr {min([llength $registers], int(ceil(($width + $height) / $leaf_span)))}]
-  if {$groups <= 1} {
+  if {[span_of $registers] <= $leaf_span} {
     place_at_middle $buffer $registers
     incr moved
     continue
   }
+  set xs [lmap register $registers { lindex [$register getLocation] 0 }]
+  set ys [lmap register $registers { lindex [$register getLocation] 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set registers [lsort -command [expr {$width >= $height ? "by_x" : "by_y"}] $registers]
+
+  # Group the registers along the wider side
+  set groups {}
+  set members {}
+  foreach register $registers {
+    if {[llength $members] > 0 && [span_of [concat $members [list $register]]] > $leaf_span} {
+      lappend groups $members
+      set members {}
+    }
+    lappend members $register
+  }
+  lappend groups $members
+
   set input [[$buffer findITerm A] getNet]
-  for {set group 0} {$group < $groups} {incr group} {
-    set first [expr {$group * [llength $registers] / $groups}]
-    set last [expr {($group + 1) * [llength $registers] / $groups - 1}]
-    set members [lrange $registers $first $last]
+  set group 0
+  foreach members $groups {
     if {$group == 0} {
       $buffer swapMaster $split_leaf_buffer
       place_at_middle $buffer $members
+      incr group
       continue
     }
     set leaf [odb::dbInst_create $block $split_leaf_buffer ${name}_leaf_$group]
@@ -300,6 +322,7 @@ foreach name [instance_names clkbuf_* instance] {
     }
     place_at_middle $leaf $members
     incr added_leaves
+    incr group
   }
   incr split
 }
