@@ -13,7 +13,7 @@ typical corner (71.759 ps against 60 ps on 9 pins), behind send-queue leaf buffe
 registers spread 29 to 44 um apart. The pending row names the tree stage as the place for the cure, and
 this run is the first chance to change it since revision A's tree was frozen.
 
-Stage by stage, all at eight threads (``make place THREADS=8``, then ``make global_route THREADS=8``).
+Stage by stage, all at eight threads (``make place THREADS=8``, then ``make global_route THREADS=8``). The flow is that of fa30826 (tree stage) and 6089d71 (ECO stage).
 
 First pass on the RTL of 6693be3
 --------------------------------
