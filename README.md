@@ -24,13 +24,13 @@ interface specification (sections Release and hold, Queue packets and Changing t
 runs of their own.
 
 Revision A. The mended RTL is being laid out again through the whole flow (run `flow-9`, record
-`runs/flow-9.rst`), with the gated-tree leaves cut at a span of 25 um in place of 40, which is the tree-stage
-cure that the clock-pin slew miss called for. Nothing of it is signed off yet, so revision A is not signed
-off. The last full sign-off, of run `detour-1` on the old netlist (`runs/detour-1.rst`), read SIGNOFF FAIL
-with one check open: clock-pin slew of 71.759 ps against 60 ps at the typical corner on 9 of 21,518 pins.
-Setup (+13.5 ps), hold (+4.1 ps at FF), electrical, routing, DRC, LVS, IR and the bench on the routed
-netlist passed there. Its layout figures in the table below describe the old netlist, and the new run's
-will replace them.
+`runs/flow-9.rst`), with each gated-tree leaf cut into groups by location within 25 um, the tree-stage cure
+that the clock-pin slew miss called for. On global-route wires at the slow corner no register clock pin
+reads over 70 ps (worst 32.9 ps, against 73.3 ps on flow-8's tree), global routing has no overflow, and setup
+reads +60.5 ps at 1,149 ps and +22.5 ps at 1,111 ps. Detailed routing was running when this was written, and
+the ECO, detour, vt_swap and final stages and sign-off are still to come, so revision A is not signed off.
+The last full sign-off, of run `detour-1` on the old netlist (`runs/detour-1.rst`), read SIGNOFF FAIL with
+one check open: clock-pin slew of 71.759 ps against 60 ps at the typical corner on 9 of 21,518 pins.
 
 Revision B. It is made by the ECO rounds of `eco/` on revision A's final database, so it waits for the new
 one. Its last rounds ran on run `detour-1` (`runs/rev-b-2.rst`), and it has not been signed off.
@@ -70,18 +70,18 @@ is the frozen netlist through the flow of 69b31fd, with four sign-off checks on 
 | Netlist against the RTL (sign-off rtl) | pass | pass on `detour-1`'s routed database (7 of 7 items; 74 of 66,256 compare points rest on 20,000 random cycles, as sign-off notes) and on `vt-swap-2`'s (lost); fail on `flow-3` (6,569 registers) | abe955f, sign-off of `detour-1`; 6f538d4, sign-off of `vt-swap-2` | met |
 | Placed timing within 5% of 1,111 ps (freeze gate) | WNS at least about -55 ps | -26.7 ps (TNS -0.67 ns) | 09fec73, run `place-9` | met |
 | Setup and hold after the tree and repair | at least 0 | `flow-6`: +34.8 ps (-3.2 at 1,111 ps), hold +11.1 ps slow, +1.3 ps fast; `flow-7`: +11.3 ps (-26.7), hold +15.4, +4.6 ps | f016b00, run `flow-6`; fa4d87d, run `flow-7` | met at 1,149 ps |
-| Setup and hold on global-route wires | at least 0, about 40 ps of setup margin | `flow-8`: +57.4 ps (+22.3 ps at 1,111 ps), hold +14.1 ps slow, +4.6 ps fast, SLVT 4.4%; `flow-7`: +55.1 ps (+22.2 ps at 1,111 ps), hold +14.5 ps slow, +3.6 ps fast; `flow-6`: +46.6 ps (+13.8 ps), hold +17.0, +6.0 ps | e498067, run `flow-8`; fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
+| Setup and hold on global-route wires | at least 0, about 40 ps of setup margin | `flow-9`: +60.5 ps (+22.5 ps at 1,111 ps), hold +8.1 ps slow, -9.2 ps fast in the stage report (+6.0 ps in its repair's own read), SLVT 3.0%; `flow-8`: +57.4 ps (+22.3 ps at 1,111 ps), hold +14.1 ps slow, +4.6 ps fast, SLVT 4.4%; `flow-7`: +55.1 ps (+22.2 ps at 1,111 ps), hold +14.5 ps slow, +3.6 ps fast; `flow-6`: +46.6 ps (+13.8 ps), hold +17.0, +6.0 ps | fa30826, run `flow-9`; e498067, run `flow-8`; fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
 | Setup and hold, routed and extracted, both modes | at least 0 | `detour-1`: setup +13.5 ps, hold +12.8 ps SS, +4.1 ps FF, in func and shift (201 SLVT twins on the routed wires; -24.5 ps at 1,111 ps on 95 endpoints, 469 instances on their paths, in the final stage); `eco-8` before the detour stage: -151.3 ps after vt_swap (stage figure); `vt-swap-2` (lost): +10.254 ps, hold +0.08 ps | abe955f, sign-off of `detour-1`; 5c8c033, run `eco-8`; 6f538d4, sign-off of `vt-swap-2` | met |
-| Global routing overflow | none | none on `flow-8`, `flow-7` and `flow-6` (M2 55%, M3 44%, M4 50%) | e498067, run `flow-8`; fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
+| Global routing overflow | none | none on `flow-9` (M2 55.1%), `flow-8`, `flow-7` and `flow-6` (M2 55%, M3 44%, M4 50%) | fa30826, run `flow-9`; e498067, run `flow-8`; fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
 | Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | `detour-1`: sign-off routing, drc and lvs pass (metal traced to the cells' pins, no device deck); the routing stage at zero markers after 41 passes on `flow-8` (2 h 17 min at 14 threads; 2 h 38 min when rebuilt); the ECO's routing at zero after 14 passes in its third session (`eco-8`) and the detour stage's at zero after 8 passes in its fourth, the sessions before stopping on DRT-1231 at untouched send-queue flops | abe955f, sign-off of `detour-1`; e498067, run `flow-8`; 5c8c033, run `eco-8`; 832784e, run `detour-1` | met |
 | Static IR drop per rail | at most 3% | sign-off ir passes on `detour-1`; 1.86% (13.0 mV) on `vt-swap-2` (lost) | abe955f, sign-off of `detour-1`; 6f538d4, sign-off of `vt-swap-2` | met |
 | Power on the workload run (estimate) | reported | 102.21 mW (with the specification's macro figures added) | abe955f, sign-off of `detour-1` | measured |
-| Clock-pin slew at the typical corner | at most 60 ps | `detour-1`: 71.759 ps on 9 of 21,518 pins (`u_sq_table.g_queue[249].producer_q[10]_reg/CLK`), func and shift, behind the send-queue table's BUFx6f leaves; `vt-swap-2` (lost): 69.952 ps on 12 pins; `flow-8`'s tree on global-route wires: 2 pins over 70 ps at SS, on its routed wires 18 (tree report at SS); with the ECO's leaf twins (`eco-7`): 10 pins over 60 ps at TT | abe955f, sign-off of `detour-1`; 6f538d4, sign-off of `vt-swap-2`; e498067, runs `flow-8` and `eco-5`; 880b55f, run `eco-7` | missed |
+| Clock-pin slew at the typical corner | at most 60 ps | `flow-9`'s tree (leaves grouped within 25 um) on global-route wires: no register clock pin over 70 ps at SS, worst 32.9 ps, not yet routed; `detour-1`: 71.759 ps on 9 of 21,518 pins (`u_sq_table.g_queue[249].producer_q[10]_reg/CLK`), func and shift, behind the send-queue table's BUFx6f leaves; `vt-swap-2` (lost): 69.952 ps on 12 pins; `flow-8`'s tree on global-route wires: 2 pins over 70 ps at SS, on its routed wires 18 (tree report at SS); with the ECO's leaf twins (`eco-7`): 10 pins over 60 ps at TT | fa30826, run `flow-9`; abe955f, sign-off of `detour-1`; 6f538d4, sign-off of `vt-swap-2`; e498067, runs `flow-8` and `eco-5`; 880b55f, run `eco-7` | missed |
 | Port registers from the mean clock arrival (sign-off) | 57.5 ps at 1,149 ps | sign-off clocks passes its port-skew items on `detour-1`; 30.6 ps (worst corner) on `vt-swap-2` (lost) | abe955f, sign-off of `detour-1`; 6f538d4, sign-off of `vt-swap-2` | met |
 | Port registers from the mean clock arrival (own check) | within 45 ps | routed SPEF: -44.4 ps slow, -22.7 ps fast | abe955f, `make checks` on `detour-1` | met |
 | Flop insertion delay | about 300 ps (the plan's trunk) | routed SPEF: 438.8 to 664.2 ps slow (mean 518.8), 269.6 to 435.2 ps fast (mean 323.3); `vt-swap-2` (lost): 461.9 to 665.1 ps slow | abe955f, `make checks` on `detour-1`; 6f538d4, `make checks` on `vt-swap-2` | open |
 | Slew, capacitance and fanout (electrical) | within the Liberty limits at every corner | `detour-1`: sign-off electrical passes at every corner (13 of 14 items; the 14th failed only on the pending row then still listed); `eco-8` before the detour stage: 11 pins at SS (stage count); `vt-swap-2` (lost): 69 pins over 0.32 ns at SS | abe955f, sign-off of `detour-1`; 5c8c033, run `eco-8`; 6f538d4, sign-off of `vt-swap-2` | met |
-| Cells as placed | about 95,000, at most 190,000 | 97,350 before the tree (`flow-7`); 103,892 in `detour-1`'s final stage (taps and fill not counted; sign-off size passes) | fa4d87d, run `flow-7`; abe955f, run `detour-1` | met |
+| Cells as placed | about 95,000, at most 190,000 | 98,863 before the tree and 106,735 after global routing (`flow-9`); 97,350 before the tree (`flow-7`); 103,892 in `detour-1`'s final stage (taps and fill not counted; sign-off size passes) | fa30826, run `flow-9`; fa4d87d, run `flow-7`; abe955f, run `detour-1` | met |
 | Starting utilization | 52% | 52.0% | abe955f, `make checks` on `detour-1` | met |
 | SLVT share | at most 32%, aim 28% | 4.6% on revision A's final database (4,793 of 103,892 placed cells, `make check-slvt`); 5.0% after revision B's round 1 (stage count) | abe955f, `make checks` on `detour-1` | met |
 | Scan shift through every chain | 16 chains | 16 of 16 on the routed netlist, 21,518 flops | abe955f, `make checks` on `detour-1` | met |
