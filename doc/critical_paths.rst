@@ -8,7 +8,10 @@ slack at 1,149 ps and between 3 and 9 ps at 1,111 ps, so revision A has margin a
 none before detailed routing. The ports and the macros are less critical, with the exception of the
 ``tx_desc_ready`` input and the pending banks' read data.
 
-Revision A's current final database is run ``detour-1`` (flow-8's routed database through the ECO stage
+The figures here come from the netlist of the first RTL freeze (09fec73). The mended RTL of 16df3a3 is
+being laid out again (run ``flow-9``). On its global-route wires the worst paths run from the prefetcher's
+read counts into its promised held count and from the send-queue table's enable flags into the member
+pointers of its arbiter, at +60.5 ps (1,149 ps) and +22.5 ps (1,111 ps). Revision A's last final database is run ``detour-1`` (flow-8's routed database through the ECO stage
 of 5c8c033, the detour stage of 832784e and the vt_swap and final stages of abe955f). Its sign-off reads
 +13.5 ps of setup at 1,149 ps. The final stage's report (``reports/final_timing_1149.txt``) gives two
 worst groups at +13.5 ps:

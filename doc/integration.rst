@@ -8,12 +8,14 @@ tree and logic, so both revisions fit the same slot and the same wiring. The por
 given in the Symi-DE interface specification. This note tells you what the block expects from its
 surroundings and what each revision hands over.
 
-Revision A's final database is run ``detour-1``: the frozen netlist through the flow of e498067, routed to
-zero markers (run ``flow-8``), the ECO stage of 5c8c033, the detour stage of 832784e, and the vt_swap,
-final, GDS and views stages of abe955f. Its sign-off at abe955f passes setup (+13.5 ps at 1,149 ps) and
-hold (+12.8 ps at SS, +4.1 ps at FF), routing, DRC, LVS, the RTL comparison, static IR, electrical and the
-bench on the routed netlist; clock-pin slew at the typical corner is open (71.8 ps against 60 ps on 9 pins), so revision A is not signed off. Revision B is not signed off: its round 1 on that database reads
--6.7 ps at 1,111 ps on one endpoint (the round's own report). The figures below that name ``flow-5`` come
+The RTL of 16df3a3, which stops the reads not yet issued at a disable or a set-context-base packet, is
+being laid out again (run ``flow-9``), so neither revision is signed off and no views of its netlist exist
+yet. Revision A's last final database is run ``detour-1``, built from the netlist of the first RTL freeze
+(09fec73), which that mend changes: you must not integrate its views. Its sign-off at abe955f passed setup
+(+13.5 ps at 1,149 ps) and hold (+12.8 ps at SS, +4.1 ps at FF), routing, DRC, LVS, the RTL comparison,
+static IR, electrical and the bench on the routed netlist, with clock-pin slew at the typical corner open
+(71.8 ps against 60 ps on 9 pins). The ``detour-1`` figures below describe that netlist and stand until
+``flow-9`` replaces them. The figures below that name ``flow-5`` come
 from that run's placement estimates or global-route wires and have not been refreshed; the README's targets
 table carries the routed ones. Every figure names the run that gave it. Figures that involve the SRAM
 macros rest on the kit's typical-only views and are estimates.
@@ -124,7 +126,8 @@ view carry the block's insertion delay as ``min_clock_tree_path`` and ``max_cloc
 unlike the Liberty views, keeps the ``BUFx4_ASAP7_75t_L`` drivers, so it reproduces the block's own timing
 with the netlist and parasitics.
 
-Views of the frozen outline were built by make for revision A (run ``detour-1``, ``build/flow/views``). In
+Views of the frozen outline were built by make for revision A on the first freeze's netlist (run
+``detour-1``, ``build/flow/views``). In
 its slow Liberty view the ``clk`` pin carries 400.2 ps as ``min_clock_tree_path`` and 626.6 ps as
 ``max_clock_tree_path`` (rising edge); the project's skew script reads the flops' insertion on the
 extracted wires as 438.8 to 664.2 ps (mean 518.8 ps) at the slow corner and 269.6 to 435.2 ps (mean
