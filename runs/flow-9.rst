@@ -140,5 +140,11 @@ count. The repair read +6.0 ps on the same wires, so the register at the mean mo
 of the constraints. The ECO stage, which now reads the constraints on the routed wires, repairs hold there.
 Global routing took 727 s.
 
-With no overflow and setup met at both periods, detailed routing started at 01:23 at fourteen threads with
-no cap on its passes (``make route THREADS=14``).
+With no overflow and setup met at both periods, detailed routing started at fourteen threads with no cap
+on its passes (``make route THREADS=14``). Markers at the end of each pass: 69,563, 26,205, 26,517, 5,036,
+2,191, 1,443, 1,044, 894, 725, 462, 208, 164, 145, 88, 70, 32, 30, 30, 22, 22, 20, 20, 28, 2, 1, 1, 1,
+and the 28th pass ended at 0 (flow-8: 0 after 41 passes). The stage took 4,765 s (flow-8: 8,241 and
+9,481 s), with 1,141,274 um of wire and 1,574,606 vias, at a peak of 22.2 GB.
+
+The ECO stage (``make eco THREADS=14``) was started on the routed database; it, the detour, vt_swap and
+final stages, the views and sign-off have not run yet, so flow-9 has no routed timing and no sign-off.

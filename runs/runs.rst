@@ -506,13 +506,13 @@ typical-only views and are estimates.
      - 16df3a3 (reads not yet issued stopped at a disable or a set-context-base packet), through the flow
        of fa30826 (gated-tree leaves grouped by location within 25 um) at eight threads, detailed routing
        at fourteen
-     - detailed routing (running)
+     - detailed routing
      - 1,149 ps (1,111 ps)
      - +60.5 (+22.5) after global route's repair
      - 0 (0)
      - 8.1, -9.2 (stage report; +6.0 fast in the repair's own read)
      - none
-     - not yet routed
+     - 0 router markers after 28 passes
      - 17,214.5
      - 106,735
 

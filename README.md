@@ -27,8 +27,8 @@ Revision A. The mended RTL is being laid out again through the whole flow (run `
 `runs/flow-9.rst`), with each gated-tree leaf cut into groups by location within 25 um, the tree-stage cure
 that the clock-pin slew miss called for. On global-route wires at the slow corner no register clock pin
 reads over 70 ps (worst 32.9 ps, against 73.3 ps on flow-8's tree), global routing has no overflow, and setup
-reads +60.5 ps at 1,149 ps and +22.5 ps at 1,111 ps. Detailed routing was running when this was written, and
-the ECO, detour, vt_swap and final stages and sign-off are still to come, so revision A is not signed off.
+reads +60.5 ps at 1,149 ps and +22.5 ps at 1,111 ps. Detailed routing ended at zero markers after 28 passes.
+The ECO, detour, vt_swap and final stages and sign-off are still to come, so revision A is not signed off.
 The last full sign-off, of run `detour-1` on the old netlist (`runs/detour-1.rst`), read SIGNOFF FAIL with
 one check open: clock-pin slew of 71.759 ps against 60 ps at the typical corner on 9 of 21,518 pins.
 
@@ -73,7 +73,7 @@ is the frozen netlist through the flow of 69b31fd, with four sign-off checks on 
 | Setup and hold on global-route wires | at least 0, about 40 ps of setup margin | `flow-9`: +60.5 ps (+22.5 ps at 1,111 ps), hold +8.1 ps slow, -9.2 ps fast in the stage report (+6.0 ps in its repair's own read), SLVT 3.0%; `flow-8`: +57.4 ps (+22.3 ps at 1,111 ps), hold +14.1 ps slow, +4.6 ps fast, SLVT 4.4%; `flow-7`: +55.1 ps (+22.2 ps at 1,111 ps), hold +14.5 ps slow, +3.6 ps fast; `flow-6`: +46.6 ps (+13.8 ps), hold +17.0, +6.0 ps | fa30826, run `flow-9`; e498067, run `flow-8`; fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
 | Setup and hold, routed and extracted, both modes | at least 0 | `detour-1`: setup +13.5 ps, hold +12.8 ps SS, +4.1 ps FF, in func and shift (201 SLVT twins on the routed wires; -24.5 ps at 1,111 ps on 95 endpoints, 469 instances on their paths, in the final stage); `eco-8` before the detour stage: -151.3 ps after vt_swap (stage figure); `vt-swap-2` (lost): +10.254 ps, hold +0.08 ps | abe955f, sign-off of `detour-1`; 5c8c033, run `eco-8`; 6f538d4, sign-off of `vt-swap-2` | met |
 | Global routing overflow | none | none on `flow-9` (M2 55.1%), `flow-8`, `flow-7` and `flow-6` (M2 55%, M3 44%, M4 50%) | fa30826, run `flow-9`; e498067, run `flow-8`; fa4d87d, run `flow-7`; f016b00, run `flow-6` | met |
-| Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | `detour-1`: sign-off routing, drc and lvs pass (metal traced to the cells' pins, no device deck); the routing stage at zero markers after 41 passes on `flow-8` (2 h 17 min at 14 threads; 2 h 38 min when rebuilt); the ECO's routing at zero after 14 passes in its third session (`eco-8`) and the detour stage's at zero after 8 passes in its fourth, the sessions before stopping on DRT-1231 at untouched send-queue flops | abe955f, sign-off of `detour-1`; e498067, run `flow-8`; 5c8c033, run `eco-8`; 832784e, run `detour-1` | met |
+| Detailed routing, DRC, LVS | clean; no error class beyond a stock block's | `flow-9`: the routing stage at zero markers after 28 passes (4,765 s at 14 threads), not yet signed off; `detour-1`: sign-off routing, drc and lvs pass (metal traced to the cells' pins, no device deck); the routing stage at zero markers after 41 passes on `flow-8` (2 h 17 min at 14 threads; 2 h 38 min when rebuilt); the ECO's routing at zero after 14 passes in its third session (`eco-8`) and the detour stage's at zero after 8 passes in its fourth, the sessions before stopping on DRT-1231 at untouched send-queue flops | fa30826, run `flow-9`; abe955f, sign-off of `detour-1`; e498067, run `flow-8`; 5c8c033, run `eco-8`; 832784e, run `detour-1` | met |
 | Static IR drop per rail | at most 3% | sign-off ir passes on `detour-1`; 1.86% (13.0 mV) on `vt-swap-2` (lost) | abe955f, sign-off of `detour-1`; 6f538d4, sign-off of `vt-swap-2` | met |
 | Power on the workload run (estimate) | reported | 102.21 mW (with the specification's macro figures added) | abe955f, sign-off of `detour-1` | measured |
 | Clock-pin slew at the typical corner | at most 60 ps | `flow-9`'s tree (leaves grouped within 25 um) on global-route wires: no register clock pin over 70 ps at SS, worst 32.9 ps, not yet routed; `detour-1`: 71.759 ps on 9 of 21,518 pins (`u_sq_table.g_queue[249].producer_q[10]_reg/CLK`), func and shift, behind the send-queue table's BUFx6f leaves; `vt-swap-2` (lost): 69.952 ps on 12 pins; `flow-8`'s tree on global-route wires: 2 pins over 70 ps at SS, on its routed wires 18 (tree report at SS); with the ECO's leaf twins (`eco-7`): 10 pins over 60 ps at TT | fa30826, run `flow-9`; abe955f, sign-off of `detour-1`; 6f538d4, sign-off of `vt-swap-2`; e498067, runs `flow-8` and `eco-5`; 880b55f, run `eco-7` | missed |
