@@ -140,9 +140,9 @@ above ``NUM_QUEUES`` is dropped.
 Changing the context base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A set-context-base packet pauses prefetching. Reads that the DMA read port has not yet presented are
-dropped and made again after the new base applies, while a read already presented stays until it is
-taken. The packet then waits until no read is in flight and no descriptor is buffered or pending. The engine then writes every cached context whose sequence number has moved since its
+A set-context-base packet pauses prefetching. Reads that the DMA read port has not yet presented, other
+than one already being issued, are dropped and made again after the new base applies, while a read already
+presented stays until it is taken. The packet then waits until no read is in flight and no descriptor is buffered or pending. The engine then writes every cached context whose sequence number has moved since its
 fill back to the old base, invalidates every way, and applies the new base. The doorbell stream is held
 meanwhile, so completions for every dispatched descriptor must return before later packets take effect. You
 need not disable the queues first. Held descriptors are an exception, because the doorbell that would
@@ -253,8 +253,9 @@ and it holds at most 8 held descriptors in all, so that at least 56 slots are le
 descriptors. A read never spans the release index: it holds only released or only held descriptors, and a
 read of released descriptors ends at the release index. One queue may have many reads in flight, so a single
 queue alone can reach the full rate. Among queues with work, prefetching is round-robin in two levels. The
-groups of 16 queues (queue number bits 8:4) take turns, and within a group its queues take turns, so queues
-that share a group share its turn.
+groups of 16 queues (queue number bits 8:4) take turns, and within a group its queues take turns. A queue is
+passed over from its pick until its read is granted its context, and a group while each of its queues with
+work is passed over, so a queue's share of the reads is not fixed.
 
 Context port
 ------------
