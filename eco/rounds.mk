@@ -11,7 +11,7 @@ ROUNDS := $(shell ls eco | sed -n 's/^round_\([0-9][0-9]*\)\.tcl$$/\1/p' | sort 
 LAST_ROUND := $(lastword $(ROUNDS))
 ROUND_PAIRS := $(filter-out %:,$(join $(addsuffix :,0 $(ROUNDS)),$(ROUNDS)))
 
-.PHONY: eco-rounds eco-count flow900 signoff900 check-eco-count-cases
+.PHONY: eco-rounds eco-equiv eco-count flow900 signoff900 check-eco-count-cases
 
 # The recursive make for final, GDS and views runs with BUILD_DIR set to
 # revision B's folder, where the Makefile's own eco.odb and vt_swap.odb
@@ -61,6 +61,13 @@ $(REV_B_DIR)/round_$(2).odb: $(REV_B_DIR)/round_$(2).stamp
 	  else cp $(REV_B_DIR)/reports/round_$(1)_markers.txt $(REV_B_DIR)/reports/round_$(2)_markers.txt; fi)
 endef
 $(foreach pair,$(ROUND_PAIRS),$(eval $(call eco_round,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
+
+# Each round's own database proved equal to the frozen netlist and to the
+# RTL by the project's sign-off (its equiv and rtl checks alone)
+EQUIV_ROUNDS := $(addprefix eco-equiv-,$(ROUNDS))
+eco-equiv: $(EQUIV_ROUNDS)
+eco-equiv-%: $(REV_B_DIR)/round_%.odb
+	signoff run $(SIGNOFF900_CONFIG) --only equiv,rtl -D round=round_$* --out build/signoff/symi_de_900_round_$* -j $(THREADS)
 
 # Changes of every round together, against revision A
 eco-count: $(REV_B_DIR)/round_$(LAST_ROUND).odb

@@ -37,6 +37,14 @@ check-scan-flush:
 check-reset-x:
 	DESIGN_JSON=$(DESIGN_JSON) OUT=$(CHECKS_DIR)/reset_x bash scripts/reset_x.sh
 
+# Worst setup path of each group at both report periods, on the routed
+# database's extracted wires, for the critical-path note (a report, not a check)
+.PHONY: critical-paths
+critical-paths:
+	@mkdir -p $(BUILD_DIR)/reports
+	CP_DB=$(SKEW_DB) CP_SPEF=$(SKEW_SPEF) $(OPENROAD) scripts/critical_paths.tcl > $(BUILD_DIR)/reports/critical_paths.log
+	grep '^critical_paths:' $(BUILD_DIR)/reports/critical_paths.log > $(BUILD_DIR)/reports/critical_paths.txt
+
 # Bad inputs, each of which its check must refuse
 CASES_DIR := $(CHECKS_DIR)/cases
 

@@ -3,10 +3,15 @@
 include = ["signoff/symi_de.limits.toml", "signoff/symi_de_common.toml"]
 
 # Revision B is revision A's routed database after the ECO rounds of eco/,
-# so it is compared with revision A's frozen netlist.
+# so it is compared with revision A's frozen netlist. The database is the
+# final one; -D round=round_N names a round's own database, so that
+# `make eco-equiv` proves each round equal to that netlist (--only equiv,rtl).
+[vars]
+round = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow900/final.odb"
+odb = "build/flow900/$round.odb"
 gds = "build/flow900/final.gds"
 
 # modes
