@@ -16,11 +16,12 @@
 # round stops with an error if it alone touches more than 1% or adds more
 # than 0.6% of the cells, so that the later rounds keep room.
 #
-# This script has not run yet. A sizing round of the same settings, tried
-# from an uncommitted script on run vt-swap-2's database, read +23.3 ps on
-# those estimates with 44 cells sized and 3 delay cells, and its routing
-# was killed for lack of memory (run record rev-b-1); that script was lost
-# with the build folder, and this one was written again from its record.
+# Not in the build: round 1 alone closes 1,111 ps on revision A's final
+# database, so make eco-rounds runs eco/round_1.tcl only. This round runs as
+# eco/round_2.tcl at c5713ec; copied back into eco/, it runs again after
+# round 1. On run detour-1's round 1 it read +30.4 ps on estimates with 82
+# cells sized and none added, and its routing did not finish (run record
+# rev-b-2).
 #
 # rounds.mk gives ROUND_START (the round before's database), ROUND_SPEF (its
 # parasitics) and ROUND_DB (this round's routed database); this script
