@@ -62,6 +62,22 @@ includes=$(read_design includes) || fail "can't read the include paths from $des
 defines=$(read_design defines) || fail "can't read the defines from $design_json"
 timescale=$(read_design timescale) || fail "can't read the timescale from $design_json"
 tests=$(read_design tests) || fail "can't read the bench runs from $design_json"
+
+# Add the runs of the sign-off's extra bench, so that a case may name a stop run
+common_toml=${COMMON_TOML:-signoff/symi_de_common.toml}
+extra_tests=$(python3 - "$common_toml" <<'EOF'
+import sys, tomllib
+settings = tomllib.load(open(sys.argv[1], "rb"))
+names = []
+for bench in settings.get("extra_bench", []):
+    for entry in bench.get("plusargs", []):
+        for word in entry.split():
+            if word.startswith("+test=") and word[6:] not in names:
+                names.append(word[6:])
+print(" ".join(names))
+EOF
+) || fail "can't read the extra bench from $common_toml"
+tests="$tests $extra_tests"
 period=$(read_design period) || fail "can't read the core clock period from $design_json"
 for file in $sources $models; do
     [ -f "$file" ] || fail "no file $file"
@@ -77,7 +93,7 @@ for patch_file in "${patches[@]}"; do
         || fail "$patch_file does not begin with: # test=<run> must fail with \"<message>\""
     case_test[$name]=${BASH_REMATCH[1]}
     case_message[$name]=${BASH_REMATCH[2]}
-    [[ " $tests " == *" ${case_test[$name]} "* ]] || fail "$patch_file names run ${case_test[$name]}, which $design_json does not list"
+    [[ " $tests " == *" ${case_test[$name]} "* ]] || fail "$patch_file names run ${case_test[$name]}, which neither $design_json nor $common_toml lists"
 done
 echo "bench_cases: ${#patches[@]} patches in $cases_dir, bench $bench_top, core clock $period ns, out $out"
 

@@ -132,8 +132,8 @@ input_ns = [0, 4.0]
 output_ns = [0, 4.0]
 
 # stop rules of a disable or a context-base packet, with busy queues or behind
-# a stalled request port, full slots or busy tags, and the window of a
-# write-queue packet
+# a stalled request port, full slots or busy tags, the window of a
+# write-queue packet, and a write-queue packet right behind the disable
 [[extra_bench]]
 top = "symi_de_tb"
 files = ["tb/symi_de_tb.sv"]
@@ -146,6 +146,7 @@ plusargs = [
   "+test=stop_tags",
   "+test=stop_base",
   "+test=stop_window",
+  "+test=stop_rewind",
   "+test=stop_port +period_ns=1.111",
   "+test=stop_busy +period_ns=1.111",
   "+test=stop_window +period_ns=1.111"

@@ -724,6 +724,9 @@ module symi_de_tb #(
   bit          probe_taken = 1'b0;
   int          probe_leaks = 0;
 
+  // queue whose reads of the current ring must start at the fetch index that its write-queue packet cleared
+  int          rewind_queue = -1;
+
   // In exact mode every read's last beat comes exactly rt_max cycles after its request. A request is taken
   // only when its beats fit behind those already scheduled, assuming four descriptors unless one is shown.
   function automatic bit dma_slot_open();
@@ -1236,6 +1239,9 @@ module symi_de_tb #(
     queue = int'(dma_req_addr[29:21]);
     epoch = int'(dma_req_addr[33:30]);
     slot = q_configured[queue] ? int'(((dma_req_addr - q_base[queue]) >> 6) % 64'(q_size[queue])) : -1;
+    if (queue == rewind_queue && epoch == q_epoch[queue] && slot != int'(q_fetch[queue]) % q_size[queue])
+      fail($sformatf("queue %0d read slot %0d of its new ring, expected index %0d, %0d cycles after its write-queue packet",
+                     queue, slot, q_fetch[queue], cycle - q_written_at[queue]));
     if (old_valid[queue] && epoch != q_epoch[queue] && epoch == old_epoch[queue]) begin
       slot = int'((dma_req_addr - old_base[queue]) >> 6);
       stop_breach(queue, $sformatf("queue %0d read slot %0d of its old ring, %0d cycles after a write-queue packet that came %0d cycles after its disable",
@@ -4206,6 +4212,113 @@ module symi_de_tb #(
                      stall_name(worst_stall), STOP_WINDOW));
   endtask
 
+  // Case 6: write-queue right behind the disable of a busy queue
+  // The disable and the new ring wait behind a set-context-base packet, so the core takes them two cycles apart
+  // once the new base applies. By then the queue's last read may be granted and waiting behind a read of a busy
+  // queue at the stalled request port. The queue shares its destination with the busy queues, so its lookup hits
+  // the fill already in flight. Taken, the packet leaves the new ring read from index 0. Dropped, the old ring
+  // stays in use from its first unread descriptor. The reads before each trial and the gap behind the new base
+  // vary, which moves the lookups against the packets.
+  localparam int REWIND_TRIALS = 36;
+  localparam int REWIND_BUSY = 2;
+
+  task automatic run_stop_rewind();
+    int queue;
+    int spare;
+    int earlier;
+    int gap;
+    int leaks;
+    int taken = 0;
+    logic [15:0] producer;
+    logic [63:0] base;
+    stop_setup();
+    stop_probe = 1'b1;
+    queue = stop_queue_number();
+    probe_queue = queue;
+    rewind_queue = queue;
+    spare = NUM_QUEUES - 2;
+    for (int number = 0; number < REWIND_BUSY; number++) begin
+      configure(busy_queue(number), 7, 16'h0740);
+      enable_queue(busy_queue(number));
+    end
+    for (int trial = 0; trial < REWIND_TRIALS; trial++) begin
+      earlier = 1 + trial % 4;
+      gap = 4 + (trial / 4) % 3;
+
+      // fresh ring, read one descriptor at a time
+      if (q_enabled[queue])
+        disable_queue(queue);
+      configure(queue, 7, 16'h0740);
+      enable_queue(queue);
+      repeat (earlier) begin
+        post(queue, 1, 1'b0);
+        drain("stop_rewind ring", 3000);
+      end
+
+      // load the busy queues, post one more read and change the base with the packets behind it
+      for (int number = 0; number < REWIND_BUSY; number++)
+        post(busy_queue(number), 24 + trial / 12, 1'b0);
+      wait_cycles(30);
+      base = trial % 2 == 0 ? CONTEXT_BASE_B : CONTEXT_BASE_A;
+      foreach (contexts_used[position])
+        context_prepare(base, contexts_used[position]);
+      post(queue, 4, 1'b0);
+      repeat (2)
+        send_word(header(OP_DOORBELL, spare, 1'b0, 16'd0), 1'b1);
+      set_context_base(base);
+      repeat (gap)
+        send_word(header(OP_DOORBELL, spare, 1'b0, 16'd0), 1'b1);
+      disable_queue(queue);
+      configure_words(queue, 7, 16'h0701 - trial % 2, NOTE_LATE);
+      sw_disable_sent[queue] = 1'b0;
+
+      // Stall the request port only once the engine has drained, since the drain waits for every read.
+      while (!base_pending)
+        @(posedge host_clk);
+      while (!base_drained_ever)
+        @(posedge clk);
+      dma_ready_pct = 0;
+      flush_stream();
+      wait_cycles(40);
+      dma_ready_pct = 100;
+      wait_cycles(300);
+
+      // Repeat the old producer index on the new ring, so that the engine has legal work on either ring. The
+      // old ring may have been read to its end before the disable, so the new one is given 200 cycles to show.
+      producer = old_producer[queue];
+      leaks = probe_leaks;
+      enable_queue(queue);
+      post(queue, int'(producer), 1'b0);
+      for (int wait_count = 0; !probe_taken && (old_fetch[queue] != producer || wait_count < 200); wait_count++) begin
+        @(posedge clk);
+        if (wait_count > 1000)
+          fail($sformatf("queue %0d: neither ring read within 1000 cycles of the enable (old ring at index %0d of %0d)", queue,
+                         old_fetch[queue], producer));
+      end
+
+      // judge the outcome
+      if (probe_taken) begin
+        wait_new_ring(queue, 3000);
+        if (probe_leaks != leaks)
+          fail($sformatf("queue %0d read its old ring after the enable, though the write-queue packet was taken", queue));
+        taken++;
+        $display("stop_rewind: trial %0d, %0d reads before, %0d doorbells behind the base: taken, new ring read from index 0",
+                 trial, earlier, gap);
+      end else begin
+        released_total -= longint'(16'(q_release[queue] - q_fetch[queue]));
+        q_release[queue] = q_fetch[queue];
+        q_producer[queue] = q_fetch[queue];
+        $display("stop_rewind: trial %0d, %0d reads before, %0d doorbells behind the base: dropped, old ring read on to index %0d",
+                 trial, earlier, gap, producer);
+      end
+      drain("stop_rewind trial", 5000);
+    end
+    if (taken == 0)
+      fail($sformatf("bench: no write-queue packet taken in %0d trials", REWIND_TRIALS));
+    $display("stop_rewind: write-queue right behind the disable %0d times, %0d taken with the new ring read from index 0, the rest dropped with the old ring in use",
+             REWIND_TRIALS, taken);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -4228,6 +4341,7 @@ module symi_de_tb #(
       "stop_tags": run_stop_tags();
       "stop_base": run_stop_base();
       "stop_window": run_stop_window();
+      "stop_rewind": run_stop_rewind();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
