@@ -5,7 +5,8 @@
 # for every group, the worst path among the endpoints whose own worst path
 # belongs to it. A group is the unit of the startpoint and the unit of the
 # endpoint; a unit is the instance's first level (u_sq_table and so on),
-# "top" for registers of the top level, or the port's name without its bit.
+# "top" for registers of the top level, the unit with "memory" for an SRAM
+# macro's pins, or the port's name without its bit.
 # Also counts the endpoints under 0, 10 and 20 ps. Skew is OpenSTA's clock
 # skew of the path: the launch clock's arrival less the capture clock's,
 # with the common-path credit.
@@ -37,10 +38,12 @@ proc unit_of {pin} {
     regsub {\[\d+\]$} $name {} name
     return $name
   }
-  if {[regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit]} {
-    return $unit
+  set unit top
+  regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit
+  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    return "$unit memory"
   }
-  return top
+  return $unit
 }
 
 proc instance_of {pin} {
@@ -109,6 +112,6 @@ foreach period $report_periods {
   puts "critical_paths: clk $period ps, $found endpoints read, [dict get $under 0] under 0 ps, [dict get $under 10] under 10 ps, [dict get $under 20] under 20 ps"
   dict for {group row} $worst {
     lassign $row slack start finish cells buffers skew
-    puts [format "critical_paths: %4d ps  %-40s %8.1f ps  skew %6.1f ps  %2d cells (%d buffers)  %s to %s" $period $group $slack $skew $cells $buffers $start $finish]
+    puts [format "critical_paths: %4d ps  %-44s %8.1f ps  skew %6.1f ps  %2d cells (%d buffers)  %s to %s" $period $group $slack $skew $cells $buffers $start $finish]
   }
 }
