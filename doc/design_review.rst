@@ -59,16 +59,18 @@ or run that covers it. A finding whose test has not run yet says so.
        in OpenSTA, so one SDC per mode leaves shift hold or gated registers untimed in the flow
      - minor
      - One flow SDC with both clocks and ``scan_en`` and ``test_mode`` free. One SDC per mode for sign-off
-     - sign-off on run ``flow-3`` timed both modes at every corner: hold missed by 87.8 ps at the fast
-       corner in both modes, on scan shift steps between per-queue clock gates (open, ``signoff/pending``)
+     - sign-off on run ``flow-9`` timed both modes at every corner: hold +7.9 ps at the slow corner and
+       +3.4 ps at the fast corner in both modes (passes)
    * - 8
      - Revision B may touch 5% of the instances and so adds at most five points of SLVT. A revision A held
        to 20% SLVT cannot also carry a 40 ps margin
      - serious
      - Revision A repaired with about 40 ps of margin at about 28% SLVT, and the freeze gate taken at
        1,111 ps
-     - freeze gate met at 1,111 ps (run ``place-9``, -26.7 ps); ``make check-slvt`` gave 2.5% SLVT on run
-       ``flow-3``. The 40 ps margin has not been shown on routed wires yet (open)
+     - freeze gate met at 1,111 ps on the first freeze's netlist (run ``place-9``, -26.7 ps). On the mended
+       RTL (run ``flow-9``) setup read +60.5 ps at global route but +11.7 ps routed and extracted, at 3.2%
+       SLVT, so the 40 ps margin was not kept once routed. Revision B still closed 1,111 ps with 412 SLVT
+       twins (3.6% SLVT, run ``rev-b-3``)
    * - 9
      - 384 queues rung once each to destinations that thrash one set need a dispatch read, a writeback read
        and a fill write of the context memory per descriptor, three accesses in two cycles
@@ -82,9 +84,9 @@ or run that covers it. A finding whose test has not run yet says so.
      - minor
      - Revision A's tree keeps port registers within 45 ps of the mean at every corner, and port registers
        are not behind clock gates
-     - ``make check-skew`` on run ``flow-3``'s repaired tree: 22.1 ps at the fast corner, 51.9 ps at the
-       slow corner at the first flops of two scan chains, behind clock gates (sign-off: 68.8 ps). Chains now
-       start on a flop of the free branch; open until a routed run
+     - ``make check-skew`` on run ``flow-9``'s final database: -48.4 ps at the slow corner on 28 of 1,496
+       port registers, -30.5 ps at the fast corner, so the 45 ps margin is missed (open). Sign-off's window
+       passes at both periods (45.7 ps against 55.55 ps at 1,111 ps)
 
 Also checked and found sound: the 10-cycle count (at most nine, provided that the FIFO entry is the
 doorbell's port register), the one-cycle reference count and sequence number loops at the slow corner, the

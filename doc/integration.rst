@@ -3,31 +3,26 @@ Symi-DE integration notes
 
 Symi-DE is placed twice on the adapter, once per port, as the same hardened block ``symi_de``. It is
 released in two revisions. Revision A closes at 1,149 ps (870 MHz). Revision B runs at 1,111 ps (900 MHz)
-and is made from revision A's routed database by ECO rounds that keep its outline, pins, pin order, clock
+and is made from revision A's final database by ECO rounds that keep its outline, pins, pin order, clock
 tree and logic, so both revisions fit the same slot and the same wiring. The ports and their behaviour are
 given in the Symi-DE interface specification. This note tells you what the block expects from its
 surroundings and what each revision hands over.
 
-The RTL of 16df3a3, which stops the reads not yet issued at a disable or a set-context-base packet, is
-being laid out again (run ``flow-9``), so neither revision is signed off and no views of its netlist exist
-yet. Revision A's last final database is run ``detour-1``, built from the netlist of the first RTL freeze
-(09fec73), which that mend changes: you must not integrate its views. Its sign-off at abe955f passed setup
-(+13.5 ps at 1,149 ps) and hold (+12.8 ps at SS, +4.1 ps at FF), routing, DRC, LVS, the RTL comparison,
-static IR, electrical and the bench on the routed netlist, with clock-pin slew at the typical corner open
-(71.8 ps against 60 ps on 9 pins). The ``detour-1`` figures below describe that netlist and stand until
-``flow-9`` replaces them. The figures below that name ``flow-5`` come
-from that run's placement estimates or global-route wires and have not been refreshed; the README's targets
-table carries the routed ones. Every figure names the run that gave it. Figures that involve the SRAM
-macros rest on the kit's typical-only views and are estimates.
+Revision A is run ``flow-9``, the RTL of 16df3a3 through the flow of e92be05. Its sign-off reads
+SIGNOFF OPEN: every check passes but one slew item, 19 pins over 0.32 ns at SS (worst 0.4905 ns on
+the SE pin of a send-queue clock gate), which stands in the project's pending list. Revision B reads +10.2 ps of setup at 1,111 ps after its one ECO round, and its sign-off is
+open on the same slew item. Each figure below names
+the stage of ``flow-9`` that gave it. Figures that involve the SRAM macros rest on the kit's typical-only
+views and are estimates.
 
 Outline and neighbours
 ----------------------
 
-The die is 381.456 x 98.82 um, with the core 2.16 um inside each edge (run ``flow-5``, the outline fixed at
-RTL freeze). The host DMA block lies to the north and drives the doorbell stream, the DMA read request and
-the DMA read response. The transport engine lies to the south and takes descriptors and returns
-completions. The context memory port leaves at the west edge. Clocks, resets and scan enter at the east
-edge.
+The die is 381.456 x 98.82 um, with the core 2.16 um inside each edge (run ``flow-9``, floorplan). The
+outline is fixed at RTL freeze. The host DMA block lies to the north and drives the doorbell stream, the
+DMA read request and the DMA read response. The transport engine lies to the south and takes descriptors
+and returns completions. The context memory port leaves at the west edge. Clocks, resets and scan enter at
+the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +50,7 @@ abstract view blocks M1 to M8 over the whole outline, so the level above can cro
 only.
 
 Outputs that the formats leave constant (``dma_req_addr[5:0]``, ``dma_req_addr[63:48]`` and
-``ctx_req_addr[3:0]``) are driven by tie cells, and ``tx_cpl_data[63:8]`` is not read.
+``ctx_req_addr[3:0]``) are driven low from tie cells, and ``tx_cpl_data[63:8]`` is not read.
 
 Supply pins
 -----------
@@ -73,8 +68,8 @@ width of the core, from x = 2.16 um to x = 379.296 um, and the straps of one net
    * - ``VSS``
      - 3.36 to 4.96, 24.96 to 26.56, 46.56 to 48.16, 68.16 to 69.76, 89.76 to 91.36
 
-The positions are those of run ``flow-5``'s floorplan, where ``flow/floorplan.tcl`` places the straps relative
-to the core. Connect the chip's grid to every strap. The block's static drop was measured with all five pins
+The positions are those of run ``flow-9``'s floorplan, where ``flow/floorplan.tcl`` places the straps
+relative to the core. Connect the chip's grid to every strap. The static drop below assumes all five pins
 of each net held at the ideal supply, so fewer connections make the drop worse than stated below.
 
 Views
@@ -122,18 +117,10 @@ revision A with ``signoff/symi_de.toml``, and ``make signoff900`` signs off revi
 Each Liberty view is written in an OpenROAD session of its own, because a session that holds several corners
 gives every view the slow corner's clock-to-output delays. Its session reads the functional SDC with
 ``set_driving_cell`` left out, since the level above supplies the real drivers. The clock pins of each Liberty
-view carry the block's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. The SDC view,
-unlike the Liberty views, keeps the ``BUFx4_ASAP7_75t_L`` drivers, so it reproduces the block's own timing
-with the netlist and parasitics.
-
-Views of the frozen outline were built by make for revision A on the first freeze's netlist (run
-``detour-1``, ``build/flow/views``). In
-its slow Liberty view the ``clk`` pin carries 400.2 ps as ``min_clock_tree_path`` and 626.6 ps as
-``max_clock_tree_path`` (rising edge); the project's skew script reads the flops' insertion on the
-extracted wires as 438.8 to 664.2 ps (mean 518.8 ps) at the slow corner and 269.6 to 435.2 ps (mean
-323.3 ps) at the fast corner (``make checks`` on ``detour-1``). Revision B's views on this line have not
-been built. Run ``flow-3``'s views were written for an earlier outline (379.836 x 98.28 um) and netlist, so
-you must not integrate them.
+view carry the block's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. In the slow
+view of revision A the ``clk`` pin carries 404.0 ps as ``min_clock_tree_path`` and 627.4 ps as ``max_clock_tree_path`` (rising
+edge). The SDC view, unlike the Liberty views, keeps the
+``BUFx4_ASAP7_75t_L`` drivers, so it reproduces the block's own timing with the netlist and parasitics.
 
 Clocks
 ------
@@ -173,42 +160,44 @@ revision A's tree, so its insertion delay is revision A's.
 
    * - Clock
      - Corner
-     - Mean arrival at the registers, sign-off of ``flow-3``
-     - Flop arrivals, ``flow-5`` tree, skew script
+     - Mean arrival at the registers, ``flow-9`` routed wires
+     - Flop arrivals, ``flow-9`` repaired tree, skew script
    * - ``clk``
      - slow
-     - 541.4 ps
-     - 465.5 to 575.0 ps, mean 505.8 ps
+     - 503.0 ps (416.0 to 626.5 ps)
+     - 439.9 to 564.8 ps, mean 501.6 ps
    * - ``clk``
      - typical
-     - 433.0 ps
+     - not measured (382.2 ps on global-route wires)
      - not measured
    * - ``clk``
      - fast
-     - 374.8 ps
-     - 291.2 to 368.6 ps, mean 315.5 ps
+     - 315.5 ps (262.2 to 410.0 ps)
+     - 274.6 to 350.4 ps, mean 309.8 ps
    * - ``host_clk``
      - slow
-     - 139.2 ps
-     - 159.2 to 167.8 ps, mean 164.1 ps
+     - 158.0 ps (152.1 to 164.7 ps)
+     - 162.5 to 173.2 ps, mean 167.9 ps
    * - ``host_clk``
      - typical
-     - 105.7 ps
+     - not measured (121.0 ps on global-route wires)
      - not measured
    * - ``host_clk``
      - fast
-     - 87.2 ps
-     - 94.1 to 99.6 ps, mean 97.1 ps
+     - 95.7 ps (91.1 to 101.3 ps)
+     - 95.8 to 104.6 ps, mean 99.3 ps
 
-The sign-off figures are from routed and extracted wires, midway between the early and late arrival of each
-register. The skew script (``scripts/clock_skew.tcl``) reads ``flow-5``'s tree after its repair
-(``cts.odb``) with placement estimates and gives the late arrival. On that tree the 13 macro clock pins lie
-between 494.7 and 541.3 ps at the slow corner, and ``flow-3``'s tree spread its flops from 490.8 to 586.1 ps
-(mean 531.3 ps) by the same script. On ``flow-5``'s global-route wires the register nearest the mean arrives
-at 587.8 ps (late, slow corner), later than the placement estimate, as run ``wires-1`` found on
-``flow-4``. The timing report of ``flow-5``'s repaired tree (``reports/cts_skew.txt``) gives a worst setup
-skew of 210.5 ps on ``clk`` with the 30 ps uncertainty, between ``fill_done_reg`` at 543.6 ps and a clock
-gate of the sequence numbers at 350.5 ps, and 48.1 ps on ``host_clk``.
+The mean arrival is taken over the flops, each midway between its early and late arrival, on the extracted
+wires of ``flow-9``'s routed database before the ECO stage, and it is the reference from which the port
+budgets count. The skew script (``scripts/clock_skew.tcl``) reads the tree after its repair (``cts.odb``)
+with placement estimates and gives the late arrival. On that tree the 13 macro clock pins lie between
+502.7 and 529.1 ps at the slow corner. The tree report on the tree before its repair (``clock_tree.odb``, global-route wires) gives the late
+arrival of the ``clk`` flops as 468.1 to 625.5 ps (mean 538.5 ps) at the slow corner. The timing report of the repaired
+tree (``reports/cts_skew.txt``) gives a worst setup skew of 202.8 ps on ``clk`` with the 30 ps
+uncertainty, between ``u_desc_buffer.occupied[9]_reg`` at 537.6 ps and a clock gate of the descriptor
+buffer at 335.9 ps, and 52.7 ps on ``host_clk``. On the final database's extracted wires the project's
+skew check reads 442.7 to 665.0 ps (mean 535.2 ps) at the slow corner and 278.7 to 436.3 ps
+(mean 335.4 ps) at the fast corner.
 
 Timing at the boundary
 ----------------------
@@ -227,74 +216,76 @@ output is held at least until it.
      - Clock
      - Outside, revision A
      - Outside, revision B
-     - Worst slack inside, ``flow-5``, A and B
+     - Worst slack inside, ``flow-9``, A and B
    * - ``dma_req_ready``, ``dma_rsp_*`` (in)
      - ``clk``
      - 459.6 ps (40%)
      - 444.4 ps (40%)
-     - 254.6 ps, 231.8 ps (``dma_req_ready``)
+     - 292.0 ps, 269.2 ps (``dma_req_ready``)
    * - ``dma_req_*``, ``dma_rsp_ready`` (out)
      - ``clk``
      - 459.6 ps (40%)
      - 444.4 ps (40%)
-     - 142.3 ps, 119.5 ps (``dma_rsp_ready``)
+     - 196.5 ps, 173.7 ps (``dma_rsp_ready``)
    * - ``tx_desc_ready``, ``tx_cpl_*`` (in)
      - ``clk``
      - 459.6 ps (40%)
      - 444.4 ps (40%)
-     - 44.9 ps, 22.1 ps (``tx_desc_ready``)
+     - 118.2 ps, 95.4 ps (``tx_desc_ready``)
    * - ``tx_desc_*``, ``tx_cpl_ready`` (out)
      - ``clk``
      - 459.6 ps (40%)
      - 444.4 ps (40%)
-     - 199.1 ps, 176.3 ps (``tx_cpl_ready``)
+     - 179.3 ps, 156.5 ps (``tx_desc_valid``)
    * - ``ctx_req_ready``, ``ctx_rsp_*`` (in)
      - ``clk``
      - 574.5 ps (50%)
      - 555.5 ps (50%)
-     - 75.2 ps, 56.2 ps (``ctx_req_ready``)
+     - 78.1 ps, 59.1 ps (``ctx_req_ready``)
    * - ``ctx_req_*``, ``ctx_rsp_ready`` (out)
      - ``clk``
      - 574.5 ps (50%)
      - 555.5 ps (50%)
-     - 103.6 ps, 84.6 ps (``ctx_rsp_ready``)
+     - 99.3 ps, 80.3 ps (``ctx_req_valid``)
    * - ``db_valid``, ``db_data``, ``db_last`` (in)
      - ``host_clk``
      - 900 ps (45%)
      - 900 ps (45%)
-     - 499.9 ps (``db_valid``)
+     - 579.9 ps (``db_valid``)
    * - ``db_ready`` (out)
      - ``host_clk``
      - 900 ps (45%)
      - 900 ps (45%)
-     - 730.1 ps
+     - 801.0 ps
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
      - 459.6 ps (40%)
      - 444.4 ps (40%)
-     - 264.9 ps, 242.1 ps (in), 302.3 ps, 279.5 ps (out)
+     - 324.4 ps, 301.6 ps (in), 322.1 ps, 299.3 ps (out)
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``host_clk``
      - 800 ps (40%)
      - 800 ps (40%)
-     - 1,011.2 ps (in), 944.3 ps (out)
+     - 1,010.8 ps (in), 949.8 ps (out)
    * - ``rst_n``
      - none
      - asynchronous
      - asynchronous
-     - 1,042.8 ps of one core period to its synchronizer (A)
+     - bounded to one core period at its synchronizer
    * - ``host_rst_n``
      - none
      - asynchronous
      - asynchronous
-     - 1,891.6 ps of one ``host_clk`` period to its synchronizer
+     - bounded to one ``host_clk`` period at its synchronizer
 
-The slacks are setup at the slow corner on ``flow-5``'s global-route wires after their repair, with
-constraints read at each period. They are not yet routed figures. Hold on the inputs has no margin there.
-``dma_rsp_data[191]`` misses by 0.4 ps at the fast corner at 1,149 ps, so the minimum delay of 0 ps is
-binding. Sign-off times the block with a ``BUFx4_ASAP7_75t_L`` driving each input and 5 fF on each
-output. Drive each input at least as strongly as that buffer, since the inside slacks assume its
-transition.
+The slacks are setup at the slow corner on the extracted wires of ``flow-9``'s routed database before the
+ECO stage's repair, with the constraints read at each period. The ECO stage then repaired that database
+from a worst setup slack of -33.4 ps at 1,149 ps and a worst hold slack of -16.3 ps at the fast corner
+(ECO stage report), so these are not yet the final figures. Hold on the inputs has no margin of its own.
+On the same wires the DMA and context response inputs missed hold by 15.6 ps (``dma_rsp_data[19]``) and 16.3 ps (``ctx_rsp_data[102]``) at the fast corner before the
+ECO stage's 321 hold cells, so the minimum delay of 0 ps is binding. Sign-off times the block with a
+``BUFx4_ASAP7_75t_L`` driving each input and 5 fF on each output. Drive each input at least as strongly
+as that buffer, since the inside slacks assume its transition.
 
 The budgets also assume that the registers behind the ports stand close to the mean arrival. Sign-off
 allows 5% of the period (57.45 ps for revision A, 55.55 ps for revision B, 100 ps on ``host_clk``), and the
@@ -307,34 +298,30 @@ project's own skew check allows 45 ps so that revision A's tree also serves revi
      - Slow
      - Typical
      - Fast
-   * - Sign-off of ``flow-3``, ``clk``
-     - 68.8 ps (2 of 962 over)
-     - 47.4 ps
-     - 33.7 ps
-   * - Sign-off of ``flow-3``, ``host_clk``
-     - 6.2 ps
-     - 5.4 ps
-     - 5.0 ps
-   * - Skew script on ``flow-3``'s repaired tree
-     - +51.9 ps (2 over 45 ps)
+   * - Skew script on ``flow-9``'s repaired tree, ``clk``
+     - -22.0 ps
      - not measured
-     - +22.1 ps
-   * - Skew script on ``flow-5``'s repaired tree
-     - -22.9 ps
+     - +12.6 ps
+   * - Skew script on ``flow-9``'s repaired tree, ``host_clk``
+     - -5.4 ps
      - not measured
-     - -16.3 ps
+     - +5.2 ps
 
-The two registers outside the window on ``flow-3`` were the first flops of scan chains 0 and 3, behind clock
-gates. The chains now start on flops of the free branch, and ``flow-5``'s port registers stay within
-22.9 ps of the mean on placement estimates.
+The skew script finds 1,496 port registers behind 1,089 ports on that tree, and the worst of them at the
+slow corner is ``u_desc_buffer.u_bank_0.write_data[1]_reg`` behind ``dma_rsp_data[1]``. On the final
+database sign-off reads 45.7 ps at the slow corner, 35.1 ps at the typical corner and 28.7 ps at the
+fast corner on ``clk`` (``u_pending.count[590]_reg``, 0 of 962 port registers over the limit of 57.45 ps
+at 1,149 ps and 55.55 ps at 1,111 ps), and 6.7 ps on ``host_clk``. The project's skew check, which holds
+port registers to the implementation plan's 45 ps, reads -48.4 ps at the slow corner on 28 of 1,496 port
+registers (``dma_req_addr[44]_reg``) and -30.5 ps at the fast corner, so that margin is missed by 3.4 ps.
 
 Resets
 ------
 
 Each reset is asynchronous at its port and passes through a synchronizer in its own domain. Both clocks must
-run during reset. The interface specification sets no order between ``rst_n`` and ``host_rst_n``, because
-a reset at either port clears the doorbell FIFO on both sides in one handshake, and a domain leaves reset
-only when its reset port has risen and the other domain has answered.
+run during reset. The Symi-DE interface specification (section Clocks and resets) sets no order between
+``rst_n`` and ``host_rst_n``, because a reset at either port clears the doorbell FIFO on both sides in one
+handshake, and a domain leaves reset only when its reset port has risen and the other domain has answered.
 
 Reset the block with its neighbours in this order:
 
@@ -361,37 +348,28 @@ Power and IR drop
 -----------------
 
 The block's share of the chip's drop budget is 3% static per rail (21 mV at the typical corner's 0.70 V),
-as stated in the implementation plan, section Power, and sign-off holds it to that limit.
+as stated in the Symi-DE implementation plan, section Power, and sign-off holds it to that limit.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Measured
-     - Run
+     - Measured, sign-off of ``flow-9``
    * - Static drop on ``VDD``
      - 3%
-     - 4.5% (31.6 mV) at the pending bank ``u_pending.u_bank_1``, estimate
-     - sign-off of ``flow-3``
+     - 1.86% (13.0 mV) at ``u_pending.u_bank_1``; revision B 1.90% (13.3 mV), estimate, estimate
    * - Static drop on ``VSS``
      - 3%
-     - 3.7% (26.1 mV) at the tag memory ``u_ctx_cache.u_tag_ram``, estimate
-     - sign-off of ``flow-3``
-   * - Drop in the logic
-     -
-     - under 3.5 mV
-     - sign-off of ``flow-3``
+     - 0.93% (6.5 mV) at ``u_pending.u_bank_0``; revision B 0.95% (6.6 mV), estimate, estimate
    * - Power on the workload run, typical corner, 1,149 ps
      -
-     - 103.0 mW, of which 73.2 mW in the macros, estimate
-     - sign-off of ``flow-3``
+     - 102.3 mW, of which 73.2 mW is the macros' (revision B at 1,111 ps: 104.8 mW), estimate, estimate
 
-The drop on ``flow-3`` was at the macros, whose few vias from their M4 supply pins up to M6 carried each
-macro's whole current. The macro grid now has M5 straps five times as dense, and ``flow-5`` carries it, but
-its drop has not been measured yet. Until it is, the only measured figures are ``flow-3``'s, which exceed the
-share on both rails. The drop and power figures rest on estimated macro powers (3 mW for each 256x64 or 128x64
-macro and 1.5 mW for each smaller one, at 900 MHz).
+The core grid carries straps on M5, M6 and M7 at a 5.4 um pitch and on M8 at 21.6 um. Over the macros, M5
+straps at a 1.08 um pitch (0.576 um over the pending banks and the tag memory) cross the macros' M4 supply
+pins and tie them to the core's M6 straps. The drop and power figures rest on estimated macro powers (3 mW
+for each 256x64 or 128x64 macro and 1.5 mW for each smaller one, at 900 MHz).
 
 Scan
 ----
@@ -404,8 +382,8 @@ the ports at 40%).
 Not measured yet
 ----------------
 
-- Any timing, drop or power of ``flow-5`` after detailed routing.
-- Revision B after a round that closes 1,111 ps; its round 1 leaves -17.4 ps (run ``rev-b-1``).
-- Insertion delay at the typical corner on ``flow-5``'s tree, and the sign-off's port register window on
-  it.
+- The slack of each port group on the final database's routed and extracted wires. The table in Timing at
+  the boundary gives the routed wires before the ECO stage.
+- The insertion delay and the port register window at the typical corner by the project's skew script,
+  which measures the slow and fast corners only.
 - The macros' own timing and power at the slow and fast corners, which the kit gives only at typical.

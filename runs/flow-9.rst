@@ -146,5 +146,82 @@ on its passes (``make route THREADS=14``). Markers at the end of each pass: 69,5
 and the 28th pass ended at 0 (flow-8: 0 after 41 passes). The stage took 4,765 s (flow-8: 8,241 and
 9,481 s), with 1,141,274 um of wire and 1,574,606 vias, at a peak of 22.2 GB.
 
-The ECO stage (``make eco THREADS=14``) was started on the routed database; it, the detour, vt_swap and
-final stages, the views and sign-off have not run yet, so flow-9 has no routed timing and no sign-off.
+After the routing stage
+-----------------------
+
+The working session that started the ECO stage ended during its extraction, so the next one ran it again
+from the saved routed database (``make eco THREADS=14``, then ``make vt_swap THREADS=14`` and ``make final
+gds views THREADS=11``). On the extracted routed wires, before its repair, the ECO stage read -33.4 ps at
+1,149 ps and hold +7.6 ps slow and -16.3 ps fast, with 210 slew and capacitance misses and no register
+clock pin over 68 ps at SS. It split 9 broadcast nets into 26 groups, sized 21 cells to SLVT and added 321
+hold cells, and routed 2,119 nets again. The first two routing sessions stopped on DRT-1231 at
+context-cache and send-queue flops that the ECO had not touched, and the third ended at zero markers. The
+detour stage picked two nets whose capacitance the ECO's routing had more than doubled (``_003332_``, 14.85
+to 34.28 fF) and routed them again, again in three sessions. The vt_swap stage then swapped 173 cells to
+their SLVT twins on the same wires::
+
+    routed     setup WNS     -8.1 ps  TNS      -38.7 ps  hold WNS     7.9 ps slow     3.4 ps fast  SLVT 3246 of 106689 (3.04%)
+    swapped    setup WNS     11.7 ps  TNS        0.0 ps  hold WNS     7.9 ps slow     3.4 ps fast  SLVT 3419 of 106689 (3.20%)
+    clock pins 0 over 60.0 ps at TT at the end
+    electrical 19 pins over the Liberty slew limit at the end
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS at 1,149 ps (ps)
+     - WNS at 1,111 ps (ps)
+     - Hold, slow and fast (ps)
+     - Time (s)
+   * - routed, before the ECO
+     - -33.4
+     - not read
+     - 7.6, -16.3
+     - 4,765
+   * - ECO and detour
+     - -8.1
+     - not read
+     - 7.9, 3.4
+     - 3,997 and 1,819
+   * - vt_swap and final
+     - 11.7
+     - -26.3 (40 endpoints)
+     - 7.9, 3.4
+     - 240
+
+The final stage counts 107,081 cells (taps and fill left out), 58.7% utilization and 3.2% SLVT. Its ten
+worst paths at 1,149 ps all start at ``cmd_valid_reg`` and end in ``release_index`` and the send-queue
+table's ``update_offset``. The tree stage's cure holds on the routed wires, since no register clock pin
+reads over 60 ps at TT (sign-off: 34.8 ps, against 71.8 ps on ``detour-1``).
+
+Slew
+----
+
+Sign-off found 19 pins over the Liberty slew limit of 0.32 ns at SS (12 at TT, 11 at FF). Eight are the SE
+pins of send-queue clock gates, up to 0.4905 ns, on one group of the ECO stage's scan-enable split::
+
+    Net net18452_split_122184
+     Wire capacitance: 58.3-58.3
+     Number of loads: 29
+     split_7_122202/Y output (BUFx6f_ASAP7_75t_SL) (281, 30)
+     u_sq_table.g_queue[210].u_index_gate.u_cell/SE input (ICGx3_ASAP7_75t_L) 0.3-0.4 (283, 7)
+     u_sq_table.g_queue[211].u_index_gate.u_cell/SE input (ICGx3_ASAP7_75t_L) 0.3-0.4 (274, 13)
+
+The ECO stage cuts a broadcast net's loads into groups along x only, so this group spans 36 x 31 um and
+its lowest loads hang on the far end of its wire. The other eleven pins, up to 0.3365 ns, are loads of
+two command-path buffers (``place14061`` and ``place14464``, BUFx5).
+
+A repair in the vt_swap stage was tried: each group of slow loads within 20 um got a copy of its net's
+driver at the group's centre, on the driver's own inputs (five copies, 48 nets routed again, zero markers
+after the second routing session). The stage read no pin over the limit, but the final stage read -135.8 ps
+at 1,149 ps (647 endpoints at 1,111 ps). The copies of ``place14464`` hang on a NAND2x1 that drives them
+across the block::
+
+     6   42.9  557.9  221.8 1080.2 ^ _105490_/Y (NAND2x1_ASAP7_75t_L)
+     5   30.8   86.5  108.1 1188.3 ^ place14464/Y (BUFx5_ASAP7_75t_SL)
+
+The repair was taken out again. Rerun without it, the vt_swap stage gave a database identical to the first
+one byte for byte, so the final database and its sign-off are those of the first pass. The cure belongs in
+the ECO stage's split, which should group loads by location as the tree stage groups leaves. That needs
+the ECO stage run again from the routed database, about three hours with the stages after it, so the miss
+stands in the pending list for both revisions.

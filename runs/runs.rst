@@ -504,22 +504,37 @@ typical-only views and are estimates.
      - 103,500 in the vt_swap stage's count (103,892 in the final stage's, taps and fill not counted)
    * - ``flow-9``
      - 16df3a3 (reads not yet issued stopped at a disable or a set-context-base packet), through the flow
-       of fa30826 (gated-tree leaves grouped by location within 25 um) at eight threads, detailed routing
-       at fourteen
-     - detailed routing
+       of fa30826 (gated-tree leaves grouped by location within 25 um) at eight threads to global route,
+       then routing, ECO, detour and vt_swap at fourteen and final, GDS and views at eleven (flow of
+       e92be05)
+     - sign-off
      - 1,149 ps (1,111 ps)
-     - +60.5 (+22.5) after global route's repair
-     - 0 (0)
-     - 8.1, -9.2 (stage report; +6.0 fast in the repair's own read)
+     - +60.5 (+22.5) after global route's repair; -33.4 routed before the ECO; +11.7 (-26.3 on 40
+       endpoints) in the final stage and sign-off
+     - 0.0 (-371.6)
+     - 7.9, 3.4 (sign-off)
      - none
-     - 0 router markers after 28 passes
-     - 17,214.5
-     - 106,735
+     - 0 router markers after 28 passes, and after the third session of the ECO's and the detour's
+       routing; 19 pins over the Liberty slew limit at SS
+     - 17,137.2 (sign-off)
+     - 107,081 (final stage, taps and fill not counted)
+   * - ``rev-b-3``
+     - flow-9's final database through round 1 of ``eco/`` (412 SLVT twins, nothing added or routed) and
+       the final, GDS and views stages at 1,111 ps
+     - sign-off
+     - 1,111 ps
+     - +10.2
+     - 0.0
+     - 7.9, 3.4 (sign-off)
+     - none
+     - 0 router markers (flow-9's); the same 19 pins over the Liberty slew limit
+     - 17,137.2 (sign-off)
+     - 107,081
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-5.rst``, ``place-6.rst``, ``flow-1.rst``, ``flow-2.rst``,
 ``place-7.rst`` (for ``place-7`` and ``place-8``), ``place-9.rst``, ``flow-3.rst``, ``flow-4.rst``, ``stitch-1.rst``,
-``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1`` to ``eco-4``), ``clock-2.rst``, ``round-1.rst``, ``vt-swap-1.rst``, ``vt-swap-2.rst``, ``rev-b-1.rst``, ``flow-8.rst`` (with flow-7 repeated), ``eco-5.rst``, ``eco-7.rst`` (with ``eco-6``), ``eco-8.rst``, ``detour-1.rst``, ``rev-b-2.rst``, ``flow-9.rst``. ``signoff.csv`` holds the figures of the
-sign-off run on ``eco-1``, written by ``signoff run --record``. Run ``place-3`` was the flow of
+``clock-1.rst``, ``wires-1.rst``, ``flow-5.rst``, ``ir-1.rst``, ``flow-6.rst``, ``trunk-1.rst``, ``flow-7.rst`` (with ``eco-1`` to ``eco-4``), ``clock-2.rst``, ``round-1.rst``, ``vt-swap-1.rst``, ``vt-swap-2.rst``, ``rev-b-1.rst``, ``flow-8.rst`` (with flow-7 repeated), ``eco-5.rst``, ``eco-7.rst`` (with ``eco-6``), ``eco-8.rst``, ``detour-1.rst``, ``rev-b-2.rst``, ``flow-9.rst``, ``rev-b-3.rst``. ``signoff.csv`` holds the figures of the
+sign-off runs on ``flow-9`` and ``rev-b-3``, written by ``signoff run --record``. Run ``place-3`` was the flow of
 ``.ci/run`` on a clean clone of 091984d (RTL of a6e5c6f). Its ten worst ``clk`` paths again end on
 ``ctx_req_addr`` (-743 to -591 ps). The flow took 85 minutes, and the early sign-off on its placed database
 passed.

@@ -40,7 +40,7 @@ proc unit_of {pin} {
   }
   set unit top
   regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit
-  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     return "$unit memory"
   }
   return $unit
