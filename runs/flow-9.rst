@@ -225,3 +225,29 @@ one byte for byte, so the final database and its sign-off are those of the first
 the ECO stage's split, which should group loads by location as the tree stage groups leaves. That needs
 the ECO stage run again from the routed database, about three hours with the stages after it, so the miss
 stands in the pending list for both revisions.
+
+Sign-off
+--------
+
+``signoff run signoff/symi_de.toml -j 7 --record`` at e92be05 on the final database (the pending list then
+held only the slew rows of both revisions; the clocks row went, since its item passes):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 606 s
+   PASS  slack        36 of 36 items passed, 613 s
+   PASS  mutants      2 of 2 items passed, 1782 s
+   PASS  rtl          7 of 7 items passed, 1838 s
+   SIGNOFF OPEN symi_de (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +11.7 ps (``cmd_valid_reg`` to ``release_index[14]``), hold +7.9 ps at SS and +3.4 ps at FF in both
+modes, clock-pin slew 34.8 ps at TT, port skew 45.7 ps against 57.45 ps, IR drop 1.86% on VDD, power
+102.3 mW on the workload run (estimate). Mutants: 29 of 30 and 20 of 20. The control mutant that the first
+sign-off of this database left alive (``u_sq_table.update_rewind`` stuck at 0) is now caught by bench run
+``stop_rewind`` (5813a06). That run catches it at 256 queues only, in one or two of its 36 trials, so the
+catch is narrow. The mutant left in the other set holds a descriptor bank's read enable high.
+
+``make checks`` on the same database: starting utilization 52.4%, SLVT 3.2%, scan flush 16 of 16 chains
+(21,603 flops), four-state reset 8 of 8. The skew check fails at the slow corner: 28 of 1,496 port
+registers lie up to -48.4 ps from the mean arrival against the implementation plan's 45 ps
+(``dma_req_addr[44]_reg``), -30.5 ps at the fast corner. Sign-off's own window passes.

@@ -61,3 +61,42 @@ before the round ran. ``make eco-count`` against revision A (``reports/eco_count
    eco_count: last round has 3831 of 107081 cells SLVT (3.6%), cap 32%
    eco_count: 13 macros unchanged
    eco_count: PASS, 412 touched and 0 added of 107081 cells
+
+Final stage and views
+---------------------
+
+``make flow900 THREADS=6`` passed the count and ran the final, GDS and views stages at 1,111 ps on round 1's
+database (``reports/final_summary.txt``):
+
+.. code-block:: text
+
+   SLVT share     3.6%
+   clk 1149 ps    WNS     29.3 ps  TNS        0.0 ps
+   clk 1111 ps    WNS     10.2 ps  TNS        0.0 ps
+   hold slow       WNS      7.9 ps
+   hold fast       WNS      3.4 ps
+   router markers 0
+
+The worst path at 1,111 ps runs from ``cmd_valid_reg`` to ``release_index[6]_reg``, the next from the
+``ctx_req_ready`` input to ``ctx_req_addr[44]_reg`` (+10.3 ps).
+
+Revision A's final database was built a second time in this working session, after a slew repair in the
+vt_swap stage was tried and taken out again (run record flow-9). The vt_swap stage gave a database identical
+byte for byte to the first one, and so did round 1 (at four threads where the first pass ran at eight). The
+count, final, GDS and views stages of revision B therefore kept their stamps and did not run again.
+
+Sign-off
+--------
+
+``signoff run signoff/symi_de_900.toml -j 6 --record`` at e92be05:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 655 s
+   PASS  frozen       6 of 6 items passed, 409 s
+   PASS  slack        36 of 36 items passed, 664 s
+   SIGNOFF OPEN symi_de_900 (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +10.2 ps at 1,111 ps (``cmd_valid_reg`` to ``release_index[6]``), hold as revision A's, port skew
+45.7 ps against 55.55 ps, IR drop 1.90% on VDD, power 104.8 mW (estimate). The slew item is revision A's,
+on the same 19 pins.
