@@ -100,3 +100,11 @@ Sign-off
 Setup +10.2 ps at 1,111 ps (``cmd_valid_reg`` to ``release_index[6]``), hold as revision A's, port skew
 45.7 ps against 55.55 ps, IR drop 1.90% on VDD, power 104.8 mW (estimate). The slew item is revision A's,
 on the same 19 pins.
+
+Round 1 against the netlist
+---------------------------
+
+``make eco-equiv THREADS=8`` (sign-off's equiv and rtl checks alone on ``round_1.odb``, at 18fce4a's rounds
+and c5713ec's target): equiv 6 of 6 items, rtl 7 of 7 items (74 of 66,517 compare points rest on 20,000
+random cycles, as sign-off notes), so round 1's database equals the synthesized netlist and the RTL of
+16df3a3.

@@ -74,6 +74,7 @@ on revision B only the ECO count ran.
 | Starting utilization | 52% | 52.4% | e92be05, `make checks` on `flow-9` | met |
 | SLVT share | at most 32%, aim 28% | revision A 3.2%, revision B 3.6% | e92be05, `make checks` on `flow-9`; `make eco-count` on `rev-b-3` | met |
 | Revision B's changes against revision A | at most 5% touched, 1% added | 412 touched (0.38%), 0 added | 18fce4a, `make eco-count` on `rev-b-3` | met |
+| Each revision B round equal to the netlist | pass | round 1: equiv 6 of 6, rtl 7 of 7 | e30c278, `make eco-equiv` on `rev-b-3` | met |
 | Scan shift through every chain | 16 chains | 16 of 16 on the routed netlist, 21,603 flops | e92be05, `make checks` on `flow-9` | met |
 | Control outputs known after reset (four-state) | all | 8 of 8 | e92be05, `make checks` on `flow-9` | met |
 | Structure, crossings, constraints, exceptions, power grid, macros, placement | pass | pass on both revisions | e92be05, sign-off of `flow-9` and `rev-b-3` | met |
