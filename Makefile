@@ -12,12 +12,11 @@ ROUTE_ITERATIONS ?=
 ECO_SETUP_MARGIN ?=
 ECO_HOLD_MARGIN ?=
 ECO_REPAIR ?= 1
-ECO_LEAF_SPLIT ?= 0
 SIGNOFF_CONFIG ?= signoff/symi_de.toml
 SIGNOFF_OUT ?= build/signoff/symi_de
 
 export THREADS DESIGN_JSON BUILD_DIR CLK_PERIOD SETUP_REPAIR HOLD_REPAIR GR_REPAIR ROUTE_ITERATIONS TIMING_DRIVEN
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR ECO_LEAF_SPLIT
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
@@ -122,7 +121,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 # Timing repair on the routed wires: SLVT twins for setup and buffers for
 # hold, with only the nets of new or moved cells routed again
 $(BUILD_DIR)/eco.stamp: FORCE | $(BUILD_DIR)/route.odb
-	@$(STAMP) $@ $(BUILD_DIR)/route.odb flow/eco.tcl flow/leaf_split.tcl flow/spef_merge.py flow/eco_route.tcl flow/eco_route.sh flow/swap.tcl flow/reroute.tcl flow/names.tcl flow/extract.tcl $(SHARED) --var ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) --var ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) --var ECO_REPAIR=$(ECO_REPAIR) --var ECO_LEAF_SPLIT=$(ECO_LEAF_SPLIT)
+	@$(STAMP) $@ $(BUILD_DIR)/route.odb flow/eco.tcl flow/spef_merge.py flow/eco_route.tcl flow/eco_route.sh flow/swap.tcl flow/reroute.tcl flow/names.tcl flow/extract.tcl $(SHARED) --var ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) --var ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) --var ECO_REPAIR=$(ECO_REPAIR)
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	$(call TIMED,EXTRACT_DB=$(BUILD_DIR)/route.odb EXTRACT_SPEF=$(BUILD_DIR)/route.spef $(OPENROAD) -log $(BUILD_DIR)/extract_route.log flow/extract.tcl && rm -f $(BUILD_DIR)/eco_placed.odb && $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl && flow/eco_route.sh $(BUILD_DIR) $(OPENROAD))

@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] swap.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] names.tcl]
-source [file join [file dirname [info script]] leaf_split.tcl]
 
 # Port budgets follow the tree, so the constraints are read with it built
 set ::clock_tree_built 1
@@ -128,11 +127,25 @@ puts $report "electrical    $electrical slew and capacitance misses"
 # Clock-pin slew: the leaf buffers behind the slowest clock pins
 # On flow-7's routed wires 9 clock pins of the send-queue table read 61 to
 # 69 ps at TT against the limit of 60 ps (run clock-2). Run eco-2 sized such
-# leaf buffers up to BUFx12 here: the registers behind them then received
-# the clock up to 126 ps before their neighbours behind the same gate, and
-# scan shift between them missed hold by 60.9 ps at FF. Splitting them into
-# twins (leaf_split.tcl, run eco-7) did worse on the routed wires, so this
-# stage counts them and leaves them; the cure belongs to the tree stage.
+# leaf buffers up to BUFx12 here, and scan shift between their registers and
+# their neighbours then missed hold by 60.9 ps at FF. The cure belongs to
+# the tree stage, so this stage only counts them.
+proc slow_clock_leaves {limit} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      utl::error FLW 70 "no single driver of the clock pin [get_full_name $pin]"
+    }
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $slew
+  }
+  return $leaves
+}
+
 set clock_pin_slew_limit 68.0
 set clock_leaves [slow_clock_leaves $clock_pin_slew_limit]
 set slow_clock_pins 0
@@ -141,11 +154,106 @@ dict for {name slews} $clock_leaves {
 }
 puts $report "clock pins    $slow_clock_pins over $clock_pin_slew_limit ps at SS, behind [dict size $clock_leaves] leaf buffers"
 
+# Register trees that lead their clock
+# The tree stage pads a tap's register tree on placement estimates, and on
+# flow-9's routed wires the trees below two taps still led the mean flop by
+# up to 55 ps at SS, with 28 port registers outside the 45 ps window that
+# the port budgets assume. A register tree is the clock tree below a buffer
+# with no clock gate under it, whose driver has one. Such a tree takes a
+# pad (a copy of its root buffer, about 25 ps at SS) in front of its root
+# when its earliest flop leads the mean flop of its clock by more than
+# pad_lead ps and its latest flop would still stay within pad_lead of it.
+set pad_lead 35.0
+set pad_delay 25.0
+set pads 0
+
+proc slow_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set found ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq "slow" && ($found eq "" || 1e12 * [$path arrival] > $found)} {
+      set found [expr {1e12 * [$path arrival]}]
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    utl::error FLW 73 "no clock arrival at [[$iterm getInst] getName] at SS"
+  }
+  return $found
+}
+
+# Flops below a clock net, and whether a clock gate lies between; each
+# buffer's own result goes into the dict named by trees_name
+proc clock_walk {net trees_name} {
+  upvar $trees_name trees
+  set flops {}
+  set gated 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      lassign [clock_walk [[$inst findITerm Y] getNet] trees] below below_gated
+      dict set trees [$inst getName] [list $inst $below $below_gated $net]
+    } elseif {[string match ICG* $master]} {
+      lassign [clock_walk [[$inst findITerm GCLK] getNet] trees] below
+      set below_gated 1
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      set below [list $iterm]
+      set below_gated 0
+    } else {
+      continue
+    }
+    lappend flops {*}$below
+    set gated [expr {$gated || $below_gated}]
+  }
+  return [list $flops $gated]
+}
+
+proc early_register_trees {} {
+  global block pad_lead pad_delay
+  set early {}
+  sta::worst_slack_cmd max
+  foreach clock {clk host_clk} {
+    set trees [dict create]
+    lassign [clock_walk [[$block findBTerm $clock] getNet] trees] flops
+    set mean [expr {[tcl::mathop::+ {*}[lmap iterm $flops { slow_arrival $iterm }]] / [llength $flops]}]
+    dict for {name tree} $trees {
+      lassign $tree root below gated input
+      if {$gated} {
+        continue
+      }
+      set driver [$input getFirstOutput]
+      if {$driver ne "NULL"} {
+        set driver_name [[$driver getInst] getName]
+        if {![dict exists $trees $driver_name] || ![lindex [dict get $trees $driver_name] 2]} {
+          continue
+        }
+      }
+      set times [lmap iterm $below { slow_arrival $iterm }]
+      set lead [expr {$mean - [tcl::mathfunc::min {*}$times]}]
+      set lag [expr {[tcl::mathfunc::max {*}$times] - $mean}]
+      puts [format "eco: %s register tree %s, %d flops, %.1f ps ahead of the mean flop to %.1f ps behind" $clock $name [llength $below] $lead $lag]
+      if {$lead > $pad_lead && $lag + $pad_delay < $pad_lead} {
+        lappend early $root
+      }
+    }
+  }
+  return $early
+}
+
+set early_trees [early_register_trees]
+puts $report "clock tree    [llength $early_trees] register trees lead the mean flop by over $pad_lead ps at SS"
+
 # Nothing to repair, or the repair left out (ECO_REPAIR=0, for a routed
 # database whose router markers would make the ECO's routing pass as long
 # as the first): the routed database passes on
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
-if {!$repair || ($setup >= $eco_setup_margin && $hold >= 0 && $electrical == 0 && $route_markers == 0)} {
+if {!$repair || ($setup >= $eco_setup_margin && $hold >= 0 && $electrical == 0 && $route_markers == 0 && [llength $early_trees] == 0)} {
   if {$repair} {
     puts $report "no repair needed"
   } else {
@@ -170,35 +278,35 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Slow clock leaves split by location (leaf_split.tcl), with
-# ECO_LEAF_SPLIT=1 only. In a scratch session on flow-8's routed database,
-# the 9 leaves behind its 23 clock pins over 68 ps became 9 leaves and 18
-# twins, and with every net on placement estimates the same pins read 8 to
-# 30 ps against 38 to 59 ps before the split. Routed (run eco-7), the twins'
-# groups held registers up to 47 um apart across rows, their nets and the
-# gates' first nets carried 2 to 4 times the estimated wire (a twin of two
-# registers drove 36 fF with 184 ps at a clock pin), and their registers
-# received the clock up to 110 ps after their neighbours: hold -122 ps at
-# FF and 10 clock pins over 60 ps at TT. So the stage leaves it out.
-set leaf_split 0
-set leaf_twins 0
-set leaf_skipped {}
-set leaf_nets {}
-if {[info exists ::env(ECO_LEAF_SPLIT)] && $::env(ECO_LEAF_SPLIT) eq "1"} {
-  lassign [split_slow_leaves $block $clock_leaves] leaf_split leaf_twins leaf_skipped leaf_nets
-  foreach net $leaf_nets {
-    lappend estimated_nets [$net getName]
+# Pad the early register trees
+# The trunk net that feeds a pad is timed on its estimate until it is routed
+# again. Kept on its routed wires, the SPEF that it no longer fits dropped
+# the wire to the new pads, and the padded trees read up to 11 ps earlier
+# than before on flow-9. The estimate reads about 14 ps faster than the
+# routed wire, so one pass only: a second one padded a tree that was not
+# early, in a scratch session on flow-9's routed database.
+foreach root $early_trees {
+  set pad [odb::dbInst_create $block [$root getMaster] clk_eco_pad_$pads]
+  set net [odb::dbNet_create $block clk_eco_pad_${pads}_out]
+  $net setSigType CLOCK
+  set input [[$root findITerm A] getNet]
+  if {[lsearch -exact $estimated_nets [$input getName]] < 0} {
+    lappend estimated_nets [$input getName]
   }
-  if {$leaf_split > 0} {
-    read_parasitics
-  }
-  set left [slow_clock_leaves $clock_pin_slew_limit]
-  set left_pins 0
-  dict for {name slews} $left {
-    incr left_pins [llength $slews]
-  }
-  puts $report "clock pins    $leaf_split leaf buffers split with $leaf_twins twins ([llength $leaf_skipped] left: [lsort $leaf_skipped]); $left_pins pins over $clock_pin_slew_limit ps left on estimates"
+  [$pad findITerm A] connect $input
+  [$pad findITerm Y] connect $net
+  [$root findITerm A] connect $net
+  $pad setLocation {*}[$root getLocation]
+  $pad setPlacementStatus PLACED
+  incr pads
 }
+if {$pads > 0} {
+  read_parasitics
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set early_trees [early_register_trees]
+}
+puts $report "clock tree    $pads pads in front of early register trees, [llength $early_trees] trees still early"
 
 # Slow nets' drivers are not sized up here: run eco-4 sized 17 of them up
 # to BUFx24 in place (flow/electrical.tcl of 576fa4c), and once their nets
@@ -206,14 +314,13 @@ if {[info exists ::env(ECO_LEAF_SPLIT)] && $::env(ECO_LEAF_SPLIT) eq "1"} {
 # Liberty slew limit, against 108 on eco-1 (run record flow-7, eco-4).
 
 # Slew, capacitance and fanout on the routed wires
-# Broadcast nets are left to the vt_swap stage's driver swaps. On eco-1 the
-# repair put BUFx24 load_slew buffers on two of them (57 and 95 loads),
-# judged on placement estimates, and their routed wires then carried 69
-# sign-off slew misses up to 0.573 ns, against 33 up to 0.336 ns with the
-# ECO left out (flow-7). Nets with more than broadcast_loads loads are held
-# dont_touch through this repair only.
+# On eco-1 the repair put BUFx24 load_slew buffers on two broadcast nets (57
+# and 95 loads), judged on placement estimates, and their routed wires then
+# carried 69 sign-off slew misses up to 0.573 ns, against 33 up to 0.336 ns
+# with the ECO left out (flow-7). Nets with more than broadcast_loads loads,
+# and the nets split below, are held dont_touch through this repair only.
 set broadcast_loads 40
-set broadcast {}
+set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
@@ -225,26 +332,49 @@ foreach net [$block getNets] {
     }
   }
   if {$loads > $broadcast_loads} {
-    lappend broadcast $net
-    $net setDoNotTouch 1
+    lappend held $net
   }
 }
-puts $report "design        [llength $broadcast] nets over $broadcast_loads loads held from repair_design"
+puts $report "design        [llength $held] nets over $broadcast_loads loads held from repair_design"
 
-# Held nets whose routed wires bring a load over split_slew are split by
-# location. On flow-8's routed wires all 86 slew misses lay on four such
-# nets, buffers made at placement that drive 15 to 127 D pins of the
-# context cache's sequence numbers across the block (run record eco-5),
-# and holding them alone leaves those misses standing. Each such net's
-# loads are cut along x into groups of at most split_loads, each group
-# behind a buffer of its own at the group's centre, driven by the net's own
-# driver. The detailed placement below legalizes the new buffers, and their
-# nets are routed again with the other changed cells' nets.
-set split_slew 300.0
+# Split slow nets by location
+# A signal net whose routed wires bring a load over split_slew ps is split.
+# Its loads are cut in halves across the wider side of their box until each
+# group spans at most split_span um (width plus height) and split_loads
+# loads, and each group gets a BUFx6f at its middle, driven by the net. On
+# flow-9 the previous cut, along x alone, left one scan-enable group of 29
+# loads over 36 x 31 um whose far clock-gate SE pins read 0.49 ns at SS, and
+# two command-path buffers (13 and 12 loads over up to 46 x 35 um) were never
+# split because they were not held, with loads at 0.34 ns. On a net of
+# broadcast_loads loads or fewer, the group nearest the driver stays on it
+# when its middle lies within split_span um, so that those loads gain no
+# buffer delay.
+set split_slew 280.0
+set split_span 25.0
 set split_loads 32
 set split_cell BUFx6f_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+
+proc load_groups {loads span most} {
+  global dbu
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $most && ($width + $height) <= $span * $dbu} {
+    return [list $loads]
+  }
+  set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [concat [load_groups [lrange $loads 0 [expr {$half - 1}]] $span $most] \
+    [load_groups [lrange $loads $half end] $span $most]]
+}
+
 set split_nets {}
-foreach net $broadcast {
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -264,14 +394,18 @@ foreach net $broadcast {
     }
   }
 }
+foreach net [concat $held $split_nets] {
+  $net setDoNotTouch 1
+}
 set before_design [llength [$block getInsts]]
 repair_design -verbose
-foreach net $broadcast {
+foreach net [concat $held $split_nets] {
   $net setDoNotTouch 0
 }
-set split_count 0
+
 set split_buffers 0
-set dbu [$block getDbUnitsPerMicron]
+set kept_loads 0
+set widest 0.0
 foreach net $split_nets {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -281,33 +415,52 @@ foreach net $split_nets {
         "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
-  set loads [lsort -integer -index 0 $loads]
-  set groups [expr {([llength $loads] + $split_loads - 1) / $split_loads}]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  set name [$net getName]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set x 0
-    set y 0
-    set pins {}
-    foreach load $members {
-      lassign $load load_x load_y pin
-      incr x $load_x
-      incr y $load_y
-      lappend pins [sta::find_pin $pin]
+  set groups [load_groups $loads $split_span $split_loads]
+
+  # Find the group nearest the driver
+  set stay -1
+  set driver [$net getFirstOutput]
+  if {[llength $loads] <= $broadcast_loads && $driver ne "NULL"} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set nearest ""
+    set index 0
+    foreach members $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $members { lindex $load 0 }]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $members { lindex $load 1 }]] / [llength $members]}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $split_span * $dbu && ($nearest eq "" || $distance < $nearest)} {
+        set nearest $distance
+        set stay $index
+      }
+      incr index
     }
-    set x [expr {double($x) / [llength $members] / $dbu}]
-    set y [expr {double($y) / [llength $members] / $dbu}]
-    insert_buffer -buffer_cell $split_cell -load_pins $pins -location [list $x $y] \
-      -buffer_name split_${split_count}_$group -net_name ${name}_split_$group
-    incr split_buffers
   }
-  incr split_count
+
+  # Put every other group behind a buffer at its middle
+  set name [$net getName]
+  set index 0
+  foreach members $groups {
+    set xs [lmap load $members { lindex $load 0 }]
+    set ys [lmap load $members { lindex $load 1 }]
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set widest [expr {max($widest, $span)}]
+    if {$index == $stay} {
+      incr kept_loads [llength $members]
+      incr index
+      continue
+    }
+    set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $members] / $dbu}]
+    set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $members] / $dbu}]
+    set pins [lmap load $members { sta::find_pin [lindex $load 2] }]
+    insert_buffer -buffer_cell $split_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name split_${split_buffers} -net_name ${name}_split_$index
+    incr split_buffers
+    incr index
+  }
+  lappend estimated_nets $name
 }
-puts $report "design        $split_count held nets with a load over $split_slew ps split into $split_buffers groups of at most $split_loads loads"
-foreach net $split_nets {
-  lappend estimated_nets [$net getName]
-}
+puts $report [format "design        %d nets with a load over %.0f ps split by location, %d buffers, %d loads kept on their drivers, widest group %.1f um" \
+  [llength $split_nets] $split_slew $split_buffers $kept_loads $widest]
 read_parasitics
 puts $report "design        [expr {[llength [$block getInsts]] - $before_design}] cells added"
 puts $report "electrical    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance misses left on estimates"
@@ -317,11 +470,29 @@ puts $report "electrical    [expr {[sta::max_slew_violation_count] + [sta::max_c
 # the SLVT swap alone left at -71.0 ps. The resizer's whole repair (sizing,
 # buffering, pin swap, cloning and SLVT twins) runs first; the path swap then
 # takes what is left, under the share's aim.
+# The split nets and their groups' nets are held through it, so that no
+# unbuffering takes a split buffer back out.
+set split_held {}
+foreach net $split_nets {
+  lappend split_held $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match split_* [$inst getName]]} {
+      lappend split_held [[$inst findITerm Y] getNet]
+    }
+  }
+}
+foreach net $split_held {
+  $net setDoNotTouch 1
+}
 lassign [count_cells] cells fast_before
 set before_setup [llength [$block getInsts]]
 unset_dont_use $fast_dont_use
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 set_dont_use $fast_dont_use
+foreach net $split_held {
+  $net setDoNotTouch 0
+}
 lassign [count_cells] cells fast_cells
 puts $report "setup         [expr {[llength [$block getInsts]] - $before_setup}] cells added, [expr {$fast_cells - $fast_before}] cells to SLVT by the resizer"
 eco_slack "after the resizer's setup repair"
@@ -378,9 +549,6 @@ foreach inst [$block getInsts] {
 # abut them in their row (reroute.tcl)
 set cells [reroute_cells $block $changed]
 set touched $marker_nets
-foreach net $leaf_nets {
-  dict set touched [$net getName] $net
-}
 dict for {name inst} $cells {
   reroute_touch touched $inst
 }

@@ -101,8 +101,9 @@ A scratch session on ``eco.odb`` with its SPEF (``report_checks`` with the clock
 
 On the routed wires the split did not cure the clock-pin slew (10 clock pins over 60 ps at TT after it;
 the count at TT before it was not measured, 23 pins read over 68 ps at SS), one twin's registers read 184
-ps at SS, and the clock skew that it added cost 122 ps of hold. The ECO stage of 5c8c033 therefore leaves the split out
-(``ECO_LEAF_SPLIT=1`` brings it back, and repeats eco-7); the merged parasitics stay. The clock-pin slew
+ps at SS, and the clock skew that it added cost 122 ps of hold. The ECO stage of 5c8c033 therefore left the split out
+as an option, and the script now lies outside the build (``flow/unused/leaf_split.tcl``, which runs in the ECO
+stage at 880b55f and repeats eco-7); the merged parasitics stay. The clock-pin slew
 of the send-queue leaves remains a matter for the tree stage.
 
 A weakness left in the merge: a routed net whose loads ``repair_design`` or ``repair_timing`` moves to a
