@@ -85,8 +85,9 @@ or run that covers it. A finding whose test has not run yet says so.
      - Revision A's tree keeps port registers within 45 ps of the mean at every corner, and port registers
        are not behind clock gates
      - ``make check-skew`` on run ``flow-9``'s final database: -48.4 ps at the slow corner on 28 of 1,496
-       port registers, -30.5 ps at the fast corner, so the 45 ps margin is missed (open). Sign-off's window
-       passes at both periods (45.7 ps against 55.55 ps at 1,111 ps)
+       port registers, -30.5 ps at the fast corner, so the 45 ps margin is missed (open, listed in
+       ``signoff/pending`` as ``port_register_window``). Sign-off's window passes at both periods (45.7 ps
+       against 55.55 ps at 1,111 ps)
 
 Also checked and found sound: the 10-cycle count (at most nine, provided that the FIFO entry is the
 doorbell's port register), the one-cycle reference count and sequence number loops at the slow corner, the

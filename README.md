@@ -22,19 +22,27 @@ runs pass, and the stop cases of the interface specification (sections Release a
 Changing the context base) are nine bench runs of their own.
 
 Revision A is run `flow-9` (`runs/flow-9.rst`), the RTL of 16df3a3 through the flow to its final database at
-1,149 ps. Its sign-off reads SIGNOFF OPEN: 27 checks pass, and electrical is open on the one listed
-item. Setup is +11.7 ps, hold +7.9 ps at SS and +3.4 ps at FF, and clock-pin slew at TT is 34.8 ps. The one open item is slew on 19 pins, up to 0.4905 ns against 0.32 ns
-at SS. Eight of them are send-queue clock-gate SE pins at the far end of one scan-enable group that the ECO
-stage's split spans over 36 x 31 um.
+1,149 ps. Its sign-off reads SIGNOFF OPEN: 27 checks pass, and electrical is open on the one listed item.
+Setup is +11.7 ps, hold +7.9 ps at SS and +3.4 ps at FF, and clock-pin slew at TT is 34.8 ps.
 
 Revision B is run `rev-b-3` (`runs/rev-b-3.rst`). Round 1 of `eco/` swaps 412 cells to their SLVT twins on
 revision A's routed wires and adds nothing, which takes 1,111 ps from -26.3 to +10.2 ps. Its sign-off reads
 SIGNOFF OPEN: 28 checks pass, among them frozen (ports, logic, clock tree, pins, pin order and outline
 unchanged), and electrical is open on the same slew item, since revision B keeps revision A's wires.
 
-Neither revision is signed off while the slew item stands. It stands with its figure in `signoff/pending`,
-and its cure is a split by location in the ECO stage, which needs the ECO stage and the stages after it
-run again.
+Neither revision is signed off. Two items keep both from sign-off, and each stands with its figure in
+`signoff/pending`:
+
+| Item | Figure on `flow-9` | Cause |
+|---|---|---|
+| Slew (sign-off electrical) | 19 pins over 0.32 ns at SS, worst 0.4905 ns | eight send-queue clock-gate SE pins at the far end of one scan-enable group of the ECO stage's split, which cut loads along x only (36 x 31 um), and eleven loads of two command-path buffers that were never split |
+| Port registers from the mean clock arrival (`make checks`) | -48.4 ps at SS on 28 of 1,496, against the implementation plan's 45 ps | the register trees below two taps still lead the mean flop on the routed wires |
+
+The ECO stage now acts on both causes on the routed database. It splits every net with a load over 280 ps
+on the routed wires into groups of at most 25 um (width plus height) and 32 loads, and it pads each register
+tree whose earliest flop leads the mean by more than 35 ps. Whether that clears both items is not yet
+measured: run `eco-9`, the ECO stage and the stages after it on `flow-9`'s routed database, has not reached
+the final stage, so every figure here is still that of `flow-9` and `rev-b-3` (flow at e92be05).
 
 The planned size is about 95,000 placed cells at 256 queues, with a ceiling of 190,000. The first estimate
 of 50,000 left out the send-queue table's per-queue indices and flags, the context cache's reference counts
@@ -86,7 +94,7 @@ The runs are recorded in `runs/`. What is still open stands in `signoff/pending`
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants beside the flow through scan stitching (without the timing-driven placement passes), early sign-off and the floorplan and scan check on the stitched database, the starting-utilization and four-state reset checks with their bad inputs, and the stop runs at 512 queues |
-| `make synth`, `floorplan`, `scan`, `global_place`, `stitch`, `place`, `clock_tree`, `cts`, `global_route`, `route`, `eco`, `detour`, `vt_swap`, `final`, `gds`, `views` | Flow stages, each saving its database under `build/flow/` and rerun only when the content of its inputs changes. `eco` is the repair on the routed wires, with the touched nets routed again; `detour` routes again, alone, the nets whose extracted capacitance the ECO's routing more than doubled (by over 3 fF); `vt_swap` swaps SLVT twins, which keep every wire, on the extracted routed wires of the ECO's database and routes nothing (`VT_SWAP_MARGIN`, default 10 ps). `SETUP_REPAIR=0`, `HOLD_REPAIR=0`, `GR_REPAIR=0` and `ECO_REPAIR=0` leave repairs out and `ROUTE_ITERATIONS=N` caps detailed routing, for trials. `ECO_LEAF_SPLIT=1` adds the clock-leaf twins of `flow/leaf_split.tcl` to the ECO stage, as at 880b55f (run `eco-7`); the tree stage's leaf groups have made them unneeded, and the flow leaves them out |
+| `make synth`, `floorplan`, `scan`, `global_place`, `stitch`, `place`, `clock_tree`, `cts`, `global_route`, `route`, `eco`, `detour`, `vt_swap`, `final`, `gds`, `views` | Flow stages, each saving its database under `build/flow/` and rerun only when the content of its inputs changes. `eco` is the repair on the routed wires, with the touched nets routed again; `detour` routes again, alone, the nets whose extracted capacitance the ECO's routing more than doubled (by over 3 fF); `vt_swap` swaps SLVT twins, which keep every wire, on the extracted routed wires of the ECO's database and routes nothing (`VT_SWAP_MARGIN`, default 10 ps). `SETUP_REPAIR=0`, `HOLD_REPAIR=0`, `GR_REPAIR=0` and `ECO_REPAIR=0` leave repairs out and `ROUTE_ITERATIONS=N` caps detailed routing, for trials. `flow/unused/leaf_split.tcl`, the clock-leaf twins that the tree stage's leaf groups have made unneeded, is outside the build and runs in the ECO stage at 880b55f (run `eco-7`) |
 | `make signoff` | The whole flow to GDS and views, then `signoff run signoff/symi_de.toml`, the project's own checks and revision B (`make signoff900`). It takes hours and runs outside CI |
 | `make eco-rounds`, `eco-equiv`, `eco-count`, `flow900`, `signoff900` | Revision B in `build/flow900`: each `eco/round_N.tcl` applied to a copy of the previous round's database, starting from revision A's `build/flow/final.odb` (`REV_A_DB`), each round's database proved equal to the synthesized netlist and the RTL (sign-off equiv and rtl alone), the count of touched and added cells against revision A, final, GDS and views at 1,111 ps, and `signoff run signoff/symi_de_900.toml`. `eco/unused/round_2.tcl`, a sizing round that revision B no longer needs, runs as round 2 at c5713ec |
 | `make critical-paths` | The worst setup path of each pair of units at 1,149 and 1,111 ps on the routed wires (`BUILD_DIR=build/flow900` for revision B), for the critical-path note |
